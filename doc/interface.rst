@@ -1,0 +1,411 @@
+PBG interface specification
+===========================
+
+PBG takes four streams of polar samples from the digital front end and sends one 32-bit pulse word per clk_tx
+cycle on each of its four lanes to the serializer. This document gives everything that is seen at the ports and
+registers, to the cycle where it is fixed and as an order-free outcome where it is not. The reference model in
+model/ implements it, and the testbench checks the RTL against that model.
+
+Edges are rising edges of the clock named. "Sampled at edge t" means the value just before edge t, and "applied
+at edge t" means that the new value is held from just after edge t. All arithmetic is on integers, and x mod 2^n
+is taken in 0 to 2^n-1.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - function
+   * - ``clk_tx``
+     - in
+     -
+     - 1.0 GHz main clock, from the serializer's divider
+   * - ``clk_bb``
+     - in
+     -
+     - 625 MHz front-end clock
+   * - ``clk_cfg``
+     - in
+     -
+     - 100 MHz register-port clock
+   * - ``rst_tx_n``, ``rst_bb_n``, ``rst_cfg_n``
+     - in
+     - asynchronous
+     - reset of each clock domain, active low, asserted asynchronously
+   * - ``in_valid``, ``in_data[247:0]``
+     - in
+     - clk_bb
+     - ingress beat, two samples for each chain
+   * - ``in_ready``
+     - out
+     - clk_bb
+     - the block accepts a beat at an edge where ``in_valid`` and ``in_ready`` are both high
+   * - ``lane0_data[31:0]`` to ``lane3_data[31:0]``
+     - out
+     - clk_tx
+     - pulse word of chain 0 to 3, bit 0 first in time
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr[15:0]``, ``cfg_wdata[31:0]``
+     - in
+     - clk_cfg
+     - register request
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     - clk_cfg
+     - register acknowledge and read data
+   * - ``radio_state[5:0]``, ``radio_strobe``
+     - in
+     - clk_tx
+     - radio-state index and its strobe, from the timing controller
+   * - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
+     - in, in, out
+     - each chain's own clock
+     - scan shift; ``scan_en`` is 0 in functional mode
+
+Every input is registered in its own clock domain before it reaches a crossing, and every output comes straight
+from a register.
+
+Samples and the ingress
+-----------------------
+
+A sample is 31 bits, {phase[16:0], envelope[13:0]}. The envelope is unsigned, with full scale 2^14. The phase is a
+fraction of a turn in units of 2^-17. Chain c takes ``in_data[62c+61:62c]``, which holds two samples: bits 30:0 are
+the earlier one and bits 61:31 the later one. One ``in_valid``/``in_ready`` pair serves all four chains.
+
+Each chain has a 64-beat FIFO. The four FIFOs share their pointers, so they are written and read in lockstep and
+the chains stay aligned sample for sample. A sample is stored with an even parity bit. The FIFO holds at most 64
+beats, and ``in_ready`` is low whenever the write side sees it full. ``in_ready`` is also low while either the
+clk_bb or the clk_tx side is in reset, and for a few cycles after.
+
+Stream
+~~~~~~
+
+The clk_tx side works in read slots, which are every second clk_tx edge from the release of its reset on. At each
+slot edge every chain gets one pair of samples, either a FIFO beat or a zero pair. The stream states are:
+
+- Idle, after reset and after the FIFO is flushed. Every slot gives a zero pair, and nothing is counted.
+- Running. A stream starts at the first slot at which at least one chain is enabled and the read side sees at
+  least max(START_LEVEL, 1) beats in the FIFO. From this slot, called r0, on every slot reads one beat. A slot
+  that finds the FIFO empty gives a zero pair instead, adds one to UNDERFLOW_COUNT and sets STATUS.underflow, and
+  the slot cadence never changes.
+
+A stream ends only when the FIFO is flushed by a reset of either side. A beat read with a bad parity bit sets that
+chain's STATUS.parity bit and is used as it is.
+
+Chain function
+--------------
+
+The function of a chain is given per read slot and per lane word. Let slot q have its FIFO read at edge r(q),
+with r(q+1) = r(q) + 2, and let its pair be P(q) = (p0, p1), p0 the earlier sample.
+
+History restart
+~~~~~~~~~~~~~~~
+
+A chain's history restarts at the first slot after its enable is applied, at the first slot of a stream (r0), and
+at the first slot after a stream ends. At a restart all earlier pairs count as zero, the held sample, the FIR
+history, the modulator state and the previous carrier word are zero, and the lane word is zero from the restart's
+trigger (the enable's apply edge plus one, or the slot's read edge plus one) up to the first lane word of the
+restarted history.
+
+Coarse delay
+~~~~~~~~~~~~
+
+The coarse delay D (0 to 255 samples) in effect for slot q is the value applied at the latest apply edge before
+r(q) + 3, the slot's delay-memory read. With k = floor(D/2):
+
+- (A, B) = P(q - k), or a zero pair if slot q - k lies before the last restart.
+- The slot's output pair is (A, B) when D is even and (H, A) when D is odd.
+- H then takes B. H is the held sample, zero at a restart.
+
+The output pair's first sample is u(r(q) + 16) and its second u(r(q) + 17). So each delayed sample u(t) is named by
+its lane time t, the edge at which its lane word is registered, and a sample read at edge r leaves 16 cycles (17
+for the second sample of a pair) plus D cycles later. This fixed latency is equal for all chains. When D changes,
+the delayed stream skips or repeats samples as the rule above gives.
+
+Envelope FIR
+~~~~~~~~~~~~
+
+The FIR interpolates by two, with FIR_TAPS = T taps of signed 16-bit coefficients (Q1.15) for each of its two
+phases. For the sample of lane time t and phase f (0 or 1):
+
+  x_f(t) = min(max(floor(S / 2^15), 0), 16383), with S = sum over i = 0 to T-1 of c_f[i] * env(u(t - i))
+
+where env() is the envelope field and u(t - i) is zero for lane times before the first one of the last restart. The
+coefficient set in effect for lane time t is the one applied at the latest coefficient edge at or before t - 10,
+which is the edge at which the sample enters the FIR.
+
+Delta-sigma modulator
+~~~~~~~~~~~~~~~~~~~~~
+
+The modulator is second-order lowpass with a one-bit output, two updates per lane time, phase 0 first. Its state
+is e1 and e2, zero at a restart. For f = 0 and then f = 1:
+
+- v = x_f(t) + 2 * e1 - e2
+- m_f(t) = 1 if v >= 8192, else 0
+- e = min(max(v - 16384 * m_f(t), -16384), 16383)
+- e2 takes e1, and e1 takes e
+
+The limit on e keeps the loop bounded when the envelope drops to zero, and the loop recovers from it within a few
+samples when the envelope returns.
+
+Carrier
+~~~~~~~
+
+The carrier is synthesized from a 32-bit phase base B(t) that is shared by all chains. At the first lane time of a
+stream, r0 + 16, B is zero, and B(t + 1) = (B(t) + 32 * F(t)) mod 2^32, where F(t) is the frequency word applied at
+the latest apply edge at or before t - 8. The carrier frequency is F / 2^32 times 32 GHz. For chain c:
+
+- theta(t) = (floor(B(t) / 2^15) + beam_c(t) + phase(u(t))) mod 2^17, where beam_c(t) is chain c's beam offset
+  applied at the latest apply edge at or before t - 8.
+- The carrier decision for bit time k (0 to 31) is C(t)[k] = bit 16 of (theta(t) + k * floor(F(t) / 2^15)) mod 2^17.
+
+Aligner and lane word
+~~~~~~~~~~~~~~~~~~~~~
+
+The fine shift s (0 to 31 bit times of 31.25 ps) in effect for lane time t is the value applied at the latest apply
+edge at or before t - 2. It delays the carrier decisions, before the envelope gates them:
+
+- W(t)[k] = C(t)[k - s] for k >= s, and C(t - 1)[32 + k - s] for k < s. C(t - 1) is zero at the first lane time
+  of a restarted history.
+- lane(t)[k] = W(t)[k] and m_0(t) for k = 0 to 15, and W(t)[k] and m_1(t) for k = 16 to 31.
+
+The lane word registered at edge t is lane(t) when the chain's enable was applied high at an edge before t and t
+is not in a restart's zero interval. Otherwise it is zero. A disabled chain therefore sends zero words from the
+edge after its enable is applied low.
+
+Radio states
+------------
+
+Each chain has a table of 64 radio states. An entry holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - coarse delay D, 0 to 255 samples
+   * - 13:8
+     - fraction index f, which selects the FIR coefficient set
+   * - 18:14
+     - fine shift s, 0 to 31
+   * - 27:19
+     - spare, stored and read back, no effect
+
+The coefficient memory holds 128 entries of 64 bits. A fraction uses E = ceil(T/2) consecutive entries from entry
+E * f. Coefficient j, with j = f_phase * T + i for phase f_phase and tap i, is in entry E * f + floor(j/4), bits
+16 * (j mod 4) + 15 to 16 * (j mod 4). With T = 4 the 64 fractions fill the memory exactly.
+
+Load timeline
+~~~~~~~~~~~~~
+
+A strobe is ``radio_strobe`` high at edge b, with ``radio_state`` sampled at the same edge. Its load then runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - b
+     - strobe and index sampled
+   * - b + 1
+     - the four tables are read at the index
+   * - b + 2
+     - the table outputs are held for this load
+   * - R to R + N - 1
+     - N = 4E coefficient reads, chain 0 first, each chain's E entries in order
+   * - R + N
+     - apply edge: enables, coarse delays, fine shifts, beam offsets, the frequency word and the applied index
+       take the load's values
+   * - R + N + 1
+     - coefficient edge: every chain's coefficient set switches
+
+R is b + 2 unless a previous load still reads. The pending enables, frequency word and beam offsets are taken as
+they are at the apply edge. With T = 4 (N = 8) a lone strobe at edge 0 applies at edge 10, and its coefficients at
+edge 11. The first delay-memory read with the new D then falls at edge 11 or 12 and the first lane word with the
+new fine shift at edge 12, which is what "applied within 12 cycles" means here.
+
+Strobes close together
+~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficient memory serves loads in strobe order. For a strobe at edge b, let R' be b + 2, or the edge after the
+last read of the latest load that is still to finish its reads, if that is later.
+
+- If R' <= b + 3, the strobe's load is queued and reads from R = R'. It applies within 12 cycles.
+- Otherwise the latest load is superseded: it stops reading, never applies, and sets STATUS.superseded. The new
+  load reads from R = b + 2.
+
+With T = 4, a strobe 7 or more cycles after a load that is itself not queued is loaded behind it, and one fewer
+than 7 cycles after supersedes it. At most two loads are outstanding. A strobe during a clk_tx reset, or at any of
+the first four clk_tx edges after ``rst_tx_n`` rises, is ignored.
+
+Enables
+-------
+
+ENABLE holds the pending chain enables. A load applies them at its apply edge. A chain whose enable is applied high
+has its regional clock running, restarts its history at the next slot, and takes the applied coarse and fine
+settings and coefficients from the shared unit, so a chain enabled later never sends an older radio state than
+the others. A chain whose enable is applied low stops its clock and sends zero words. The shared clock runs while a
+chain is enabled, a stream runs, a load or a register access is in progress, or a reset is active.
+
+Register port
+-------------
+
+Accesses use a four-phase handshake on clk_cfg:
+
+1. The requester sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``, and holds all four stable
+   while ``cfg_req`` is high.
+2. The block performs the access and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is
+   high, and it is zero at every other time.
+3. The requester lowers ``cfg_req``, and the block then lowers ``cfg_ack``. A new request may start once
+   ``cfg_ack`` is low.
+
+Addresses are byte addresses, and bits 1:0 are ignored. A read of an unmapped address returns zero, a write to one
+is dropped, and both are acknowledged. Fields not listed read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x50424701
+     -
+   * - 0x0004
+     - ENABLE
+     - RW
+     - 0
+     - [3:0] pending chain enables
+   * - 0x0008
+     - FREQ
+     - RW
+     - 0
+     - [31:0] pending frequency word
+   * - 0x000C
+     - START_LEVEL
+     - RW
+     - 8
+     - [5:0] beats in the FIFO that start a stream
+   * - 0x0010 + 4c
+     - BEAMc
+     - RW
+     - 0
+     - [16:0] pending beam offset of chain c
+   * - 0x0020
+     - APPLIED
+     - RO
+     - 0
+     - [3:0] applied enables, [9:4] applied radio-state index, [10] a load is outstanding
+   * - 0x0024
+     - FREQ_APPLIED
+     - RO
+     - 0
+     - [31:0] applied frequency word
+   * - 0x0028
+     - STATUS
+     - W1C, RO
+     - 0
+     - [0] superseded, [1] underflow, [5:2] parity error of chains 0 to 3 (each cleared by writing 1);
+       [8] stream running (RO)
+   * - 0x002C
+     - UNDERFLOW_COUNT
+     - RO
+     - 0
+     - [15:0] zero pairs inserted while running, saturating at 0xFFFF; any write clears it
+   * - 0x0030 + 4c
+     - BEAM_APPLIEDc
+     - RO
+     - 0
+     - [16:0] applied beam offset of chain c
+   * - 0x1000 + 0x100c + 4i
+     - STATEc[i]
+     - RW
+     - none
+     - [27:0] radio-state table of chain c, entry i (0 to 63)
+   * - 0x2000 + 8e
+     - COEF_LO[e]
+     - RW
+     - none
+     - [31:0] coefficient entry e, bits 31:0
+   * - 0x2004 + 8e
+     - COEF_HI[e]
+     - RW
+     - none
+     - [31:0] coefficient entry e, bits 63:32
+
+A write to COEF_LO[e] only stores the word in a staging register. A write to COEF_HI[e] writes the whole entry e,
+with the staging register as bits 31:0. A read of either half reads entry e. The tables and the coefficient
+memory are not initialized, and no reset changes them.
+
+An access to a table or to the coefficient memory waits while a load is outstanding, up to the load's coefficient
+edge, so a load reads the tables as they were at its strobe. A table write that reaches the table at or before a
+strobe's edge b is seen by that load, and a later one by the next load.
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released in step with its clock. No port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it does
+   * - ``rst_tx_n``
+     - Every register takes its reset value, so all chains are disabled and their lanes send zero words. Any load is
+       dropped, and strobes are ignored during the reset and at the first four edges after it. The stream ends and
+       the FIFO is flushed on both sides, and ``in_ready`` stays low until both sides are out of reset. The tables and
+       the coefficient memory keep their contents. A register access that clk_tx performed before the reset completes
+       on the port with its normal ``cfg_ack`` and read data, and the register write it made is then undone by the
+       reset (a table or coefficient write stays). Any other access waits and is performed after the reset.
+   * - ``rst_bb_n``
+     - The ingress registers and the write side are reset, ``in_ready`` is low, and the FIFO is flushed. The clk_tx
+       side sees the flush, the stream ends, and every enabled chain restarts its history and sends zero words
+       until a new stream starts. Registers, the radio state and the enables keep their values.
+   * - ``rst_cfg_n``
+     - The port side of the register interface is reset and ``cfg_ack`` is low. An access that had reached clk_tx
+       is performed there, and the handshake is closed internally. A request raised at the first clk_cfg edge after
+       the reset ends is performed once, after that. Registers and everything on clk_tx and clk_bb keep running.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - table or coefficient access during a load
+     - the access waits until the load's coefficient edge
+   * - table write and strobe at about the same time
+     - order is free: the load sees the write or the next load does; an entry is never seen half written
+   * - two strobes 1 to 12 cycles apart
+     - the second queues or supersedes by the rule under Strobes close together
+   * - write to ENABLE, FREQ or BEAMc and a strobe
+     - order is free: the load applies the value if the write has reached clk_tx by the apply edge
+   * - FIFO full
+     - ``in_ready`` is low and no beat is lost or taken twice
+   * - FIFO empty while running
+     - a zero pair for each empty slot, counted in UNDERFLOW_COUNT
+   * - enable and disable while other chains run
+     - the other chains are not disturbed; the changed chain follows Enables
+   * - register access and ``rst_tx_n``
+     - as in the reset table: completed if performed before the reset, else performed after it
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1, every clock gate is open, each clock runs at 100 MHz and the resets are held
+inactive. Scan chain n shifts from ``scan_in[n]`` to ``scan_out[n]``. Each chain holds flip-flops of one clock only,
+at most 400 of them. The scan flip-flops have an inverting output, so a chain with an odd number of flip-flops
+delivers the complement of what was shifted in. In functional mode ``scan_out`` carries the last flip-flop of each
+chain, and its value is not specified.
