@@ -104,7 +104,8 @@ with r(q+1) = r(q) + 2, and let its pair be P(q) = (p0, p1), p0 the earlier samp
 History restart
 ~~~~~~~~~~~~~~~
 
-A chain's history restarts at the first slot after its enable is applied, at the first slot of a stream (r0), and
+A chain's history restarts at the first slot after its enable is applied from low to high, at the first slot of
+a stream (r0), and
 at the first slot after a stream ends. At a restart all earlier pairs count as zero, the held sample, the FIR
 history, the modulator state and the previous carrier word are zero, and the lane word is zero from the restart's
 trigger (the enable's apply edge plus one, or the slot's read edge plus one) up to the first lane word of the
@@ -246,9 +247,11 @@ Enables
 -------
 
 ENABLE holds the pending chain enables. A load applies them at its apply edge. A chain whose enable is applied high
-has its regional clock running, restarts its history at the next slot, and takes the applied coarse and fine
+has its regional clock running and takes the applied coarse and fine
 settings and coefficients from the shared unit, so a chain enabled later never sends an older radio state than
-the others. A chain whose enable is applied low stops its clock and sends zero words. The shared clock runs while a
+the others. A chain whose enable changes from low to high restarts its history at the next slot, and a load that
+leaves an enable high does not restart it. A chain whose enable is applied low stops its clock and sends zero
+words. The shared clock runs while a
 chain is enabled, a stream runs, a load or a register access is in progress, or a reset is active.
 
 Register port
@@ -294,7 +297,7 @@ is dropped, and both are acknowledged. Fields not listed read as zero.
      - RW
      - 8
      - [5:0] beats in the FIFO that start a stream
-   * - 0x0010 + 4c
+   * - ``0x0010 + 4*c``
      - BEAMc
      - RW
      - 0
@@ -320,22 +323,22 @@ is dropped, and both are acknowledged. Fields not listed read as zero.
      - RO
      - 0
      - [15:0] zero pairs inserted while running, saturating at 0xFFFF; any write clears it
-   * - 0x0030 + 4c
+   * - ``0x0030 + 4*c``
      - BEAM_APPLIEDc
      - RO
      - 0
      - [16:0] applied beam offset of chain c
-   * - 0x1000 + 0x100c + 4i
+   * - ``0x1000 + 0x100*c + 4*i``
      - STATEc[i]
      - RW
      - none
      - [27:0] radio-state table of chain c, entry i (0 to 63)
-   * - 0x2000 + 8e
+   * - ``0x2000 + 8*e``
      - COEF_LO[e]
      - RW
      - none
      - [31:0] coefficient entry e, bits 31:0
-   * - 0x2004 + 8e
+   * - ``0x2004 + 8*e``
      - COEF_HI[e]
      - RW
      - none
@@ -352,8 +355,10 @@ strobe's edge b is seen by that load, and a later one by the next load.
 Resets
 ------
 
-Each domain's reset is asserted asynchronously and released in step with its clock. No port accepts a transfer
-while the logic behind it is in reset.
+Each domain's reset is asserted asynchronously and released in step with its clock. Its effect reaches the ports
+within four edges of the domain's clock after the reset input falls: lanes send zero words (clk_tx), ``in_ready``
+is low (clk_bb) and ``cfg_ack`` is low (clk_cfg). No port accepts a transfer while the logic behind it is in
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +375,9 @@ while the logic behind it is in reset.
    * - ``rst_bb_n``
      - The ingress registers and the write side are reset, ``in_ready`` is low, and the FIFO is flushed. The clk_tx
        side sees the flush, the stream ends, and every enabled chain restarts its history and sends zero words
-       until a new stream starts. Registers, the radio state and the enables keep their values.
+       until a new stream starts. Registers, the radio state and the enables keep their values. Lane words and the
+       underflow figures between the reset and the end of the stream are not specified, since the pointers and
+       the flush cross separately.
    * - ``rst_cfg_n``
      - The port side of the register interface is reset and ``cfg_ack`` is low. An access that had reached clk_tx
        is performed there, and the handshake is closed internally. A request raised at the first clk_cfg edge after

@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second
+time later from the same inputs. Each pass worked concrete cases through the plan by hand. The table keeps every
+fault that was shown with a failing case, the fix that the plan and the specification now carry, and the test or
+run that covers it. Bench runs are named by their plusargs (``pbg_tb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - R1
+     - serious
+     - The 42 um delay macros cannot be turned, and a chain band is about 34 um, so four stacked per arm need 84 um
+       of a 67 um arm.
+     - One row of four delay macros per arm, spanning both bands, each chain's pair facing across its own pin
+       channel.
+     - Floorplan check in CI (orientation, overlap, inside the L) and the placed picture in runs/.
+   * - R2
+     - serious
+     - Ungated flops clocked at the trunk tap sit 95 to 130 ps ahead of the gated flops they talk to, over the
+       80 ps skew limit.
+     - Every ungated flop on a branch whose delay equals a gate plus a regional subtree, regions equalized at SS
+       and FF after the tree, macro clock pins on the register trees.
+     - Own skew and insertion script at SS and FF after the tree and after routing.
+   * - R3
+     - serious
+     - Lane registers behind the far chain gates reach 335 to 365 ps of insertion and miss the 470 ps lane budget.
+     - All 128 lane registers on one ungated branch from the notch corner with four equal sub-branches, at most
+       290 ps at SS, LVT lane flops and port buffers.
+     - Sign-off lane output slack at SS and FF and the own lane-register skew script (25 ps).
+   * - R4
+     - serious
+     - Chain enables reset to off, so the gates pass no edge during reset and nothing behind them resets.
+     - Each domain's synchronized reset forces every gate of the domain open.
+     - ``test=poweron``, and the four-state simulation after reset.
+   * - R5
+     - serious
+     - A strobe applies while chain 2's gate is closed, so chain 2 keeps the old state once enabled.
+     - The applied state of every chain is held in the shared unit, and enables apply only at a load's apply edge,
+       together with the state.
+     - ``test=enable_late``
+   * - R6
+     - serious
+     - A strobe 8 cycles after another was ignored, although the memory could serve it in time.
+     - Loads queue one deep. A strobe queues when its reads can start by its edge 3, else it supersedes the latest
+       load, which never applies and sets STATUS.superseded.
+     - ``test=strobes``
+   * - R7
+     - moderate
+     - With one 64-bit entry per chain the coefficient width falls as taps rise, so FIR_TAPS does not drive size.
+     - 16-bit coefficients in a polyphase bank, ceil(FIR_TAPS/2) entries per fraction, FIR_TAPS 2 to 4.
+     - First synthesis count at each usable FIR_TAPS, recorded in runs/.
+   * - R8
+     - moderate
+     - A bounding-box die puts the notch inside the hand-off LEF, with lane pins under obstructions, and reads about
+       41% utilization.
+     - The die is the L where the tools accept one, else the hand-off LEF is still an L, and utilization is computed
+       over the L by the project's own script.
+     - LEF outline check and the own utilization script in CI.
+   * - R9
+     - moderate
+     - After a reset the delay is raised to 255 while only about 20 pairs were written, and stale or unknown data
+       enters the modulator loop.
+     - A count of pairs written since the last restart, saturating at 128; older reads give a zero pair.
+     - ``test=delay_raise``
+   * - R10
+     - moderate
+     - A clk_tx reset during a read clears ack and data on the edge where clk_cfg captures them.
+     - An access that clk_tx performed before its reset completes on the port and its register write is undone;
+       every other access waits.
+     - ``test=reset_access``
+   * - R11
+     - moderate
+     - About 65 mW in about 0.02 mm2 with feeds 50 um apart gives about 5.5% of drop.
+     - Feeds at bump-pad footprints on a 35 to 40 um pitch per rail, 1.6 to 2 um straps on M8 and M9, extra M6 and
+       M7 straps over the delay rows, the 3% split across layers.
+     - Sign-off ir at the workload's power with the bump pattern of integration.rst.
+   * - R12
+     - moderate
+     - With all settings switched at edge 12 the first new-offset read falls at 13 or 14.
+     - Coarse and fine switch at the apply edge (10), coefficients at 11; applied means the first new-offset read
+       and the first new-fine lane word by edge 12.
+     - ``test=strobes`` (both strobe parities against the read cadence)
+   * - S1
+     - serious
+     - The fine shift came after gating, so it delayed the envelope a second time and envelope and phase drifted
+       apart by up to a sample.
+     - The fine shift acts on the ungated carrier decisions, and the shifted word is then gated by the modulator
+       bits.
+     - ``test=limiter`` (fraction and fine shift set together) and every run's word-by-word comparison.
+   * - S2
+     - serious
+     - With zero envelope after a burst the modulator state ran away and wrapped, sending pulses during silence.
+     - Both modulator states are limited to -16384 to 16383 inside the one-cycle loop.
+     - ``test=limiter`` (burst, long silence, burst)
+   * - S3
+     - serious
+     - Strobes 7 or 8 cycles apart mixed two states, because one set of table outputs served two loads.
+     - Each load keeps its own held table outputs, and queue or supersede is decided from the read cycles left
+       before the deadline, not from a fixed spacing.
+     - ``test=strobes`` (pairs 1 to 12 apart and a steady spacing of 7)
+   * - S4
+     - moderate
+     - The reset synchronizer's asynchronously falling output fed synchronous reset logic and could corrupt a table
+       write or cut a clock pulse.
+     - The synchronizer output passes two further plain flops, and only that drives synchronous resets and gate
+       forcing, so both reset edges are timed.
+     - Sign-off timing of the reset paths and the crossing check.
+   * - S5
+     - moderate
+     - A clk_tx reset during the handshake cleared the acknowledge and repeated a write that was already reported
+       complete.
+     - The request synchronizer, acknowledge and read data are outside the clk_tx reset, the acknowledge falls only
+       once the synchronized request is low, and SRAM writes survive reset.
+     - ``test=reset_access``

@@ -1,0 +1,205 @@
+PBG implementation plan
+=======================
+
+PBG is the pulse bitstream generator of the small-cell radio SoC. It turns four streams of polar samples into four
+32-bit lane words per clk_tx cycle, one lane for each antenna chain, for the four-lane serializer that sits in the
+notch of the block. Each chain delays its samples by a coarse, a fractional and a fine amount, runs the envelope
+through an interpolating FIR and a delta-sigma modulator, and gates a locally synthesized carrier with the
+modulator bits. The block is one flat level in ASAP7 at 1.0 GHz, with 17 SRAM macros. What is seen at the ports and
+registers is specified in interface.rst; this document is the implementation plan with its floorplan, clocking and
+budgets.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (func)
+     - period (shift)
+     - setup / hold uncertainty
+   * - clk_tx
+     - serializer divider, at the notch's inner corner
+     - 1.0 ns
+     - 10 ns
+     - 30 / 8 ps
+   * - clk_bb
+     - front end, west edge
+     - 1.6 ns
+     - 10 ns
+     - 50 / 8 ps
+   * - clk_cfg
+     - SoC register bus, south edge
+     - 10 ns
+     - 10 ns
+     - 300 / 8 ps
+
+The three clocks are asynchronous to each other. Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and
+FF for hold, with 5% OCV derates early and late and 10% on the SRAM macros, whose only view is typical.
+
+Two modes are constrained. In ``func`` all clocks run at their rates and ``scan_en`` is 0. In ``shift`` ``scan_en``
+is 1, every clock runs at 100 MHz, the clock gates are open through their test enable, and the resets are held
+inactive.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+     - clock
+   * - ``u_chain0`` to ``u_chain3``
+     - ``pbg_chain``
+     - FIFO macro and its read register, coarse delay (two macros), FIR, modulator, carrier decisions, aligner, lane
+       register
+     - chain gate, lane register on clk_tx
+   * - ``u_common``
+     - ``pbg_common``
+     - register file, radio-state loader with the four state tables and the coefficient memory, coefficient
+       shadows, carrier accumulator, FIFO read control
+     - common gate
+   * - ``u_ingress``
+     - ``pbg_ingress``
+     - ingress port registers, parity, FIFO write pointer, ``in_ready``
+     - clk_bb
+   * - ``u_cfg``
+     - ``pbg_cfg_port``
+     - clk_cfg side of the register handshake
+     - clk_cfg
+   * - ``u_cg_chain0`` to ``u_cg_chain3``, ``u_cg_common``
+     - ``pbg_clock_gate``
+     - regional clock gates (ICG cells)
+     - clk_tx
+
+Latency budget
+--------------
+
+A pair of samples is read from the FIFO at a slot edge r. Its data is registered at r+1, written to the delay
+memories at r+2 and read back at r+3, and the pair leaves the coarse delay at r+5. Each sample then enters the FIR
+at its lane time minus 10, and the lane word of the first sample is registered at r+16, the second at r+17. The
+fixed latency from the FIFO read edge to the lane port is therefore 16 or 17 cycles plus the programmed delay,
+against the specification's 24. The seven spare cycles are left for repipelining. The phase path is padded to the
+envelope path, so the latency is equal for all chains by construction.
+
+Clock plan
+----------
+
+clk_tx enters at the notch's inner corner. A trunk of matched buffer stages runs from there as one shared spine as
+far as possible and splits to five tap points, one for each regional gate (``u_cg_chain0`` to ``u_cg_chain3`` and
+``u_cg_common``). The gate clock pins are balanced within 20 ps by matched stage counts and wire lengths. The tree
+builder builds each region below its gate, and each region's gate-to-leaf delay is then equalized at SS and FF by
+buffers placed right after the gate.
+
+The skew budget is 20 ps between gates, 20 ps between regions, 10 ps within a region and 30 ps of derate on the
+branches that are not shared, which is the specification's 80 ps. Insertion delay stays under 350 ps.
+
+The ungated clk_tx flops are the 128 lane registers and the lane blanking counters, the chain and common enable
+flops, the radio-strobe port registers, the clk_tx side of the register-port synchronizers and the reset
+synchronizer flops. They are about 2% of the clk_tx flops, inside the 5% that the specification allows. Each is
+clocked through a branch whose delay equals a gate plus a regional subtree, so that all clk_tx sinks share one
+insertion window. The 128 lane registers hang on one ungated branch that leaves the trunk at the notch corner and
+splits into four equal sub-branches, which keeps them within 25 ps of each other.
+
+Each gate's enable flop is a leaf-level flop beside its gate. A chain's enable flop holds the applied enable, so the
+gate opens for the edge after the apply edge. The common enable flop also samples ``radio_strobe``, so the common
+region is clocked at the edge after a strobe, when the state tables are read. A synchronized reset forces every
+gate of its domain open, so the synchronous reset reaches the flops behind a disabled chain's gate.
+
+Lane output budget
+~~~~~~~~~~~~~~~~~~
+
+Lanes are timed against the clock pin with 500 ps of output delay, so the clock insertion, the clock-to-output of
+the lane register and the port buffer share the rest of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1000
+   * - output delay
+     - -500
+   * - setup uncertainty
+     - -30
+   * - available
+     - 470
+   * - lane branch insertion (plan)
+     - 290
+   * - clock to output, SDFHx1 at SS
+     - 97
+   * - port buffer
+     - 45
+   * - sum, with 5% late derate
+     - 454
+
+This leaves about 16 ps, so the lane branch is kept at or below 290 ps at SS with LVT flops and port buffers. Hold
+at the serializer (20 ps) is met by the clock-to-output alone.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box of W by H with W = 1.4 H, with the northeast 0.4 W by 0.5 H cut out for the
+PLL and serializer. The L's area is 0.8 W H. Utilization is the area of cells and macros over the L's core area, 53%
+at the start, so
+
+  0.8 W H = (cell area + macro area) / 0.53, and H = sqrt(0.8 W H / (0.8 x 1.4)).
+
+The macros take 4,553 um2 (4 x 234 for the FIFOs, 4 x 351 and 4 x 375 for the delay memories, 4 x 88 for the state
+tables and 361 for the coefficient memory).
+
+- The north arm, 0.6 W by 0.5 H, holds chains 0 and 1 as two bands from the west edge to the notch's
+  west-facing edge, where lanes 0 and 1 leave. The south arm holds chains 2 and 3 from the west edge to under the
+  notch, where lanes 2 and 3 leave through the notch's south-facing edge. Under the notch the two chains split by x,
+  chain 2 nearer the corner.
+- The west edge holds the ingress pins and the clk_bb ingress registers. The FIFO macros (28 um tall) stand next
+  to them, two stacked in each arm, each beside its chain's pins.
+- The delay macros are 42 um tall, taller than a band, and cannot be turned on this kit's tracks. Each arm has one
+  row of its four delay macros side by side, spanning both of its bands, with each chain's pair facing across its
+  own pin channel.
+- u_common sits below the notch along the south edge, beside the register-port and radio-state pins, with the five
+  table macros. The carrier accumulator is placed near the inner corner, the point nearest to all four carrier
+  units.
+- Signals route on M1 to M7. M8 and M9 carry only power.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 rails, straps on M2 to M7 where needed, and a mesh on M8 and M9. Every macro gets a macro grid
+to its M4 pins, with extra M6 and M7 straps over the delay-macro rows. For IR analysis the macros draw 3 mW per
+delay memory, 2 mW per FIFO and 1 mW per table memory, 37 mW in all, and the logic and clock add about 25 to 30 mW.
+That is over 3 W/mm2, so the grid is fed at the footprints of bump pads on a 35 to 40 um pitch for each rail
+(integration.rst), never along whole straps. The 3% limit is split as 1.5% on M8 and M9, 1% on M2 to M7 and 0.5% in
+the rails.
+
+Scan
+----
+
+Flip-flops are swapped for SDFH scan flops after the floorplan and stitched by location after global placement,
+into at most 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``) of at most 400 flops, each of one clock and, where
+possible, one gate region. The synchronizer and reset-synchronizer flops stay out of the chains. SDFH has only an
+inverting output, so a chain inverts, and the shift test expects that.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan estimate (cells, FIR_TAPS = 4)
+   * - FIR, four chains
+     - 16,000
+   * - modulator, carrier, aligner, coarse delay, four chains
+     - 16,000
+   * - common, ingress and register port
+     - 4,000 to 6,000
+
+The radio-state load reads 4 x ceil(FIR_TAPS/2) coefficient entries and must apply within 12 cycles, so FIR_TAPS
+is 2, 3 or 4. It is set from the first synthesis count, as near to the planned 50,000 instances as these allow.
+SLVT stays at most 28% of cells, so synthesis starts from LVT and RVT.
