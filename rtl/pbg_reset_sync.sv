@@ -1,0 +1,31 @@
+// Reset synchronizer with asynchronous assertion and two plain hold stages.
+module pbg_reset_sync (
+  input  logic clk,
+  input  logic rst_n,  // asynchronous, active low
+  output logic rst     // synchronous, active high
+);
+
+  logic       meta_q;
+  logic       sync_q;
+  logic [1:0] hold_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_q <= 1'b0;
+      sync_q <= 1'b0;
+    end else begin
+      meta_q <= 1'b1;
+      sync_q <= meta_q;
+    end
+  end
+
+  // The hold stages have no asynchronous reset, so that both edges of the
+  // reset they drive are timed as ordinary paths.
+  always_ff @(posedge clk) begin
+    hold_q[0] <= ~sync_q;
+    hold_q[1] <= hold_q[0];
+  end
+
+  assign rst = hold_q[1];
+
+endmodule
