@@ -1,0 +1,89 @@
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+ifndef OPENROAD_EXE
+-include $(PROJECT_DIR)/tools/tools.mk
+endif
+
+FLOW_BUILD   ?= $(PROJECT_DIR)/build/flow
+FLOW_NETLIST ?= $(PROJECT_DIR)/build/synth/pbg.v
+FLOW_SDC     ?= $(PROJECT_DIR)/constraints/pbg_func.sdc
+FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/pbg/base
+FLOW_LOGS     = $(FLOW_BUILD)/logs/asap7/pbg/base
+
+# Q flops have no scan twin, and clock gates stay as instantiated. The
+# platform's own list is replaced on the command line, so it is repeated.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDFL* ICG*
+
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) \
+	FLOW_DIR=$(FLOW_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+	FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+	OPENROAD_EXE=$(OPENROAD_EXE) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+
+FLOOR_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/config.mk \
+	$(addprefix $(FLOW_DIR)/,floorplan.tcl scan.tcl scan_swap.tcl plan.tcl pins.tcl macros.tcl pdn.tcl grid_check.tcl)
+PLACE_INPUTS = $(FLOW_DIR)/config.mk \
+	$(FLOW_SDC) $(addprefix $(FLOW_DIR)/,plan.tcl scan.tcl anchors.tcl scan_stitch.tcl constraints.tcl \
+	global_place_post.tcl place_report.tcl)
+
+.PHONY: floorplan global_place place floorplan-check place-image flow-tool flow-inputs
+
+flow-tool:
+	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set: tools/tools.mk is missing"; exit 1; }
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+
+# A stage's input list is rewritten only when the content of an input
+# changes, so make reruns a stage on content, not on dates.
+$(FLOW_BUILD)/%.inputs: flow-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(if $(filter floorplan,$*),$(FLOOR_INPUTS),$(PLACE_INPUTS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+flow-inputs:
+
+# FLOORPLAN
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.inputs | flow-tool
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) NUM_CORES=4 do-1_synth
+	@! grep -E 'STA-[0-9]+\].* not found' $(FLOW_LOGS)/1_synth.log || \
+	  { echo "The constraints name objects that the netlist lacks"; exit 1; }
+	$(FLOW_MAKE) NUM_CORES=4 do-floorplan
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+
+# PLACEMENT
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.inputs | flow-tool
+	$(FLOW_MAKE) NUM_CORES=8 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_MAKE) NUM_CORES=8 do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+global_place: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/3_3_place_gp.v
+place: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v
+
+# DEF and netlist of a stage, for the checks, sign-off's early run and
+# equivalence
+$(FLOW_RESULTS)/%.def $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb | flow-tool
+	FLOW_ODB=$< FLOW_DEF=$(FLOW_RESULTS)/$*.def FLOW_VERILOG=$(FLOW_RESULTS)/$*.v \
+	$(OPENROAD_EXE) -exit -no_init -threads 4 $(FLOW_DIR)/write_views.tcl > $(FLOW_LOGS)/$*_views.log 2>&1
+
+# CHECKS AND PICTURE
+floorplan-check: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --config $(FLOW_DIR)/config.mk \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --floorplan $(FLOW_RESULTS)/2_floorplan.def \
+	  $(FLOW_RESULTS)/3_place.def
+
+place-image: $(FLOW_BUILD)/pbg_placed.png $(FLOW_BUILD)/pbg_congestion.png
+
+FLOW_IMAGE = FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_LEFS="$(FLOW_HOME)/platforms/asap7/lef" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit -threads 4 $(FLOW_DIR)/image.tcl > $(@:.png=.log) 2>&1
+
+$(FLOW_BUILD)/pbg_placed.png: $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/image.tcl
+	$(FLOW_IMAGE)
+
+# Estimated routing congestion of the placed cells
+$(FLOW_BUILD)/pbg_congestion.png: $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/image.tcl
+	FLOW_HEAT_MAP="Estimated Congestion (RUDY)" $(FLOW_IMAGE)
