@@ -163,8 +163,12 @@ tables and 361 for the coefficient memory).
   row of its four delay macros side by side, spanning both of its bands, with each chain's pair facing across its
   own pin channel.
 - u_common sits below the notch along the south edge, beside the register-port and radio-state pins, with the five
-  table macros. The carrier accumulator is placed near the inner corner, the point nearest to all four carrier
-  units.
+  table macros. The carrier accumulator is left to the placer: pinned at the inner corner it pulled chain 1's FIR
+  under the notch and cost 23 ps (run place-1). The placer puts it, with the four carrier units, just under the
+  notch.
+- Flat synthesis keeps module names only on flops, so a fence per chain would keep the chain's own logic out of its
+  region. Each chain is instead guided by its fixed macros, its lane registers (fixed during global placement) and
+  its clock gate, and settles around its own pair of delay macros.
 - Signals route on M1 to M7. M8 and M9 carry only power.
 
 Power grid and IR drop
@@ -201,5 +205,9 @@ Size
      - 4,000 to 6,000
 
 The radio-state load reads 4 x ceil(FIR_TAPS/2) coefficient entries and must apply within 12 cycles, so FIR_TAPS
-is 2, 3 or 4. It is set from the first synthesis count, as near to the planned 50,000 instances as these allow.
-SLVT stays at most 28% of cells, so synthesis starts from LVT and RVT.
+is 2, 3 or 4. The first synthesis counted 27,037, 32,788 and 38,150 cells for 2, 3 and 4 taps (run synth-taps in
+runs/), so FIR_TAPS is 4. Each tap costs about 5,400 cells over the four chains. Even 4 taps stay below the first
+estimate of 50,000 instances, so the planned size is corrected to the synthesized 38,150 cells, which scan, clock
+trees, hold buffers and taps enlarge in layout. Nothing is added to reach a size.
+
+SLVT stays at most 28% of cells, so synthesis starts from LVT and RVT. The first netlist has 3.5% SLVT.

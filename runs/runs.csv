@@ -1,0 +1,5 @@
+run,date,commit,stage,fir_taps,wns_setup_ss_ps,tns_setup_ss_ps,worst_hold_ps,overflow,drc,cells,cell_area_um2,utilization_l_pct,note
+synth-taps2,2026-12-21,41f10de,synthesis,2,-76.7,,,,,27037,4188.8,,trial count; synthesis estimate of slack
+synth-taps3,2026-12-21,41f10de,synthesis,3,-73.1,,,,,32788,5069.5,,trial count; synthesis estimate of slack
+synth-taps4,2026-12-21,41f10de,synthesis,4,-72.0,-11500.6,,,,38150,5926.3,,chosen: nearest to the planned 50000
+place-1,2026-12-21,d6d1dc5,detailed placement,4,-7.4,-22.1,,0,,,,54.45,L die; 32 scan chains; trial global route without overflow
