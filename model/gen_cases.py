@@ -576,7 +576,7 @@ def run_strobes():
     s.pending(0xF, 0x05555555, beams(rng))
     s.strobe_now(1)
     s.begin_stream()
-    s.feed(random_beats(rng, 4000))
+    s.feed(random_beats(rng, 4800))
     s.lock()
 
     # lone strobes at both slot parities
@@ -598,6 +598,24 @@ def run_strobes():
         s.quiet()
         status = s.read(ADDR_STATUS)
         assert bool(status & STATUS_SUPERSEDED) == (gap < 7)
+        if status & STATUS_SUPERSEDED:
+            s.write(ADDR_STATUS, STATUS_SUPERSEDED)
+        s.read(ADDR_APPLIED)
+
+    # three strobes near the queue boundary, and each load's apply edge after the first (None when superseded)
+    triples = {(7, 8): (10, None, 18), (7, 9): (10, None, 19), (7, 10): (10, None, 20), (7, 15): (10, 18, 26),
+               (8, 9): (10, None, 19), (6, 13): (None, 16, 24), (6, 12): (None, None, 22), (1, 2): (None, None, 12)}
+    for number, (offsets, applies) in enumerate(triples.items()):
+        line = s.cursor + 20 + number % 2
+        indices = (10 + number % 6, 11 + number % 5, 12 + number % 4)
+        loads = []
+        for offset, index in zip((0,) + offsets, indices):
+            s.strobe(index, line + offset)
+            loads.append(s.block.loads[-1])
+        assert tuple(None if load.superseded else load.apply_edge - line for load in loads) == applies
+        s.quiet()
+        status = s.read(ADDR_STATUS)
+        assert bool(status & STATUS_SUPERSEDED) == (None in applies)
         if status & STATUS_SUPERSEDED:
             s.write(ADDR_STATUS, STATUS_SUPERSEDED)
         s.read(ADDR_APPLIED)
