@@ -1,0 +1,103 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/tools.mk
+-include tools/checks.mk
+-include flow/flow.mk
+
+# SOURCES
+# design.json lists the RTL and the testbench. Words of one testbench run are joined by commas here.
+design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(value if isinstance(value, str) else " ".join(value))')
+RTL := $(call design,["files"])
+BENCH := $(call design,["bench"]["files"])
+BENCH_TOP := $(call design,["bench"]["top"])
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+MACROS := fakeregfile_64x64 fakeram7_256x32 fakeram7_256x34 fakeram7_64x28 fakeram7_128x64
+MACRO_MODELS := $(MACROS:%=macros/%.v)
+LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+EQUIV_LIBS := $(sort $(wildcard $(foreach vt,LVT RVT SLVT,$(LIBERTY)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+	$(MACROS:%=$(LIBERTY)/%.lib)
+
+# STAGES
+# A stage runs again only when the content of its inputs or its command differs from the last run's,
+# whose hash is kept beside the outputs. Arguments: stamp, inputs, outputs, command.
+define stage
+@mkdir -p $(dir $(1))
+@hash=$$( { printf '%s\n' '$(subst ','"'"',$(4))'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+if [[ -f $(1) && "$$(cat $(1))" == "$$hash" ]] && ls $(3) > /dev/null 2>&1; then \
+	echo "$(1): inputs unchanged"; \
+else \
+	rm -f $(1); \
+	echo "$(1): running"; \
+	( $(4) ); \
+	echo "$$hash" > $(1); \
+fi
+endef
+
+# SYNTHESIS
+# A trial FIR_TAPS is set on the top's parameter and goes to a folder of its own.
+ifneq ($(FIR_TAPS),)
+SYNTH_DIR ?= build/synth/taps$(FIR_TAPS)
+else
+SYNTH_DIR ?= build/synth
+endif
+
+synth:
+	$(call stage,$(SYNTH_DIR)/pbg.v.hash,$(RTL) $(SYNTH_INPUTS),$(SYNTH_DIR)/pbg.v,mkdir -p $(SYNTH_DIR) && $(call synthesize,$(SYNTH_DIR),$(FIR_TAPS)))
+	@cat $(SYNTH_DIR)/pbg.summary
+
+# EQUIVALENCE
+# The placed netlist against the RTL. The flow's include gives the folder of its results.
+PLACED_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+equivalence: place
+	$(call stage,$(EQUIV_DIR).hash,$(PLACED_NETLIST) $(RTL) $(EQUIV_INPUTS),$(EQUIV_RESULT),$(call check_equivalence,$(PLACED_NETLIST)))
+
+# CHECKS
+SIGNOFF_CORES := 4
+
+early: place
+	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) --early $(PLACED_DEF)
+
+bench:
+	@mkdir -p build/bench
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+		words="$${run//,/ }"; \
+		log=build/bench/$$(tr -c 'A-Za-z0-9_\n' _ <<< "$${run//+/}").log; \
+		if $(call simulate,$(BENCH_TOP),$(RTL) $(MACRO_MODELS) $(BENCH),$(CELL_MODELS),$$words +period_ns=1.0,$$log) \
+			&& grep -q "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+			echo "pass $$words"; \
+		else \
+			echo "FAIL $$words ($$log)"; \
+			failed=1; \
+		fi; \
+	done; \
+	[[ -z "$$failed" ]]
+
+check: floorplan-check scan-shift xcheck slvt
+
+signoff: synth route equivalence check clock-targets
+	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES)
+
+# CONTINUOUS INTEGRATION
+ci:
+	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) floorplan-check
+
+help:
+	@echo "Targets: synth, floorplan, place, equivalence, early, bench, check, signoff, ci"
+	@echo "A trial synthesis: make synth FIR_TAPS=3"
+
+.PHONY: synth equivalence early bench check signoff ci help

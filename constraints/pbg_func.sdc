@@ -1,0 +1,125 @@
+# CLOCKS
+create_clock -name clk_tx -period 1000 [get_ports clk_tx]
+create_clock -name clk_bb -period 1600 [get_ports clk_bb]
+create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 30 [get_clocks clk_tx]
+set_clock_uncertainty -setup 50 [get_clocks clk_bb]
+set_clock_uncertainty -setup 300 [get_clocks clk_cfg]
+set_clock_uncertainty -hold 8 [get_clocks {clk_tx clk_bb clk_cfg}]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The memories have a typical view only, so their delays get twice the derate.
+set memories [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32 */fakeram7_256x34 */fakeram7_64x28 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# SCAN ENABLE
+# Sign-off holds scan enable low in this mode. The flow leaves it free, so that shift paths get their
+# hold repair from the same constraints.
+if {[info exists ::HOLD_SCAN_ENABLE]} {
+    set_case_analysis 0 [get_ports scan_en] ;# functional mode, scan shift is off
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PORT CLOCKS
+# Port budgets count from the mean clock arrival at the registers. Every clock is measured, and the
+# clock of every scan port found, before any delay is set, since each delay sends the timer back to work.
+set outside {}
+foreach clock {clk_tx clk_bb clk_cfg} {
+    dict set outside $clock [at_mean_arrival $clock]
+}
+
+# Each chain holds flops of one clock, so each scan port is timed on the clock of the flop at its end of
+# the chain, found in the netlist. Before the chains are stitched no port reaches a flop.
+proc scan_port_clock {port} {
+    if {[get_property $port direction] eq "input"} {
+        set ends [get_fanout -from $port -endpoints_only -flat]
+    } else {
+        set ends [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach end $ends {
+        foreach pin [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock"] {
+            foreach clock [get_property $pin clocks] {
+                return [get_name $clock]
+            }
+        }
+    }
+    return ""
+}
+
+set scan_ports {}
+foreach port [get_ports {scan_in* scan_out*}] {
+    set clock [scan_port_clock $port]
+    if {$clock ne ""} {
+        dict lappend scan_ports $clock $port
+    }
+}
+
+# RESETS
+# Each reset asserts at once at its reset synchronizer and is released in step with the clock there.
+set resets [get_ports {rst_tx_n rst_bb_n rst_cfg_n}]
+set_max_delay 1000 -ignore_clock_latency -from $resets ;# asynchronous assertion, bounded like a crossing
+set_false_path -hold -from $resets ;# the release is retimed by the synchronizer, so no hold relation to the port
+
+# LANES
+# The serializer times the lanes against the clk_tx pin.
+set lanes [get_ports {lane0_data* lane1_data* lane2_data* lane3_data*}]
+set_output_delay -clock clk_tx -max 500 $lanes
+set_output_delay -clock clk_tx -min -20 $lanes
+
+# RADIO STATE
+set_input_delay {*}[dict get $outside clk_tx] -max 500 [get_ports {radio_state* radio_strobe}]
+set_input_delay {*}[dict get $outside clk_tx] -min 0 [get_ports {radio_state* radio_strobe}]
+
+# INGRESS
+set_input_delay {*}[dict get $outside clk_bb] -max 720 [get_ports {in_valid in_data*}]
+set_input_delay {*}[dict get $outside clk_bb] -min 0 [get_ports {in_valid in_data*}]
+set_output_delay {*}[dict get $outside clk_bb] -max 720 [get_ports in_ready]
+set_output_delay {*}[dict get $outside clk_bb] -min 0 [get_ports in_ready]
+
+# The Gray pointers and the flush and reset levels between clk_bb and clk_tx end in two-flop
+# synchronizers. Each path is bounded to one clk_tx period, so that pointer bits stay less than a
+# period apart, and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_bb] -to [get_clocks clk_tx] ;# write pointer and flush into synchronizers
+set_false_path -hold -from [get_clocks clk_bb] -to [get_clocks clk_tx] ;# asynchronous clocks have no hold relation
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_bb] ;# read pointer and reset level into synchronizers
+set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_bb] ;# asynchronous clocks have no hold relation
+
+# REGISTER PORT
+set_input_delay {*}[dict get $outside clk_cfg] -max 5000 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}[dict get $outside clk_cfg] -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_output_delay {*}[dict get $outside clk_cfg] -max 5000 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}[dict get $outside clk_cfg] -min 0 [get_ports {cfg_ack cfg_rdata*}]
+
+# The handshake levels end in two-flop synchronizers, and the access and read data are held stable
+# until the other side has seen the synchronized level. Each path is bounded to one clk_tx period and
+# has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_tx] ;# request level and the held access
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_tx] ;# asynchronous clocks have no hold relation
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_cfg] ;# acknowledge level and the held read data
+set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_cfg] ;# asynchronous clocks have no hold relation
+
+# SCAN
+# Scan enable reaches every clock gate and, once the chains are stitched, every scan flop.
+set_input_delay {*}[dict get $outside clk_tx] -max 500 [get_ports scan_en]
+set_input_delay {*}[dict get $outside clk_tx] -min 0 [get_ports scan_en]
+
+# Each chain holds flops of one clock, and its ports take half of that clock's period.
+dict for {clock ports} $scan_ports {
+    set half [expr {[get_property [get_clocks $clock] period] / 2}]
+    foreach port $ports {
+        set way [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+        set_${way}_delay {*}[dict get $outside $clock] -max $half $port
+        set_${way}_delay {*}[dict get $outside $clock] -min 0 $port
+    }
+}

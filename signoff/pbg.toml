@@ -1,0 +1,94 @@
+include = "signoff/pbg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/pbg.v"
+def = "build/flow/results/asap7/pbg/base/6_final.def"
+gds = "build/flow/results/asap7/pbg/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pbg_func.sdc"]
+vars = { HOLD_SCAN_ENABLE = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbg_shift.sdc"]
+
+# MEMORIES
+# The kit's views serve for layout and timing. Its models are missing or have other ports, so the
+# project's own stand in.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["macros/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.write_gray_q*", "u_ingress.flush_q"]
+reason = "Gray write pointer and the write side's flush level, into clk_tx"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_common.u_read_ctrl.read_gray_q*", "u_rst_tx.hold_q[1]"]
+reason = "Gray read pointer and the clk_tx reset level, into clk_bb"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.request_q"]
+reason = "register request level of the four-phase handshake, into clk_tx"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_common.u_regs.acknowledge_q"]
+reason = "register acknowledge level of the four-phase handshake, into clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.write_q", "u_cfg.address_q*", "u_cfg.data_q*"]
+reason = "the access is held while the request is high and captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_common.u_regs.read_data_q*"]
+reason = "read data is held while the acknowledge is high and captured once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_tx_n", "rst_bb_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each domain's reset asserts at once and is released through its reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_tx_n", "rst_bb_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "the tester holds the resets inactive while it shifts"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# POWER
+[power]
+workload = "test=workload"
