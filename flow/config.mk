@@ -63,3 +63,22 @@ export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/constraints.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_report.tcl
 export SCAN_CHAIN_FILE               = $(FLOW_BUILD)/scan_chains.txt
+
+# CLOCK TREE
+# The stage's own repair would run before the regions are balanced, so it is
+# skipped, and the hook after the tree repairs at both corners.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 5
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+
+# FINAL
+# The drop is analysed at the bump pads in the final report's hook, not at
+# the platform's default sources.
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export PWR_NETS_VOLTAGES     =
+export GND_NETS_VOLTAGES     =

@@ -21,13 +21,18 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefi
 	FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	OPENROAD_EXE=$(OPENROAD_EXE) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
-FLOOR_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/config.mk \
+floorplan_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/config.mk \
 	$(addprefix $(FLOW_DIR)/,floorplan.tcl scan.tcl scan_swap.tcl plan.tcl pins.tcl macros.tcl pdn.tcl grid_check.tcl)
-PLACE_INPUTS = $(FLOW_DIR)/config.mk \
+place_INPUTS = $(FLOW_DIR)/config.mk \
 	$(FLOW_SDC) $(addprefix $(FLOW_DIR)/,plan.tcl scan.tcl anchors.tcl scan_stitch.tcl constraints.tcl \
 	global_place_post.tcl place_report.tcl)
+cts_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_SDC) \
+	$(addprefix $(FLOW_DIR)/,plan.tcl clock.tcl clock_trunk.tcl clock_balance.tcl stage_report.tcl ports.tcl)
+route_INPUTS = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_DIR)/,plan.tcl clock.tcl stage_report.tcl route_report.tcl)
+final_INPUTS = $(FLOW_DIR)/config.mk \
+	$(addprefix $(FLOW_DIR)/,plan.tcl clock.tcl stage_report.tcl bumps.tcl final_setup.tcl final_report.tcl)
 
-.PHONY: floorplan global_place place floorplan-check place-image flow-tool flow-inputs
+.PHONY: floorplan global_place place cts route final floorplan-check place-image route-image flow-tool flow-inputs
 
 flow-tool:
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set: tools/tools.mk is missing"; exit 1; }
@@ -37,7 +42,7 @@ flow-tool:
 # changes, so make reruns a stage on content, not on dates.
 $(FLOW_BUILD)/%.inputs: flow-inputs
 	@mkdir -p $(@D)
-	@sha256sum $(if $(filter floorplan,$*),$(FLOOR_INPUTS),$(PLACE_INPUTS)) > $@.new
+	@sha256sum $($*_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 flow-inputs:
@@ -64,6 +69,25 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 global_place: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/3_3_place_gp.v
 place: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v
 
+# CLOCK TREE
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/cts.inputs | flow-tool
+	$(FLOW_MAKE) NUM_CORES=8 do-4_1_cts do-4_cts
+
+cts: $(FLOW_RESULTS)/4_cts.def
+
+# ROUTING
+# Global routing, its repair, detailed routing and filler cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/route.inputs | flow-tool
+	$(FLOW_MAKE) NUM_CORES=8 do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(FLOW_RESULTS)/5_route.def
+
+# FINAL DEF, NETLIST, PARASITICS AND GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/final.inputs | flow-tool
+	$(FLOW_MAKE) NUM_CORES=8 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+final: $(FLOW_RESULTS)/6_final.gds
+
 # DEF and netlist of a stage, for the checks, sign-off's early run and
 # equivalence
 $(FLOW_RESULTS)/%.def $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb | flow-tool
@@ -77,6 +101,7 @@ floorplan-check: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
 	  $(FLOW_RESULTS)/3_place.def
 
 place-image: $(FLOW_BUILD)/pbg_placed.png $(FLOW_BUILD)/pbg_congestion.png
+route-image: $(FLOW_BUILD)/pbg_routed.png
 
 FLOW_IMAGE = FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_LEFS="$(FLOW_HOME)/platforms/asap7/lef" QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit -threads 4 $(FLOW_DIR)/image.tcl > $(@:.png=.log) 2>&1
@@ -87,3 +112,8 @@ $(FLOW_BUILD)/pbg_placed.png: $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/image.tcl
 # Estimated routing congestion of the placed cells
 $(FLOW_BUILD)/pbg_congestion.png: $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/image.tcl
 	FLOW_HEAT_MAP="Estimated Congestion (RUDY)" $(FLOW_IMAGE)
+
+# Signal wires of the routed block, without the supply mesh
+$(FLOW_BUILD)/pbg_routed.png: $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/image.tcl
+	FLOW_WIRES=1 FLOW_IMAGE_WIDTH=600 FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$@ FLOW_LEFS="$(FLOW_HOME)/platforms/asap7/lef" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 4 $(FLOW_DIR)/image.tcl > $(@:.png=.log) 2>&1

@@ -84,7 +84,9 @@ set x [expr {$notch_x + ($width - $margin - $notch_x - $span) / 2.0}]
 set y [plan_snap [expr {$margin + $::plan_strip}] 0.048]
 place_block $coefficients $x $y MY
 set x [expr {$x + $coefficient_width + $::plan_pin_channel}]
+# The tables' M4 obstructions are wide metal, which needs 72 nm, so they
+# stand two M4 tracks apart.
 foreach table $tables {
   place_block $table $x $y R0
-  set y [expr {$y + ceil($table_height / 0.048) * 0.048 + 0.048}]
+  set y [expr {$y + ceil($table_height / 0.048) * 0.048 + 0.096}]
 }

@@ -7,14 +7,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, straps on M5 to M7, and a mesh of 1.6 um straps on M8
 # and 2 um straps on M9, whose straps are the block's supply pins. Cut pitches
-# from M6 up keep the via arrays inside the V6 to V8 spacing rules.
+# from M6 up keep the via arrays inside the V6 to V8 spacing rules. The M5 to
+# M8 straps stand twice as dense as the M9 pitch needs, because M5, M8, M6
+# and M7, in that order, held most of the drop from the bump pads.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 18.72 -offset 3.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 9.36 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 18.72 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,0 +1,56 @@
+Integration notes
+=================
+
+Supply bumps
+------------
+
+PBG draws about 65 mW in about 0.02 mm2, so its grid must be fed at bump pads right above it, never along the
+whole length of its top straps. The block's supply pins are its M9 straps (vertical, 2 um wide, VDD and VSS
+pairs every 18.72 um). The SoC must place a bump pad over the block at each position below, on the net given.
+The static drop inside the block is analysed from these pads, so a pad that is missing or moved invalidates
+that analysis.
+
+Each rail has a pad on every second one of its M9 straps, 37.44 um apart in x, in rows 17.5 um apart that
+alternate VDD and VSS. Each rail therefore has a pad every 37.44 by 35 um. Every pad is a 14 um square
+centred on its strap. Pads whose square would leave the block's outline or enter the notch are left out,
+which leaves 16 pads on each rail. Positions are in um from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row y
+     - net
+     - pad centres x
+   * - 8.40
+     - VDD
+     - 22.80, 60.24, 97.68, 135.12, 172.56
+   * - 25.90
+     - VSS
+     - 8.08, 45.52, 82.96, 120.40, 157.84
+   * - 43.40
+     - VDD
+     - 22.80, 60.24, 97.68, 135.12, 172.56
+   * - 60.90
+     - VSS
+     - 8.08, 45.52, 82.96, 120.40, 157.84
+   * - 78.40
+     - VDD
+     - 22.80, 60.24, 97.68
+   * - 95.90
+     - VSS
+     - 8.08, 45.52, 82.96
+   * - 113.40
+     - VDD
+     - 22.80, 60.24, 97.68
+   * - 130.90
+     - VSS
+     - 8.08, 45.52, 82.96
+
+The rule is written out in ``flow/bumps.tcl``, which takes the strap positions from the layout. The final
+report writes from it the feed points of the drop analysis, three on the strap under each pad, 5 um apart
+(``bumps/VDD.vsrc`` and ``bumps/VSS.vsrc`` beside the results), and the same points as the ``sources`` lines
+of the sign-off configuration's power table (``bumps/bumps.toml``).
+
+The flow's own analysis at SS, with the tools' default switching activity (125 mW, about 45 mW of it in the
+memories), reads a worst drop of 1.5% on VDD and 2.1% on VSS. These are estimates. The drop that counts
+against the specification's 3% is the one that sign-off computes at the workload's power.
