@@ -84,12 +84,28 @@ bench:
 
 check: floorplan-check scan-shift xcheck slvt
 
-signoff: synth route equivalence check clock-targets
-	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES)
+# SIGN-OFF
+# The whole run judges the final layout; the own scripts then judge the same views. Every step runs,
+# and the target fails if any of them failed.
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_CHECKS = floorplan-check \
+	"scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" \
+	"xcheck XCHECK_NETLISTS='synth=build/synth/pbg.v final=$(FINAL_NETLIST)'" \
+	"slvt SLVT_NETLIST=$(FINAL_NETLIST)" \
+	"clock-targets CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef"
+
+signoff: synth final equivalence
+	@failed=""; \
+	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for step in $(FINAL_CHECKS); do \
+		eval $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+	done; \
+	if [[ -n "$$failed" ]]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
+	echo "make signoff: PASS"
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
+	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equivalence

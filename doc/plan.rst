@@ -211,3 +211,32 @@ estimate of 50,000 instances, so the planned size is corrected to the synthesize
 trees, hold buffers and taps enlarge in layout. Nothing is added to reach a size.
 
 SLVT stays at most 28% of cells, so synthesis starts from LVT and RVT. The first netlist has 3.5% SLVT.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 41f10de, after the first whole sign-off run on the routed layout (run signoff-1 in
+runs/) passed every check that judges the design, with 19.8 ps of setup slack at SS and 5.1 ps of hold slack at FF.
+Those results called for no RTL change. From here on an RTL change needs a reason from a report, a review or a
+failing test.
+
+The outline was frozen at the same point, from the 53% starting utilization of the first sizing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 195.05 x 139.32 um (27,174 um2), W/H = 1.400
+   * - notch (northeast)
+     - 78.03 x 69.66 um (0.400 W x 0.500 H)
+   * - L die
+     - 21,738.5 um2
+   * - L core (1.08 um margin)
+     - 21,020.9 um2
+   * - utilization over the L core
+     - 52.7% at the floorplan, 55.2% routed (cells, taps and macros)
+
+Sign-off computes die and core area over the bounding box (27,174 and 26,457 um2), so its utilization figure is
+lower than the one over the L, which scripts/check_floorplan.py reports.

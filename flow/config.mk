@@ -24,9 +24,10 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY  = fake.*
 
 # FLOORPLAN
-# The outline is sized in the floorplan hook from the netlist, so no
-# CORE_UTILIZATION or DIE_AREA is given here. FLOOR_HEIGHT, a multiple of
-# 0.54 um, freezes it.
+# The floorplan hook sizes the outline for 53% over the L core. The outline
+# was frozen at RTL freeze from that first sizing (195.05 x 139.32 um box),
+# so FLOOR_HEIGHT, a multiple of 0.54 um, now fixes it.
+export FLOOR_HEIGHT      = 139.32
 export FLOOR_UTILIZATION = 53
 export FLOOR_ASPECT      = 1.4
 export FLOOR_NOTCH_WIDTH = 0.4
