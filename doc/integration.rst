@@ -52,5 +52,17 @@ report writes from it the feed points of the drop analysis, three on the strap u
 of the sign-off configuration's power table (``bumps/bumps.toml``).
 
 The flow's own analysis at SS, with the tools' default switching activity (125 mW, about 45 mW of it in the
-memories), reads a worst drop of 1.5% on VDD and 2.1% on VSS. These are estimates. The drop that counts
-against the specification's 3% is the one that sign-off computes at the workload's power.
+memories), reads a worst drop of 1.5% on VDD and 2.1% on VSS (run route-1). The drop that counts against the
+specification's 3% is the one that sign-off computes at the workload's power from these pads: 2.57% (18.0 mV) at
+94.6 mW in run signoff-1. Both are estimates, since the memories have only their Liberty power and the
+specification's fixed figures. The SoC's own drop down to the pads adds to the block's, so the SoC must keep its
+share within the 0.43% that is left of the 3%.
+
+Radio-state strobes
+-------------------
+
+A strobe 7 or more cycles after the previous load is queued and applies within 12 cycles; one that comes sooner
+supersedes the load in progress, which then never applies (interface.rst). While strobes keep coming 6 cycles apart
+or closer, a load is always outstanding, and register accesses to the state tables and the coefficient memory
+wait until the strobes stop. The timing controller should therefore leave a gap of at least 12 cycles after a burst
+of strobes before the SoC reprograms the tables.
