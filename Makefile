@@ -92,7 +92,8 @@ FINAL_CHECKS = floorplan-check \
 	"scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" \
 	"xcheck XCHECK_NETLISTS='synth=build/synth/pbg.v final=$(FINAL_NETLIST)'" \
 	"slvt SLVT_NETLIST=$(FINAL_NETLIST)" \
-	"clock-targets CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef"
+	"clock-targets CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef" \
+	lef-check
 
 signoff: synth final equivalence
 	@failed=""; \
@@ -113,7 +114,7 @@ ci:
 	$(MAKE) floorplan-check
 
 help:
-	@echo "Targets: synth, floorplan, place, equivalence, early, bench, check, signoff, ci"
+	@echo "Targets: synth, floorplan, place, cts, route, final, views, lef-check, equivalence, early, bench, check, signoff, ci"
 	@echo "A trial synthesis: make synth FIR_TAPS=3"
 
 .PHONY: synth equivalence early bench check signoff ci help

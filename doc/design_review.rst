@@ -63,7 +63,7 @@ run that covers it. Bench runs are named by their plusargs (``pbg_tb``).
        41% utilization.
      - The die is the L where the tools accept one, else the hand-off LEF is still an L, and utilization is computed
        over the L by the project's own script.
-     - LEF outline check and the own utilization script in CI.
+     - ``make lef-check`` on the hand-off LEF, and the own utilization script in CI.
    * - R9
      - moderate
      - After a reset the delay is raised to 255 while only about 20 pairs were written, and stale or unknown data

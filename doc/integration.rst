@@ -66,3 +66,22 @@ supersedes the load in progress, which then never applies (interface.rst). While
 or closer, a load is always outstanding, and register accesses to the state tables and the coefficient memory
 wait until the strobes stop. The timing controller should therefore leave a gap of at least 12 cycles after a burst
 of strobes before the SoC reprograms the tables.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into build/views: the GDS, the abstract LEF, a timing model for
+each of SS, TT and FF, the netlist without fill, taps and decaps, the SPEF, and the SDC of both modes.
+
+- The LEF's outline is an L. It carries an OVERLAP polygon of the L, written after the obstructions, and no
+  obstruction inside the notch, so the serializer can be placed there and reach the lane and clk_tx pins from the
+  notch. A top that should honour the L needs a technology LEF with an OVERLAP layer; the kit's has none, and the
+  polygon is then read as one more obstruction shape. Pins are cleared by the wide-metal spacing, and nothing is
+  drawn on the Pad layer, so bump pads can sit over the block.
+- The timing models are written one corner per session from an SDC without driving cells. They carry no derates,
+  so the top applies its own 5% to the block. They leave out the crossing bounds between the block's clocks, which
+  lie inside it. ``scan_en`` is free in them, so the top holds it at 0 by case analysis in functional mode.
+- The SDC files source the sign-off command's helper for the port budgets (``at_mean_arrival``).
+
+``make lef-check`` holds the LEF to the plan: the L outline and notch size, no obstruction in the notch, the lane and
+clk_tx pins on the notch's inner edges in the serializer's order of pin_order.rst, and the other pins on their edges.

@@ -117,3 +117,57 @@ $(FLOW_BUILD)/pbg_congestion.png: $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/image.
 $(FLOW_BUILD)/pbg_routed.png: $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/image.tcl
 	FLOW_WIRES=1 FLOW_IMAGE_WIDTH=600 FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$@ FLOW_LEFS="$(FLOW_HOME)/platforms/asap7/lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 4 $(FLOW_DIR)/image.tcl > $(@:.png=.log) 2>&1
+
+# HAND-OFF VIEWS
+# Abstract with the L outline, netlist without physical cells, a timing
+# model per corner, parasitics, constraints and the GDS of the final layout
+VIEWS_BUILD   ?= $(PROJECT_DIR)/build/views
+VIEWS_CORNERS  = SS TT FF
+VIEWS_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEWS_FINAL    = $(FLOW_RESULTS)/6_final
+VIEWS_COPIES   = $(addprefix $(VIEWS_BUILD)/,pbg.gds pbg.spef pbg_func.sdc pbg_shift.sdc)
+VIEWS_MODELS   = $(VIEWS_CORNERS:%=$(VIEWS_BUILD)/pbg_%.lib)
+
+# The platform's cell libraries of one corner, in every Vt that the flow uses
+views_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(VIEWS_LIB_DIR)/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+
+abstract_INPUTS = $(VIEWS_FINAL).odb $(addprefix $(FLOW_DIR)/,views.tcl lef_outline.tcl plan.tcl)
+model_INPUTS = $(VIEWS_FINAL).odb $(VIEWS_FINAL).spef $(PROJECT_DIR)/constraints/pbg_func.sdc $(FLOW_DIR)/views.tcl
+copies_INPUTS = $(VIEWS_FINAL).gds $(VIEWS_FINAL).spef $(addprefix $(PROJECT_DIR)/constraints/,pbg_func.sdc pbg_shift.sdc)
+
+VIEWS_RUN = VIEWS_ODB=$(VIEWS_FINAL).odb $(OPENROAD_EXE) -exit -no_init -threads 4 $(FLOW_DIR)/views.tcl
+
+.PHONY: views lef-check
+
+views: $(VIEWS_BUILD)/pbg.lef $(VIEWS_BUILD)/pbg.v $(VIEWS_MODELS) $(VIEWS_COPIES)
+
+# The views follow the content of the final results, not their dates.
+$(VIEWS_BUILD)/%.inputs: flow-inputs | $(VIEWS_FINAL).gds
+	@mkdir -p $(@D)
+	@sha256sum $($*_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_BUILD)/pbg.lef $(VIEWS_BUILD)/pbg.v &: $(VIEWS_BUILD)/abstract.inputs | flow-tool
+	VIEWS_VERILOG=$(VIEWS_BUILD)/pbg.v VIEWS_RAW_LEF=$(VIEWS_BUILD)/pbg_writer.lef VIEWS_LEF=$(VIEWS_BUILD)/pbg.lef \
+	$(VIEWS_RUN) > $(VIEWS_BUILD)/abstract.log 2>&1 || { tail -20 $(VIEWS_BUILD)/abstract.log; exit 1; }
+	@grep '^Abstract:' $(VIEWS_BUILD)/abstract.log
+
+# The models are written without the input driver, which the model would
+# count into each arc on top of the driver that the top gives.
+$(VIEWS_BUILD)/pbg_model.sdc: $(VIEWS_BUILD)/model.inputs
+	grep -v 'set_driving_cell' $(PROJECT_DIR)/constraints/pbg_func.sdc > $@
+
+$(VIEWS_BUILD)/pbg_%.lib: $(VIEWS_BUILD)/model.inputs $(VIEWS_BUILD)/pbg_model.sdc | flow-tool
+	VIEWS_CORNER=$* VIEWS_LIB=$@ VIEWS_SDC=$(VIEWS_BUILD)/pbg_model.sdc VIEWS_SPEF=$(VIEWS_FINAL).spef \
+	VIEWS_LIBS="$(call views_libs,$*)" VIEWS_MACRO_LIB_DIR=$(VIEWS_LIB_DIR) \
+	$(VIEWS_RUN) > $(VIEWS_BUILD)/model_$*.log 2>&1 || { tail -20 $(VIEWS_BUILD)/model_$*.log; exit 1; }
+
+$(VIEWS_COPIES) &: $(VIEWS_BUILD)/copies.inputs
+	cp $(VIEWS_FINAL).gds $(VIEWS_BUILD)/pbg.gds
+	cp $(VIEWS_FINAL).spef $(VIEWS_BUILD)/pbg.spef
+	cp $(addprefix $(PROJECT_DIR)/constraints/,pbg_func.sdc pbg_shift.sdc) $(VIEWS_BUILD)/
+
+lef-check: views
+	python3 $(PROJECT_DIR)/scripts/check_lef.py --pin-order $(PROJECT_DIR)/doc/pin_order.rst $(VIEWS_BUILD)/pbg.lef
