@@ -11,32 +11,34 @@ macros, in an L-shaped outline whose notch holds the PLL and serializer.
 
 ## Targets and results
 
-Figures come from commit 868f506 (RTL of 41f10de), runs signoff-1 and route-1 in runs/.
+Figures come from commit 868f506 (RTL of 41f10de), rebuilt from a clean checkout in run signoff-2 (runs/), except
+where another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +19.8 ps | signoff-1 |
-| hold at SS / FF, 8 ps uncertainty | >= 0 | +22.5 / +5.1 ps | signoff-1 |
-| lane throughput | >= 128 Gb/s | 128.0 Gb/s | signoff-1 (bench workload) |
-| clk_tx insertion / skew at SS | <= 350 / 80 ps | 265.7 / 19.4 ps | route-1 |
-| clk_bb insertion / skew at SS | <= 350 / 80 ps | 113.1 / 5.4 ps | route-1 |
-| clk_tx arrivals at the five regional gates | within 20 ps | 2.6 ps | route-1 |
-| clk_tx flops behind the gates | >= 95% | 97.9% | route-1 |
-| lane register arrivals | within 25 ps | 3.2 ps | route-1 |
-| gate enables, setup / hold, propagated clocks, no exceptions | >= 0 | +291 / +174 ps | route-1 |
+| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +19.8 ps | signoff-2 |
+| hold at SS / FF, 8 ps uncertainty | >= 0 | +22.5 / +5.1 ps | signoff-2 |
+| lane throughput | >= 128 Gb/s | 128.0 Gb/s | signoff-2 (bench workload) |
+| clk_tx insertion / skew, SS / FF | <= 350 / 80 ps | 287.4 / 59.3, 176.0 / 38.4 ps | signoff-2 (own script) |
+| clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 122.0 / 22.4, 71.9 / 14.2 ps | signoff-2 (own script) |
+| clk_tx arrivals at the five regional gates | within 20 ps | 3.0 ps | signoff-2 |
+| clk_tx flops behind the gates | >= 95% | 97.9% | signoff-2 |
+| lane register arrivals | within 25 ps | 3.5 ps | signoff-2 |
+| gate enables, setup / hold, propagated clocks, no exceptions | >= 0 | +291 / +174 ps | signoff-2 |
 | starting utilization over the L core | 53% | 52.7% | place-1 |
-| SLVT share of cells | <= 28% | 9.0% | route-1 |
-| static IR drop at the workload, bump feeds | <= 3% | 2.57% | signoff-1 |
+| SLVT share of cells | <= 28% | 9.0% | signoff-2 |
+| static IR drop at the workload, bump feeds | <= 3% | 2.57% | signoff-2 |
 | latency, FIFO read to lane port | <= 24 cycles + delay | 16 (17) cycles + delay | bench, by construction |
 | radio-state apply after its strobe | <= 12 cycles | 12 | bench `test=strobes` |
 | synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 38,150 | synth-taps4 |
 
 ## Status
 
-The first whole sign-off run (signoff-1) passed every check that judges the design and left only the record of its
-figures open. The block is not signed off until a run from a clean checkout gives SIGNOFF PASS. Open items stand in
-signoff/pending; known weaknesses of the verification are in doc/verification.rst. RTL and outline are frozen at
-commit 41f10de (doc/plan.rst).
+A clean-checkout rebuild (signoff-2) passed all 27 checks that judge the design, and every own check; its only
+failure was the pending row of the record, which that run wrote and which is now committed (runs/signoff.csv). The
+block is signed off once a whole run gives SIGNOFF PASS with that record in place (see runs/). Known weaknesses of the
+verification are in doc/verification.rst. Hold at FF has 5.1 ps of slack, the margin that the flow repairs to. RTL
+and outline are frozen at commit 41f10de (doc/plan.rst).
 
 ## Use
 
