@@ -6,3 +6,4 @@ place-1,2026-12-21,d6d1dc5,detailed placement,4,-7.4,-22.1,,0,,,,54.45,L die; 32
 route-1,2026-12-21,c9ffb70,detailed route,4,19.8,0,5.1,0,258,42344,11611,55.2,sign-off timer; hold at FF; DRC markers are the router's at the 129 notch-edge pins
 signoff-1,2026-12-21,c9ffb70,sign-off (whole),4,19.8,0,5.1,0,0,42344,6911.5,55.2,SIGNOFF OPEN: only the record open; IR 2.57%; power 94.6 mW
 signoff-2,2026-12-21,868f506,sign-off (clean checkout),4,19.8,0,5.1,0,0,42344,6911.5,55.2,27 passed; only the stale record row failed; figures recorded in runs/signoff.csv; own checks pass
+signoff-3,2026-12-21,052e889,sign-off (whole),4,19.8,0,5.1,0,0,42344,6911.5,55.2,SIGNOFF PASS: 29 passed

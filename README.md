@@ -11,8 +11,8 @@ macros, in an L-shaped outline whose notch holds the PLL and serializer.
 
 ## Targets and results
 
-Figures come from commit 868f506 (RTL of 41f10de), rebuilt from a clean checkout in run signoff-2 (runs/), except
-where another run is named.
+Figures come from the layout of commit 868f506 (RTL of 41f10de), rebuilt from a clean checkout in run signoff-2
+(runs/) and signed off in signoff-3, except where another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,11 +34,11 @@ where another run is named.
 
 ## Status
 
-A clean-checkout rebuild (signoff-2) passed all 27 checks that judge the design, and every own check; its only
-failure was the pending row of the record, which that run wrote and which is now committed (runs/signoff.csv). The
-block is signed off once a whole run gives SIGNOFF PASS with that record in place (see runs/). Known weaknesses of the
-verification are in doc/verification.rst. Hold at FF has 5.1 ps of slack, the margin that the flow repairs to. RTL
-and outline are frozen at commit 41f10de (doc/plan.rst).
+Signed off: the whole sign-off command gives SIGNOFF PASS (29 checks) on the layout that ``make signoff`` rebuilt
+from a clean checkout (runs signoff-2 and signoff-3), and every own check passes on it. RTL and outline are frozen
+at commit 41f10de (doc/plan.rst). Hold at FF has 5.1 ps of slack, the margin that the flow repairs to, and setup at
+SS 19.8 ps. Power and IR drop are estimates, since the memories have only their Liberty power and the
+specification's fixed figures. Known weaknesses of the verification are in doc/verification.rst.
 
 ## Use
 
