@@ -73,10 +73,13 @@ Own checks
    * - floorplan and scan targets of the placed design
      - scripts/check_floorplan.py
      - ``floorplan-check``
+   * - the hand-off LEF's L outline, empty notch and pin order
+     - scripts/check_lef.py
+     - ``lef-check``
 
 Each was seen to fail on a deliberately broken input: two swapped flops in a chain list, a skipped scan flop, an
-undriven lane buffer, renamed SLVT cells, a multicycle on a gate enable, and a turned macro with a lane pin on the
-wrong edge.
+undriven lane buffer, renamed SLVT cells, a multicycle on a gate enable, a turned macro with a lane pin on the
+wrong edge, and a LEF with a narrowed notch, an obstruction in it and two lane pins swapped.
 
 Known weaknesses
 ----------------
