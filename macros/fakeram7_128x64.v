@@ -1,31 +1,26 @@
-// Behavioural model of the 128x64 single-port SRAM macro.
+// Behavioural model of the 128x64 single-port memory macro.
 module fakeram7_128x64 (
-  rd_out,
-  clk,
-  ce_in,
-  we_in,
-  addr_in,
-  wd_in
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [6:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
 );
-
-  output reg [63:0] rd_out;
-  input         clk;
-  input         ce_in;
-  input         we_in;
-  input  [6:0] addr_in;
-  input  [63:0] wd_in;
 
   reg [63:0] memory [0:127];
 
-  // Read data changes only at a read edge and holds otherwise
-  always @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        memory[addr_in] <= wd_in;
-      end else begin
-        rd_out <= memory[addr_in];
-      end
-    end
-  end
+  // The kit gives no read data behaviour beyond the read edge, so read data is unknown after
+  // every other edge, a write included. A two-state simulator sees a changed word instead, so
+  // a design that uses read data after that edge fails in either.
+  always @(posedge clk)
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+    else
+      rd_out <= {rd_out[62:0], ~rd_out[63]} ^ {64{1'bx}};
+
+  always @(posedge clk)
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
 
 endmodule

@@ -10,13 +10,17 @@ module fakeram7_256x32 (
 
   reg [31:0] memory [0:255];
 
-  // Read data holds at every edge without a read, writes included
+  // The kit gives no read data behaviour beyond the read edge, so read data is unknown after
+  // every other edge, a write included. A two-state simulator sees a changed word instead, so
+  // a design that uses read data after that edge fails in either.
   always @(posedge clk)
-    if (ce_in) begin
-      if (we_in)
-        memory[addr_in] <= wd_in;
-      else
-        rd_out <= memory[addr_in];
-    end
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+    else
+      rd_out <= {rd_out[30:0], ~rd_out[31]} ^ {32{1'bx}};
+
+  always @(posedge clk)
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
 
 endmodule

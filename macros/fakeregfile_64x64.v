@@ -20,8 +20,12 @@ module fakeregfile_64x64 (
 
   // READ PORT
   // A write to the same address at the same edge is not seen: the read returns the old word.
+  // Read data is unknown after every read clock edge without a read, and a changed word in a
+  // two-state simulator.
   always @(posedge rclk)
     if (ren_in)
       rdata_out <= memory[raddr_in];
+    else
+      rdata_out <= {rdata_out[62:0], ~rdata_out[63]} ^ {64{1'bx}};
 
 endmodule

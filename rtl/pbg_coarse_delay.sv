@@ -76,9 +76,13 @@ module pbg_coarse_delay (
   end
 
   // READ REGISTER
+  // The memory outputs are valid only until the next edge, which is the next pair's write, so the
+  // pair is taken at the edge after its read and held here until it is used.
   always_ff @(posedge clk) begin
-    envelope_read_q <= envelope_rdata[28:0];
-    phase_read_q <= phase_rdata;
+    if (fetch_q[0]) begin
+      envelope_read_q <= envelope_rdata[28:0];
+      phase_read_q <= phase_rdata;
+    end
   end
 
   // PAIR TO SAMPLES
