@@ -24,6 +24,7 @@
     "rtl/pbg_sram_phase.sv",
     "rtl/pbg_sram_state.sv",
     "rtl/pbg_sync.sv",
+    "rtl/pbg_sync_clear.sv",
     "rtl/pbg.sv"
   ],
   "inc": [],

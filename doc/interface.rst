@@ -78,7 +78,7 @@ the earlier one and bits 61:31 the later one. One ``in_valid``/``in_ready`` pair
 Each chain has a 64-beat FIFO. The four FIFOs share their pointers, so they are written and read in lockstep and
 the chains stay aligned sample for sample. A sample is stored with an even parity bit. The FIFO holds at most 64
 beats, and ``in_ready`` is low whenever the write side sees it full. ``in_ready`` is also low while either the
-clk_bb or the clk_tx side is in reset, and for a few cycles after.
+clk_bb or the clk_tx side is in reset, and for a few cycles after (see Resets).
 
 Stream
 ~~~~~~
@@ -360,6 +360,17 @@ within four edges of the domain's clock after the reset input falls: lanes send 
 is low (clk_bb) and ``cfg_ack`` is low (clk_cfg). No port accepts a transfer while the logic behind it is in
 reset.
 
+clk_tx comes from the serializer's divider and can be stopped, for example while the PLL locks, and ``rst_tx_n`` may
+be low during the stop. The clk_tx side counts as in reset from the fall of ``rst_tx_n`` until clk_tx has run the
+reset through, which is at its fifth edge after ``rst_tx_n`` has risen. Over that whole time, whether clk_tx runs
+or not:
+
+- ``in_ready`` is low. It falls as soon as ``rst_tx_n`` falls, without a clk_bb edge, and rises again at the
+  earliest at the fourth clk_bb edge after the clk_tx side is out of reset.
+- No register access is performed, and none is acknowledged unless it was performed before ``rst_tx_n`` fell. A
+  request raised during the reset waits and is performed once after it.
+- Lanes and ``scan_out`` are not specified until clk_tx has given four edges.
+
 .. list-table::
    :header-rows: 1
 
@@ -379,9 +390,12 @@ reset.
        underflow figures between the reset and the end of the stream are not specified, since the pointers and
        the flush cross separately.
    * - ``rst_cfg_n``
-     - The port side of the register interface is reset and ``cfg_ack`` is low. An access that had reached clk_tx
-       is performed there, and the handshake is closed internally. A request raised at the first clk_cfg edge after
-       the reset ends is performed once, after that. Registers and everything on clk_tx and clk_bb keep running.
+     - The port side of the register interface is reset and ``cfg_ack`` is low. The request that was out is
+       withdrawn at the clk_cfg edge at which the reset takes effect, and clk_tx can still capture it at its first
+       two edges after that one. A captured access is performed once, with the direction, address and data that
+       came with its request, and the handshake is closed internally. One not captured by then is dropped. The
+       access is never performed with other values. A request raised at the first clk_cfg edge after the reset
+       ends is performed once, after that. Registers and everything on clk_tx and clk_bb keep running.
 
 Requests that meet
 ------------------
@@ -412,7 +426,8 @@ Scan
 ----
 
 In shift mode ``scan_en`` is 1, every clock gate is open, each clock runs at 100 MHz and the resets are held
-inactive. Scan chain n shifts from ``scan_in[n]`` to ``scan_out[n]``. Each chain holds flip-flops of one clock only,
+inactive. Every memory is held idle while ``scan_en`` is 1, with no read or write, so a scan test leaves the
+state tables and the coefficient memory as they were. Each domain must be reset after a scan test. Scan chain n shifts from ``scan_in[n]`` to ``scan_out[n]``. Each chain holds flip-flops of one clock only,
 at most 400 of them. The scan flip-flops have an inverting output, so a chain with an odd number of flip-flops
 delivers the complement of what was shifted in. In functional mode ``scan_out`` carries the last flip-flop of each
 chain, and its value is not specified.

@@ -86,6 +86,19 @@ fixed latency from the FIFO read edge to the lane port is therefore 16 or 17 cyc
 against the specification's 24. The seven spare cycles are left for repipelining. The phase path is padded to the
 envelope path, so the latency is equal for all chains by construction.
 
+Memory read behaviour
+---------------------
+
+The design relies on the memories for no more than this: read data is valid after a read edge until the next edge
+of the read clock, and unknown after a write edge or an edge without an access. Every read path therefore takes
+the data into a register of its own at the edge after the read and holds it there for as long as it is used. The
+coarse delay's read register, the FIFO read register, the loader's holding and shadow registers and the register
+read-back all do this. The macro models of the testbench and of sign-off make read data unknown (a changed word in
+a two-state simulator) after every other edge, so a path that used stale read data would fail there.
+
+In shift mode every memory enable and write enable is held off in the memory wrappers, so a scan test neither
+writes the tables and the coefficient memory nor draws memory power.
+
 Clock plan
 ----------
 
@@ -219,6 +232,24 @@ The RTL was frozen at commit 41f10de, after the first whole sign-off run on the 
 runs/) passed every check that judges the design, with 19.8 ps of setup slack at SS and 5.1 ps of hold slack at FF.
 Those results called for no RTL change. From here on an RTL change needs a reason from a report, a review or a
 failing test.
+
+A review of the signed-off block then found faults that sign-off could not see (design review R13 to R18). Three
+of them changed the RTL after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - the coarse delay takes its read data at the edge after the read and holds it
+     - the data was used after the next pair's write, which only the own macro models left unchanged (R13)
+   * - the clk_tx side's running flag, cleared at once by ``rst_tx_n``, holds ``in_ready`` low in clk_bb and
+       blocks register accesses in clk_tx
+     - with clk_tx stopped in reset, ``in_ready`` could rise and beats were taken that the reset flushed later (R15)
+   * - the memory wrappers hold every enable off while ``scan_en`` is 1
+     - shifting wrote random data into the tables and the coefficient memory (R16)
+
+The outline did not change.
 
 The outline was frozen at the same point, from the 53% starting utilization of the first sizing:
 

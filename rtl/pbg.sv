@@ -30,25 +30,29 @@ module pbg #(
 
   // RESETS
   logic tx_rst;
+  logic tx_running;
   logic bb_rst;
   logic cfg_rst;
 
   pbg_reset_sync u_rst_tx (
-    .clk   (clk_tx),
-    .rst_n (rst_tx_n),
-    .rst   (tx_rst)
+    .clk     (clk_tx),
+    .rst_n   (rst_tx_n),
+    .rst     (tx_rst),
+    .running (tx_running)
   );
 
   pbg_reset_sync u_rst_bb (
-    .clk   (clk_bb),
-    .rst_n (rst_bb_n),
-    .rst   (bb_rst)
+    .clk     (clk_bb),
+    .rst_n   (rst_bb_n),
+    .rst     (bb_rst),
+    .running ()
   );
 
   pbg_reset_sync u_rst_cfg (
-    .clk   (clk_cfg),
-    .rst_n (rst_cfg_n),
-    .rst   (cfg_rst)
+    .clk     (clk_cfg),
+    .rst_n   (rst_cfg_n),
+    .rst     (cfg_rst),
+    .running ()
   );
 
   // GATE ENABLES
@@ -123,7 +127,8 @@ module pbg #(
   pbg_ingress u_ingress (
     .clk_bb             (clk_bb),
     .rst                (bb_rst),
-    .tx_rst             (tx_rst),
+    .tx_rst_n           (rst_tx_n),
+    .tx_running         (tx_running),
     .in_valid           (in_valid),
     .in_data            (in_data),
     .in_ready           (in_ready),
@@ -178,6 +183,8 @@ module pbg #(
     .clk_tx             (clk_tx),
     .gclk               (common_gclk),
     .rst                (tx_rst),
+    .reset_done         (tx_running),
+    .scan_en            (scan_en),
     .radio_strobe       (radio_strobe),
     .radio_state        (radio_state),
     .request            (request),
@@ -213,6 +220,7 @@ module pbg #(
     .gclk         (chain_gclk[0]),
     .clk_bb       (clk_bb),
     .rst          (tx_rst),
+    .scan_en      (scan_en),
     .fifo_wen     (fifo_write),
     .fifo_waddr   (fifo_write_address),
     .fifo_wdata   (fifo_write_data[63:0]),
@@ -237,6 +245,7 @@ module pbg #(
     .gclk         (chain_gclk[1]),
     .clk_bb       (clk_bb),
     .rst          (tx_rst),
+    .scan_en      (scan_en),
     .fifo_wen     (fifo_write),
     .fifo_waddr   (fifo_write_address),
     .fifo_wdata   (fifo_write_data[127:64]),
@@ -261,6 +270,7 @@ module pbg #(
     .gclk         (chain_gclk[2]),
     .clk_bb       (clk_bb),
     .rst          (tx_rst),
+    .scan_en      (scan_en),
     .fifo_wen     (fifo_write),
     .fifo_waddr   (fifo_write_address),
     .fifo_wdata   (fifo_write_data[191:128]),
@@ -285,6 +295,7 @@ module pbg #(
     .gclk         (chain_gclk[3]),
     .clk_bb       (clk_bb),
     .rst          (tx_rst),
+    .scan_en      (scan_en),
     .fifo_wen     (fifo_write),
     .fifo_waddr   (fifo_write_address),
     .fifo_wdata   (fifo_write_data[255:192]),

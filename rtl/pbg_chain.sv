@@ -6,6 +6,7 @@ module pbg_chain #(
   input  logic                   gclk,
   input  logic                   clk_bb,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   fifo_wen,
   input  logic [5:0]             fifo_waddr,
   input  logic [63:0]            fifo_wdata,
@@ -57,6 +58,7 @@ module pbg_chain #(
   pbg_sram_fifo u_fifo (
     .wclk      (clk_bb),
     .rclk      (gclk),
+    .scan_en   (scan_en),
     .wen_in    (fifo_wen),
     .ren_in    (fifo_read),
     .waddr_in  (fifo_waddr),
@@ -85,6 +87,7 @@ module pbg_chain #(
   // Both memories are accessed at every edge, written at the slot edges and read in between.
   pbg_sram_env u_delay_env (
     .clk     (gclk),
+    .scan_en (scan_en),
     .ce_in   (1'b1),
     .we_in   (memory_write),
     .addr_in (memory_address),
@@ -94,6 +97,7 @@ module pbg_chain #(
 
   pbg_sram_phase u_delay_phase (
     .clk     (gclk),
+    .scan_en (scan_en),
     .ce_in   (1'b1),
     .we_in   (memory_write),
     .addr_in (memory_address),

@@ -5,6 +5,8 @@ module pbg_common #(
   input  logic                        clk_tx,              // ungated: port, slot and synchronizer flops
   input  logic                        gclk,                // common gated clock
   input  logic                        rst,
+  input  logic                        reset_done,
+  input  logic                        scan_en,
   // Radio state
   input  logic                        radio_strobe,
   input  logic [5:0]                  radio_state,
@@ -115,6 +117,7 @@ module pbg_common #(
   pbg_regs u_regs (
     .clk                    (gclk),
     .rst                    (rst),
+    .reset_done             (reset_done),
     .request_sync           (request_sync),
     .request_write          (request_write),
     .request_address        (request_address),
@@ -197,6 +200,7 @@ module pbg_common #(
   // MEMORIES
   pbg_sram_state u_state0 (
     .clk     (gclk),
+    .scan_en (scan_en),
     .ce_in   (table_enable[0]),
     .we_in   (table_write[0]),
     .addr_in (table_address),
@@ -206,6 +210,7 @@ module pbg_common #(
 
   pbg_sram_state u_state1 (
     .clk     (gclk),
+    .scan_en (scan_en),
     .ce_in   (table_enable[1]),
     .we_in   (table_write[1]),
     .addr_in (table_address),
@@ -215,6 +220,7 @@ module pbg_common #(
 
   pbg_sram_state u_state2 (
     .clk     (gclk),
+    .scan_en (scan_en),
     .ce_in   (table_enable[2]),
     .we_in   (table_write[2]),
     .addr_in (table_address),
@@ -224,6 +230,7 @@ module pbg_common #(
 
   pbg_sram_state u_state3 (
     .clk     (gclk),
+    .scan_en (scan_en),
     .ce_in   (table_enable[3]),
     .we_in   (table_write[3]),
     .addr_in (table_address),
@@ -233,6 +240,7 @@ module pbg_common #(
 
   pbg_sram_coef u_coef (
     .clk     (gclk),
+    .scan_en (scan_en),
     .ce_in   (coefficient_enable),
     .we_in   (coefficient_write),
     .addr_in (coefficient_address),

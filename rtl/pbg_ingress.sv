@@ -2,7 +2,8 @@
 module pbg_ingress (
   input  logic         clk_bb,
   input  logic         rst,                 // clk_bb reset
-  input  logic         tx_rst,              // clk_tx reset, asynchronous here
+  input  logic         tx_rst_n,            // clk_tx reset input
+  input  logic         tx_running,          // clk_tx, the clk_tx side is out of reset
   input  logic         in_valid,
   input  logic [247:0] in_data,
   output logic         in_ready,
@@ -15,13 +16,16 @@ module pbg_ingress (
 );
 
   // SYNCHRONIZERS
-  logic       tx_rst_sync;
+  // The clk_tx reset input clears the running flag here at once, so in_ready falls and the write
+  // side is flushed even while clk_tx is stopped.
+  logic       tx_running_sync;
   logic [6:0] read_pointer_sync;
 
-  pbg_sync #(.WIDTH(1)) u_sync_tx_rst (
-    .clk (clk_bb),
-    .d   (tx_rst),
-    .q   (tx_rst_sync)
+  pbg_sync_clear u_sync_tx_running (
+    .clk     (clk_bb),
+    .clear_n (tx_rst_n),
+    .d       (tx_running),
+    .q       (tx_running_sync)
   );
 
   pbg_sync #(.WIDTH(7)) u_sync_read_pointer (
@@ -37,7 +41,7 @@ module pbg_ingress (
   logic         accept_q;
   logic [247:0] data_q;
 
-  assign flush_now = rst | tx_rst_sync;
+  assign flush_now = rst | ~tx_running_sync;
 
   always_ff @(posedge clk_bb) begin
     if (flush_now) begin
@@ -107,7 +111,7 @@ module pbg_ingress (
     end
   end
 
-  assign in_ready = ready_q;
+  assign in_ready = ready_q & tx_running_sync;
   assign flush    = flush_q;
 
 endmodule

@@ -2,6 +2,7 @@
 module pbg_regs (
   input  logic             clk,
   input  logic             rst,
+  input  logic             reset_done,       // cleared at once by rst_tx_n, set once rst has passed
   // Register handshake
   input  logic             request_sync,
   input  logic             request_write,
@@ -41,7 +42,9 @@ module pbg_regs (
 
   // CAPTURE
   // The access is captured once the synchronized request is seen, so it is
-  // still performed if the port side is reset before it completes.
+  // still performed if the port side is reset before it completes. Neither
+  // capture nor access takes place until the clk_tx reset has passed, since
+  // the edges that a stopped clk_tx gives first still see the old reset level.
   logic        busy_q;
   logic        readback_q;
   logic        orphan_q;
@@ -51,7 +54,7 @@ module pbg_regs (
   logic [31:0] data_q;
   logic        capture;
 
-  assign capture = ~rst & request_sync & ~busy_q & ~readback_q & ~acknowledge_q;
+  assign capture = reset_done & request_sync & ~busy_q & ~readback_q & ~acknowledge_q;
 
   always_ff @(posedge clk) begin
     if (capture) begin
@@ -77,7 +80,7 @@ module pbg_regs (
   assign memory_space      = table_space | coefficient_space;
   assign word              = address_q[5:2];
 
-  assign perform     = busy_q & ~rst & ~(memory_space & load_outstanding);
+  assign perform     = busy_q & reset_done & ~(memory_space & load_outstanding);
   assign memory_read = perform & memory_space & ~write_q;
   assign stage_write = coefficient_space & write_q & ~address_q[2];
 

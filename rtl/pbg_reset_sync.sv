@@ -2,7 +2,8 @@
 module pbg_reset_sync (
   input  logic clk,
   input  logic rst_n,  // asynchronous, active low
-  output logic rst     // synchronous, active high
+  output logic rst,    // synchronous, active high
+  output logic running // the reset has passed every stage; cleared at once by rst_n
 );
 
   logic       meta_q;
@@ -27,5 +28,20 @@ module pbg_reset_sync (
   end
 
   assign rst = hold_q[1];
+
+  // RUNNING FLAG
+  // Set only once the hold stages have carried the reset out, so a reset that came while the clock
+  // was stopped still counts until the clock has run it through.
+  logic running_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+    end else begin
+      running_q <= sync_q & ~hold_q[0] & ~hold_q[1];
+    end
+  end
+
+  assign running = running_q;
 
 endmodule

@@ -2,6 +2,7 @@
 module pbg_sram_fifo (
   input  logic        wclk,
   input  logic        rclk,
+  input  logic        scan_en,     // holds the memory idle while the chains shift
   input  logic        wen_in,
   input  logic        ren_in,
   input  logic [5:0]  waddr_in,
@@ -14,8 +15,8 @@ module pbg_sram_fifo (
   fakeregfile_64x64 u_macro (
     .wclk      (wclk),
     .rclk      (rclk),
-    .wen_in    (wen_in),
-    .ren_in    (ren_in),
+    .wen_in    (wen_in & ~scan_en),
+    .ren_in    (ren_in & ~scan_en),
     .waddr_in  (waddr_in),
     .raddr_in  (raddr_in),
     .wdata_in  (wdata_in),

@@ -47,8 +47,8 @@ reason = "Gray write pointer and the write side's flush level, into clk_tx"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_common.u_read_ctrl.read_gray_q*", "u_rst_tx.hold_q[1]"]
-reason = "Gray read pointer and the clk_tx reset level, into clk_bb"
+from = ["u_common.u_read_ctrl.read_gray_q*", "u_rst_tx.running_q"]
+reason = "Gray read pointer and the clk_tx running flag, into clk_bb; rst_tx_n clears the flag's synchronizer at once"
 
 [[crossing]]
 scheme = "synchroniser"

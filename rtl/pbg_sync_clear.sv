@@ -1,0 +1,24 @@
+// Two-flop synchronizer for a level, cleared asynchronously by an active-low input.
+module pbg_sync_clear (
+  input  logic clk,
+  input  logic clear_n,
+  input  logic d,
+  output logic q
+);
+
+  logic meta_q;
+  logic sync_q;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      meta_q <= 1'b0;
+      sync_q <= 1'b0;
+    end else begin
+      meta_q <= d;
+      sync_q <= meta_q;
+    end
+  end
+
+  assign q = sync_q;
+
+endmodule
