@@ -120,3 +120,52 @@ run that covers it. Bench runs are named by their plusargs (``pbg_tb``).
      - The request synchronizer, acknowledge and read data are outside the clk_tx reset, the acknowledge falls only
        once the synchronized request is low, and SRAM writes survive reset.
      - ``test=reset_access``
+   * - R13
+     - serious
+     - The coarse delay used the delay memories' read data three edges after the read, after the next pair's
+       write. The kit gives no read-during-write behaviour, so a memory that shows the written or unknown data on a
+       write cycle delays every sample wrongly, and only the own macro models held the data.
+     - The read register loads at the edge after the read and holds the pair until it is used. Every other memory
+       read path was checked to take its data at the edge after the read (FIFO read register, loader holding and
+       shadow registers, register read-back).
+     - Every bench run with macro models that make read data unknown (four-state) or a changed word (two-state)
+       after every edge that is not a read; with the old coarse delay ten of eleven runs fail.
+   * - R14
+     - moderate
+     - Chain 3's gate enable stuck at 1 and chain 1's gate enable held by its reset term survived the mutants as
+       power only, although the chain enables drive the regional gates.
+     - Assertions in the probe build of the bench: a disabled chain's gated clock passes no rising edge unless the
+       reset forcing or ``scan_en`` holds it open, and the common gate is closed while it is idle.
+     - ``make probe`` on both mutants (sign-off faults)
+   * - R15
+     - serious
+     - With clk_tx stopped and ``rst_tx_n`` low, the clk_tx reset reached clk_bb only through flops that clk_tx
+       clocks, so ``in_ready`` could rise and beats were taken that the reset flushed later. The edges that a
+       restarted clk_tx gives first still saw the old reset level and could perform a register access.
+     - A running flag in the clk_tx reset synchronizer, cleared at once by ``rst_tx_n`` and set only after the reset
+       has passed, is synchronized into clk_bb by flops that ``rst_tx_n`` clears. It gates ``in_ready`` and
+       flushes the write side, and the register file captures and performs accesses only with it set.
+     - ``test=resets`` (clk_tx stopped for over 200 ns in reset while beats and a register request are offered)
+   * - R16
+     - moderate
+     - Nothing held the memory enables in shift, so shifting wrote random data into the state tables and the
+       coefficient memory, and drew memory power that no shift figure showed.
+     - The memory wrappers hold every enable and write enable off while ``scan_en`` is 1.
+     - The scan shift bench checks at every macro's pins that no enable is active while ``scan_en`` is 1.
+   * - R17
+     - moderate
+     - ``FIGURE lane_gbps`` counted 32 bits for each chain that the model marked enabled, so it printed 128 whatever
+       the block did, and the reference edge came from the design's first nonzero lane word, so the fixed latency
+       was never measured.
+     - The figure comes from the beats accepted, the lane words that matched and an UNDERFLOW_COUNT of zero. The
+       probe build takes the reference edge from the FIFO read slots and checks every lane word at exactly the
+       specified latency.
+     - ``test=workload`` with a throttled ``in_ready`` and ``make probe`` with a stream one slot late (sign-off
+       faults)
+   * - R18
+     - minor
+     - The run records gave only the sign-off summary lines, so the thin margins (+19.8 ps setup at SS, +5.1 ps
+       hold at FF) could not be judged from the worst paths.
+     - The worst setup and hold path of each mode and corner, with their main stages, is recorded for the final
+       layout.
+     - runs/ record of the release run

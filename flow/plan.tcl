@@ -237,13 +237,13 @@ proc regional_gate {name} {
 }
 
 # The enable flop is the register behind the gate's ENA, found by walking
-# back over the few gates between them; the reset synchronizer, whose output
+# back over the few gates and buffers between them; the reset synchronizer, whose output
 # also opens the gates, stays where the placer puts it.
 proc enable_flops {gate} {
   set found {}
   set front [list [[$gate findITerm ENA] getNet]]
   set seen [dict create]
-  for {set level 0} {$level < 4 && [llength $front] > 0} {incr level} {
+  for {set level 0} {$level < 8 && [llength $front] > 0} {incr level} {
     set next {}
     foreach net $front {
       set inst [driver_of $net]
