@@ -223,6 +223,11 @@ foreach clock $tree_clocks {
   figure insertion_${clock}_ps [format %.1f $insertion]
   figure skew_${clock}_ps [format %.1f $skew]
   figure arrival_spread_${clock}_ps [format %.1f [spread $late]]
+
+  # The mean of early and late arrival, as the flow's trunk report gives it, for comparison only
+  set middle [lmap value_late $late value_early $early {expr {($value_late + $value_early) / 2.0}}]
+  figure insertion_mean_${clock}_ps [format %.1f [tcl::mathfunc::max {*}$middle]]
+  figure skew_mean_${clock}_ps [format %.1f [spread $middle]]
   if {$insertion > $insertion_limit} {
     fail "$clock insertion [format %.1f $insertion] ps over $insertion_limit ps"
   }
