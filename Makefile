@@ -82,6 +82,33 @@ bench:
 	done; \
 	[[ -z "$$failed" ]]
 
+# PROBE BUILD
+# The bench's runs on the RTL with tb/pbg_probe.sv bound inside the design, which checks the FIFO read
+# slots against the latency of the lane words and the regional gates against the enables.
+PROBE_DIR ?= build/probe
+PROBE := tb/pbg_probe.sv
+
+probe:
+	@mkdir -p $(PROBE_DIR)
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+		words="$${run//,/ }"; \
+		log=$(PROBE_DIR)/$$(tr -c 'A-Za-z0-9_\n' _ <<< "$${run//+/}").log; \
+		status=0; \
+		$(call simulate,$(BENCH_TOP),$(RTL) $(MACRO_MODELS) $(BENCH) $(PROBE),$(CELL_MODELS),$$words +period_ns=1.0,$$log) || status=$$?; \
+		if [[ $$status -eq 0 ]] && grep -q "^BENCH PASS" $$log && grep -q "^PROBE PASS" $$log && \
+				! grep -qE "^(BENCH|PROBE) FAIL" $$log; then \
+			echo "pass $$words"; \
+		else \
+			echo "FAIL $$words ($$log)"; \
+			grep -E "^(ERROR.*probe|PROBE FAIL)" $$log | head -3 | sed 's/^/  /' || true; \
+			failed=1; \
+		fi; \
+	done; \
+	[[ -z "$$failed" ]]
+
+.PHONY: probe
+
 check: floorplan-check scan-shift xcheck slvt
 
 # SIGN-OFF

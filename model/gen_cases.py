@@ -25,13 +25,14 @@ ACCESS_EDGES = 120
 SETTLE_EDGES = 20
 LOOSE_BB = 24
 LOOSE_TX = 4
+RESTART_EDGES = 20
 TAIL = 120
 
 OPS = {
     "END": 0x00, "WRITE": 0x01, "READ": 0x02, "READ2": 0x03, "READ_UFC": 0x04, "WAIT_NS": 0x05,
     "WAIT_TX": 0x06, "AT": 0x07, "STROBE": 0x08, "STROBE_NOW": 0x09, "TRAIN": 0x0A, "SEGMENT": 0x0B,
     "FEED": 0x0C, "RELOCK": 0x0D, "RESET": 0x0E, "STROBE_RST": 0x0F, "ZERO": 0x10, "ARM_RESET": 0x11,
-    "START_CHECK": 0x12,
+    "START_CHECK": 0x12, "WINDOW": 0x13, "TX_STOP": 0x14, "HELD": 0x15,
 }
 DOMAINS = {"tx": 1, "bb": 2, "cfg": 4}
 NO_FEED = 0xFFFFFFFF
@@ -48,9 +49,8 @@ class Command:
 
 
 class Segment:
-    def __init__(self, command, figure):
+    def __init__(self, command):
         self.command = command
-        self.figure = figure
         self.slots = []
         self.first = None
         self.relocks = []
@@ -229,9 +229,9 @@ class Scenario:
         del self.segment.slots[-surplus:]
         setattr(command, field, len(self.beats))
 
-    def begin_stream(self, figure=False):
+    def begin_stream(self):
         assert self.segment is None
-        self.segment = Segment(self.cmd("SEGMENT"), figure)
+        self.segment = Segment(self.cmd("SEGMENT"))
 
     def lock(self, provisional=800):
         """The bench finds r0 here. Everything applied so far counts as applied before the stream."""
@@ -269,7 +269,6 @@ class Scenario:
         segment.command.a0 = len(self.lines)
         segment.command.a1 = length
         segment.command.a2 = first
-        segment.command.a3 = 1 if segment.figure else 0
         self.lines.extend(lines)
         self.block.collapse(-10 ** 9)
         self.segment = None
@@ -304,6 +303,37 @@ class Scenario:
             self.cursor += width
         else:
             self.pre_edge += width
+
+    def stop_tx(self, width, address, data, beats):
+        """Stop clk_tx, assert its reset in the stop and raise a write there; a stream ends at the
+        current planned edge.
+
+        beats are offered from the stop on, and the write is performed once the clk_tx side is out
+        of reset.
+        """
+        if self.segment is not None:
+            self.quiet()
+            self.at(self.cursor)
+            self.end_stream(self.cursor + LOOSE_TX + 8)
+        start, end = self.add_beats(beats)
+        command = self.cmd("TX_STOP", address | (width // 10) << 16, data, start, end)
+        self.last_feed = (command, "a3")
+        self.block.reset_tx(self.pre_edge)
+        self.block.registers.write(address, data)
+        self.pre_edge += RESTART_EDGES + ACCESS_EDGES
+
+    def held_request(self, offset, request, other):
+        """A request waits in the port during a clk_tx reset and is withdrawn by a clk_cfg reset while
+        the port changes to other; clk_tx leaves reset offset half nanoseconds from the withdrawal.
+
+        request and other are (write, address, data).
+        """
+        write, address, data = request
+        other_write, other_address, other_data = other
+        self.cmd("HELD", address | (offset & 0xFF) << 16, data, other_data,
+                 other_address | other_write << 16 | write << 17)
+        self.block.reset_tx(self.pre_edge)
+        self.pre_edge += 100
 
     def finish(self):
         if self.segment is not None:
@@ -414,9 +444,10 @@ def run_workload():
     s.pending(0xF, 0x0A3D70A3, [0x00000, 0x04000, 0x09000, 0x1F000])
     s.strobe_now(5)
     s.check_applied()
-    s.begin_stream(figure=True)
-    s.feed(smooth_beats(rng, 1700))
+    s.begin_stream()
+    s.feed(smooth_beats(rng, 1800))
     s.lock()
+    s.cmd("WINDOW", a1=1)
     s.read(ADDR_STATUS)
     s.pending(freq=0x0B851EB8, beams=[0x1A000, 0x00400, 0x0F0F0, 0x12345])
     s.strobe(12)
@@ -429,6 +460,12 @@ def run_workload():
     s.strobe(5)
     s.read(ADDR_STATUS)
     s.at(3200)
+
+    # the window closes with a read of UNDERFLOW_COUNT, which the model has at zero
+    s.quiet()
+    s.cmd("WINDOW", a1=0)
+    assert s.block.registers.underflow_count == 0
+    s._access()
     s.finish()
     return s
 
@@ -501,6 +538,19 @@ def run_resets():
     s.strobe_now(4)
     s.lock()
     s.strobe(11)
+    s.at(s.cursor + 200)
+
+    # clk_tx stopped in reset for 250 ns while beats are offered and a write is raised; traffic resumes
+    beats = random_beats(rng, 450)
+    s.stop_tx(250, ADDR_FREQ, 0x0D555555, beats)
+    for address in (ADDR_FREQ, ADDR_APPLIED, ADDR_ENABLE, ADDR_STATUS, ADDR_UNDERFLOW_COUNT):
+        s.read(address)
+    s.pending(0xF, beams=beams(rng))
+    s.begin_stream()
+    s.segment.slots.extend(beats)
+    s.strobe_now(9)
+    s.lock()
+    s.strobe(10)
     s.at(s.cursor + 200)
     s.finish()
     return s
@@ -714,6 +764,16 @@ def run_reset_access():
     s.read(ADDR_ID)
     s.write(ADDR_FREQ, new)
     s.read(ADDR_FREQ)
+
+    # requests withdrawn by a clk_cfg reset while they wait for clk_tx, which leaves its reset at eight
+    # offsets 1 ns apart, from 7.5 to 0.5 ns ahead of the withdrawal; the port then shows other values
+    for offset in range(-16, 0, 2):
+        s.held_request(offset, (1, ADDR_FREQ, old), (1, ADDR_BEAM + 4, 0x0001ACE5))
+        s.read_either(ADDR_FREQ, 0, old)
+        s.read(ADDR_BEAM + 4)
+        s.held_request(offset, (0, ADDR_ID, 0), (1, ADDR_FREQ, new))
+        s.read(ADDR_FREQ)
+    s.read(ADDR_ID)
     s.finish()
     return s
 
