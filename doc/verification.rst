@@ -7,10 +7,17 @@ run into tests/cases. The generator's ``--check`` option fails when the committe
 gives now.
 
 The bench ``pbg_tb`` instantiates the block as it stands and replays a run's commands: register accesses, strobes,
-resets and the ingress feed at full rate under ``in_ready``. The stream start depends on the pointer crossings, so
-the bench finds it from the first nonzero lane word and then compares every lane word of every chain cycle by cycle.
-It also checks every ``in_ready`` sample against the FIFO fill bounds, and ``cfg_ack`` and ``cfg_rdata`` on every
+resets, clock stops and the ingress feed at full rate under ``in_ready``. It sees only the ports, since sign-off runs
+the same bench on the netlists. The stream start depends on the pointer crossings, so the bench finds it from the
+first nonzero lane word and then compares every lane word of every chain cycle by cycle. It also checks every
+``in_ready`` sample against the FIFO fill bounds and the reset rules, and ``cfg_ack`` and ``cfg_rdata`` on every
 access.
+
+The probe build (``make probe``) runs the same eleven runs on the RTL with tb/pbg_probe.sv bound inside the block. It
+takes the reference edge from the FIFO read enables at the macros: every read must fall on the model's read edge in
+the frame where the lane words matched, so every lane word leaves exactly 16 or 17 cycles plus the programmed delay
+after its read. It also checks that a disabled chain's gated clock passes no edge unless the reset forcing or
+``scan_en`` holds the gate open, and that the common gate passes none while the specification calls it idle.
 
 Runs
 ----
@@ -21,10 +28,14 @@ Runs
    * - run
      - what it covers
    * - ``test=workload``
-     - all four chains streaming with three radio-state loads; prints ``FIGURE lane_gbps``
+     - all four chains streaming with three radio-state loads; ``FIGURE lane_gbps`` from the lane words that matched
+       over 3181 edges, and a failure below 128 Gb/s, on too few accepted beats or a nonzero UNDERFLOW_COUNT
    * - ``test=resets``
      - each reset alone in mid-traffic, and a strobe, a beat and a register request in the first cycle after each
-       reset ends
+       reset ends; clk_tx stopped for 249 ns with ``rst_tx_n`` low while beats and a register write are offered,
+       and a write stopped 0 to 6 clk_tx edges after its request, so that one trial stops with the request
+       synchronized but not captured, each performed once after the reset or, if acknowledged earlier, undone by
+       it (R15)
    * - ``test=poweron``
      - power-on with all chains disabled, lanes zero, the FIFO holding exactly 64 beats (R4)
    * - ``test=enable_late``
@@ -35,8 +46,9 @@ Runs
    * - ``test=delay_raise``
      - the delay raised from 0 to 255 right after reset and right after an enable (R9)
    * - ``test=reset_access``
-     - clk_tx reset 3 ns and 25 ns into a read and a write, a table write that survives, and a request in the first
-       clk_cfg cycle after (R10, S5)
+     - clk_tx reset 3 ns and 25 ns into a read and a write, a table write that survives, a request in the first
+       clk_cfg cycle after (R10, S5); a write and a read withdrawn by a clk_cfg reset at eight offsets while the
+       port changes, each performed with its own values or dropped
    * - ``test=fifo``
      - a raised start level, gaps in ``in_valid``, underflow with its count, and the resumed stream
    * - ``test=extremes``
@@ -45,6 +57,9 @@ Runs
      - burst, long zero envelope, burst (S2); FIR clamps; fraction and fine shift together (S1)
    * - ``test=registers``
      - reset values, field widths, address bits 1:0, read-only and unmapped addresses, COEF staging, W1C, count clear
+
+The memory models make read data unknown after every edge that is not a read, and a changed word in a two-state
+simulator (R13), so every run also checks that no path uses stale read data.
 
 The generator also checks that each case it writes would fail with the fault it targets: shifting an apply edge by
 one, removing or narrowing the modulator limiter, or gating before the fine shift all change the expected lanes.
@@ -76,10 +91,43 @@ Own checks
    * - the hand-off LEF's L outline, empty notch and pin order
      - scripts/check_lef.py
      - ``lef-check``
+   * - latency from the FIFO reads, regional gates closed while disabled or idle, on the RTL
+     - tb/pbg_probe.sv with the bench
+     - ``probe``
+   * - no memory enable active while ``scan_en`` is 1, at every macro port of a netlist
+     - tb/pbg_scan_tb.sv
+     - ``scan-shift``
 
-Each was seen to fail on a deliberately broken input: two swapped flops in a chain list, a skipped scan flop, an
-undriven lane buffer, renamed SLVT cells, a multicycle on a gate enable, a turned macro with a lane pin on the
-wrong edge, and a LEF with a narrowed notch, an obstruction in it and two lane pins swapped.
+Sign-off plants a fault for each of them in a copy of the project (``[[fault]]`` in signoff/pbg.toml, files in
+tests/faults) and fails unless the check then fails with its message. The clock-targets fault takes minutes at two
+corners, so it is planted only at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - a flop of chain 0 bypassed in the final netlist
+     - ``scan-shift``
+   * - the input of a lane port buffer left open
+     - ``xcheck``
+   * - RVT cells renamed to SLVT up to a 30% share
+     - ``slvt``
+   * - a multicycle on a gate enable
+     - ``clock-targets`` (release only)
+   * - a delay macro turned and a lane pin on the west edge
+     - ``floorplan-check``
+   * - a narrowed notch, an obstruction in it and two lane pins swapped in the LEF
+     - ``lef-check``
+   * - a memory enable held active in shift
+     - ``scan-shift``
+   * - the modulator limiter removed, carrier gating before the fine shift, an apply edge one cycle late
+     - the bench (S1, S2, R12)
+   * - ``in_ready`` throttled, the held access reloaded while the request is out, ``in_ready`` held low by the
+       synchronous clk_tx reset only, register accesses gated by the synchronous clk_tx reset only
+     - the bench (``test=workload``, ``test=reset_access``, ``test=resets``)
+   * - a stream one slot late, chain 3's gate enable stuck at 1, chain 1's gate enable held by its reset term
+     - ``probe`` (the bench passes all three)
 
 Known weaknesses
 ----------------
@@ -91,25 +139,30 @@ Known weaknesses
   apply edge) are avoided by the bench rather than exercised.
 - The bench runs FIR_TAPS = 4 only, since a bench may not override parameters.
 
-Six mutants survive the mutation check, and each was shown to change nothing that a port can see:
+Five mutants survive sign-off's mutation check (29 of 30 caught over all modules, 16 of 20 in control logic).
+Two of them are caught by the probe build, which the bench may not include, since it reaches inside the block. For
+the other three no port shows a difference, for the reasons given:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no port shows it
+     - status
    * - chain 3 gate enable stuck at 1
-     - a disabled chain stays clocked, but its lane is cleared on the ungated branch and its history restarts on
-       enable (power only)
+     - caught by ``make probe`` (sign-off fault); at the ports a disabled chain sends zero words from the ungated
+       branch and restarts its history on enable, so only power differs
    * - chain 1 gate enable held by its reset term
-     - as above (power only)
+     - as above
    * - loader slot choice when a strobe supersedes a reading load with none queued
      - the other holding slot belongs to the load before, which has read it by its apply edge; all 144 triples of
        strobes at 0, a and a+b (a, b from 1 to 12) match the model with and without it
    * - reset value 128 of the written-pair count
      - every nonzero lane word after a clk_tx reset follows a history restart, which sets the count to 1
-   * - held register access reloaded while the request is out
-     - it changes only where ``cfg_req`` has fallen, after ``cfg_ack`` or at a clk_cfg reset, and the reset window in
-       which clk_tx could still capture it is not fixed by the specification
    * - FIFO read address loaded at every edge
-     - the memory samples the address only at slot edges, and the pointer moves only at the edge before
+     - the memory samples the address only at read edges, and the pointer moves only at the edge before
+
+The held-access mutant of the earlier list is now caught by ``test=reset_access``.
+
+Further weaknesses of the probe build: it runs in the simulator on the RTL only, and it allows 24 edges after a
+reset and 12 after a strobe before it requires the common gate to be closed, so a gate left open a few edges longer
+is not seen.

@@ -32,7 +32,7 @@ OPS = {
     "END": 0x00, "WRITE": 0x01, "READ": 0x02, "READ2": 0x03, "READ_UFC": 0x04, "WAIT_NS": 0x05,
     "WAIT_TX": 0x06, "AT": 0x07, "STROBE": 0x08, "STROBE_NOW": 0x09, "TRAIN": 0x0A, "SEGMENT": 0x0B,
     "FEED": 0x0C, "RELOCK": 0x0D, "RESET": 0x0E, "STROBE_RST": 0x0F, "ZERO": 0x10, "ARM_RESET": 0x11,
-    "START_CHECK": 0x12, "WINDOW": 0x13, "TX_STOP": 0x14, "HELD": 0x15,
+    "START_CHECK": 0x12, "WINDOW": 0x13, "TX_STOP": 0x14, "HELD": 0x15, "STOP_ACCESS": 0x16,
 }
 DOMAINS = {"tx": 1, "bb": 2, "cfg": 4}
 NO_FEED = 0xFFFFFFFF
@@ -322,6 +322,23 @@ class Scenario:
         self.block.registers.write(address, data)
         self.pre_edge += RESTART_EDGES + ACCESS_EDGES
 
+    def stop_access(self, edges, address, data, width=60):
+        """Raise a write, stop clk_tx the given count of its edges after the clk_cfg edge that takes the
+        request, and pulse rst_tx_n low during the stop; a stream ends at the current planned edge.
+
+        The bench reads the register back itself. Whether the reset undid the write depends on when the
+        acknowledge came, so the model's value of the register is unknown afterwards.
+        """
+        assert address == ADDR_FREQ
+        if self.segment is not None:
+            self.quiet()
+            self.at(self.cursor)
+            self.end_stream(self.cursor + LOOSE_TX + 8)
+        self.block.reset_tx(self.pre_edge)
+        self.cmd("STOP_ACCESS", address | edges << 16, data, width, self.block.registers.freq)
+        self.block.registers.freq = None
+        self.pre_edge += RESTART_EDGES + 2 * ACCESS_EDGES
+
     def held_request(self, offset, request, other):
         """A request waits in the port during a clk_tx reset and is withdrawn by a clk_cfg reset while
         the port changes to other; clk_tx leaves reset offset half nanoseconds from the withdrawal.
@@ -551,7 +568,12 @@ def run_resets():
     s.strobe_now(9)
     s.lock()
     s.strobe(10)
-    s.at(s.cursor + 200)
+    s.at(s.cursor + 200 + TAIL)
+
+    # write met by a stopped clk_tx reset, the stop swept over the request's crossing and capture
+    s.reset("tx", 30)
+    for edges in range(7):
+        s.stop_access(edges, ADDR_FREQ, 0x0A5C3000 + 0x01010101 * edges)
     s.finish()
     return s
 

@@ -296,3 +296,7 @@ build = "tclsh tests/faults/own_scan_memory_enable.tcl"
 command = "make scan-shift SCAN_NETLIST=build/flow/results/asap7/pbg/base/6_final.v"
 says = "the testbench reported a failure"
 needs = ["build/flow/results/asap7/pbg/base/6_final.v"]
+
+[[fault]]
+patch = "tests/faults/bench_access_before_reset_done.patch"
+fails = "bench:run/test=resets"
