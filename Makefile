@@ -120,9 +120,10 @@ FINAL_CHECKS = floorplan-check \
 	"xcheck XCHECK_NETLISTS='synth=build/synth/pbg.v final=$(FINAL_NETLIST)'" \
 	"slvt SLVT_NETLIST=$(FINAL_NETLIST)" \
 	"clock-targets CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef" \
-	lef-check
+	lef-check "views-compare -j 4" worst-paths place-picture
 
-signoff: synth final equivalence
+# The views are built first, since sign-off compares the committed abstracts with them.
+signoff: synth final equivalence views
 	@failed=""; \
 	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for step in $(FINAL_CHECKS); do \
@@ -141,7 +142,8 @@ ci:
 	$(MAKE) floorplan-check
 
 help:
-	@echo "Targets: synth, floorplan, place, cts, route, final, views, lef-check, equivalence, early, bench, check, signoff, ci"
+	@echo "Targets: synth, floorplan, place, cts, route, final, views, views-commit, views-compare, worst-paths,"
+	@echo "  place-picture, lef-check, equivalence, early, bench, probe, check, signoff, ci"
 	@echo "A trial synthesis: make synth FIR_TAPS=3"
 
 .PHONY: synth equivalence early bench check signoff ci help

@@ -39,6 +39,16 @@ model = ["macros/fakeram7_64x28.v"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.v"]
 
+# HAND-OFF ABSTRACTS
+# make views writes them from the final layout, and make views-commit copies them into views/.
+[[rebuilt]]
+committed = "views/pbg.lef"
+built = "build/views/pbg.lef"
+
+[[rebuilt]]
+committed = "views/pbg_*.lib"
+built = "build/views/pbg_*.lib"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
