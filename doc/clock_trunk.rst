@@ -44,46 +44,43 @@ keeps every clk_tx register under 300 ps there.
      - the root of the region's tree
 
 A gate belongs to the north arm when it stands north of the notch's edge. Every gate is therefore reached
-through exactly three buffers, and the arms differ only in wire, which the placement of the arm buffers
-evens out.
+through exactly three buffers, and the arms differ in wire and in load.
 
-Buffer positions and routed wire of the run below:
+Buffer positions of run signoff-4, as the flow's tree step prints them:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - position (um)
-     - net wire (um)
      - loads
    * - root
      - 114.37, 67.64
-     - 70.6
      - north arm, south arm, lane root, ungated root
    * - north arm
-     - 91.26, 78.70
-     - 61.4
-     - taps of u_cg_chain0 (59.29, 78.44) and u_cg_chain1 (105.41, 93.56)
+     - 71.77, 67.64
+     - tap of u_cg_chain0 (70.25, 99.77)
    * - south arm
-     - 105.03, 32.27
-     - 60.4
-     - taps of u_cg_chain2 (96.07, 49.55), u_cg_chain3 (118.10, 22.27) and u_cg_common (116.21, 43.88)
-   * - tap
-     - beside each gate
-     - 0.3 to 0.5
-     - one CLK pin
-   * - lane root and its pads
+     - 94.39, 64.67
+     - taps of u_cg_chain1 (134.57, 67.64), u_cg_chain2 (52.92, 60.08), u_cg_chain3 (102.98, 29.57) and
+       u_cg_common (109.08, 42.80)
+   * - lane root
      - 115.34, 67.64
-     - under 1 between pads
      - lanes_west and lanes_south
    * - lanes_west, lanes_south
-     - 114.21, 102.73 and 150.28, 67.36
-     - 33.4 and 33.7
-     - lane buffers 1 and 0, 2 and 3
+     - 114.10, 103.00 and 150.12, 67.36
+     - lane buffers 0 and 1, 2 and 3
    * - lane buffers 0 to 3
-     - 114.21, 118.94; 114.53, 86.53; 134.51, 67.36; 167.02, 67.36
-     - 48.4, 54.7, 40.9, 39.2
+     - 113.99, 119.20; 114.21, 86.53; 133.87, 67.36; 166.37, 67.36
      - 32 lane registers each
+   * - ungated root
+     - 113.40, 67.64
+     - the tree of the other 42 ungated registers
+
+In this layout chain 1's registers centre just south of the notch's edge (the lane end of its pipeline lies under
+the notch), so its gate joins the south arm, and the north arm drives one tap against four on the south arm. The
+lighter north arm brings u_cg_chain0's clock about 12 ps ahead of the other gates at SS, which leaves the gate
+spread at 14.8 ps against the 20 ps target.
 
 Regions
 -------
@@ -92,7 +89,8 @@ Each region's tree is built below its gate by the tree builder with a skew bound
 balance one gated region against another, so the flow then delays each region right after its gate until its
 mean register latency at SS is within half a step of the slowest region's. It inserts BUFx4 cells one by one
 and sizes the last one for the smallest miss at SS and FF. The common region, whose registers are spread over
-most of the die, has the deepest tree and sets the target. In the run below each chain region took two pads.
+most of the die, has the deepest tree and sets the target. In run signoff-4 each chain region took two pads, the
+ungated branch seven and the lane branch six.
 
 The memory clock pins are taken off their nets before the tree is built, since the builder would give them a
 tree of their own, clocked well ahead of the registers. Afterwards each memory clock pin gets its own buffer,
@@ -106,16 +104,21 @@ Ungated branches
   once for each notch edge, at the midpoint of the two lanes there, and once for each lane, at the centroid of
   its 32 registers. Each lane buffer drives its registers directly, so all four lanes see the same stages and
   nearly the same wire. The branch is padded to the gated mean, but to no more than 285 ps at SS.
-- The other 41 ungated registers (the gate enable flops, the strobe and state port registers, the lane
-  blanking counters, the synchronizers and the reset synchronizers) share one branch from the corner. The tree
+- The other 42 ungated registers (the gate enable flops, the strobe and state port registers, the lane
+  blanking counters, the synchronizers, the reset synchronizers and the clk_tx running flag) share one branch from the corner. The tree
   builder builds it, and the flow pads it to the gated mean, so that every clk_tx register shares one window.
 
 Measured figures
 ----------------
 
-The figures come from run ``route-1``, the first routed run of this trunk, as its final report gives them
-(``make final``, stage ``6_report``, parasitics extracted and read at each corner). Latencies are the mean of
-early and late arrival at the register clock pins, derates included.
+Insertion delay is the latest clock arrival at a register clock pin, from the clock port, at the late derate.
+Skew is that latest arrival less the earliest arrival at the early derate, so it carries the on-chip variation
+that the budget allows for. The specification's limits are judged by these two (scripts/clock_targets.tcl,
+``make clock-targets``, on the final layout with its parasitics). The flow's trunk report takes the mean of
+early and late arrival at each pin instead, which gives about 20 ps less insertion and less than half the skew,
+and it is used for the region and lane figures below, where the derate is the same on both sides.
+
+The figures are from run signoff-4, in which ``make signoff`` rebuilt the layout from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -124,60 +127,73 @@ early and late arrival at the register clock pins, derates included.
      - SS (ps)
      - FF (ps)
      - limit
-   * - CLK of u_cg_chain0
-     - 97.1
-     - 56.4
+   * - clk_tx insertion, late arrival
+     - 294.7
+     - 176.8
+     - 350
+   * - clk_tx skew, late against early
+     - 66.1
+     - 39.1
+     - 80
+   * - clk_tx insertion and skew, mean of early and late
+     - 275.2 and 27.3
+     - 165.5 and 17.2
+     -
+   * - clk_bb insertion and skew, late against early
+     - 160.0 and 27.7
+     - 95.1 and 16.9
+     - 350 and 80
+   * - clk_bb insertion and skew, mean of early and late
+     - 149.9 and 8.4
+     - 89.3 and 5.9
+     -
+   * - CLK of u_cg_chain0, late arrival
+     - 98.9
+     - 58.1
      -
    * - CLK of u_cg_chain1
-     - 96.7
-     - 56.0
+     - 111.4
+     - 64.8
      -
    * - CLK of u_cg_chain2
-     - 99.4
-     - 58.4
+     - 110.5
+     - 63.9
      -
    * - CLK of u_cg_chain3
-     - 98.0
-     - 57.0
+     - 113.7
+     - 67.3
      -
    * - CLK of u_cg_common
-     - 99.0
-     - 58.0
+     - 112.7
+     - 66.1
      -
    * - spread of the five gate arrivals
-     - 2.6
-     - 2.3
+     - 14.8
+     - 9.2
      - 20
-   * - region means, lowest to highest
-     - 252.1 to 257.9
-     - 153.7 to 156.4
+   * - region means (trunk report), lowest to highest
+     - 251.9 to 261.1
+     - 151.8 to 157.7
      - 20 apart
-   * - largest spread within a region
-     - 13.0
-     - 13.3
+   * - largest spread within a region (trunk report)
+     - 12.9
+     - 13.4
      -
-   * - lane registers, lowest to highest
-     - 257.4 to 260.6
-     - 155.0 to 158.1
-     - 25 apart, 290 at SS
-   * - other ungated registers
-     - 258.4 to 261.9
-     - 156.0 to 157.9
+   * - lane registers, late arrival, spread and latest
+     - 2.5 and 271.0
+     - 2.5 and 164.1
+     - 25 apart
+   * - other ungated registers (trunk report), lowest to highest
+     - 260.6 to 267.0
+     - 157.8 to 161.2
      -
-   * - clk_tx insertion, largest
-     - 265.7
-     - 164.0
-     - 350
-   * - clk_tx skew, largest minus smallest
-     - 19.4
-     - 16.2
-     - 80
-   * - clk_bb insertion and skew
-     - 113.1 and 5.4
-     - 67.1 and 5.1
-     - 350 and 80
+   * - clk_tx registers behind the five gates
+     - 97.87%
+     - 97.87%
+     - 95%
+   * - gate enables, worst setup and hold slack
+     - 321.1 and 398.4
+     - 618.4 and 198.9
+     - 0
 
-Within-region spread is above the plan's 10 ps share in chains 2 and 3 and the common region, whose registers
-reach from the west edge to under the notch. The whole clk_tx window of 19 ps still leaves most of the
-80 ps budget. Sign-off's own clock check on this layout reads a mean clk_tx arrival of 255 ps at SS, 19 ps of
-skew, port registers within 9.5 ps of the mean and a clock slew of 29 ps at typical.
+Sign-off's own clock check on this layout reads a mean clk_tx arrival of 255 ps at SS and 19 ps of skew.

@@ -145,7 +145,8 @@ run that covers it. Bench runs are named by their plusargs (``pbg_tb``).
      - A running flag in the clk_tx reset synchronizer, cleared at once by ``rst_tx_n`` and set only after the reset
        has passed, is synchronized into clk_bb by flops that ``rst_tx_n`` clears. It gates ``in_ready`` and
        flushes the write side, and the register file captures and performs accesses only with it set.
-     - ``test=resets`` (clk_tx stopped for over 200 ns in reset while beats and a register request are offered)
+     - ``test=resets`` (clk_tx stopped for over 200 ns in reset while beats and a register request are offered,
+       and register writes stopped 0 to 6 clk_tx edges after their request)
    * - R16
      - moderate
      - Nothing held the memory enables in shift, so shifting wrote random data into the state tables and the

@@ -4,8 +4,9 @@ Integration notes
 Supply bumps
 ------------
 
-PBG draws about 65 mW in about 0.02 mm2, so its grid must be fed at bump pads right above it, never along the
-whole length of its top straps. The block's supply pins are its M9 straps (vertical, 2 um wide, VDD and VSS
+PBG draws 95.9 mW at TT in sign-off's power analysis of the bench workload (run signoff-4), 77.7 mW of it in the
+memories, on about 0.02 mm2. Its grid must therefore be fed at bump pads right above it, never along the whole
+length of its top straps. The block's supply pins are its M9 straps (vertical, 2 um wide, VDD and VSS
 pairs every 18.72 um). The SoC must place a bump pad over the block at each position below, on the net given.
 The static drop inside the block is analysed from these pads, so a pad that is missing or moved invalidates
 that analysis.
@@ -51,12 +52,43 @@ report writes from it the feed points of the drop analysis, three on the strap u
 (``bumps/VDD.vsrc`` and ``bumps/VSS.vsrc`` beside the results), and the same points as the ``sources`` lines
 of the sign-off configuration's power table (``bumps/bumps.toml``).
 
-The flow's own analysis at SS, with the tools' default switching activity (125 mW, about 45 mW of it in the
-memories), reads a worst drop of 1.5% on VDD and 2.1% on VSS (run route-1). The drop that counts against the
-specification's 3% is the one that sign-off computes at the workload's power from these pads: 2.57% (18.0 mV) at
-94.6 mW in run signoff-1. Both are estimates, since the memories have only their Liberty power and the
-specification's fixed figures. The SoC's own drop down to the pads adds to the block's, so the SoC must keep its
-share within the 0.43% that is left of the 3%.
+The drop that counts against the specification's 3% is the one that sign-off computes at the workload's power
+from these pads: 2.57% (18.0 mV) on the worse rail in run signoff-4. It is an estimate, since the memories have
+only their Liberty power and the specification's fixed figures. The SoC's own drop down to the pads adds to the
+block's, so the SoC must keep its share within the 0.43% that is left of the 3%.
+
+Lane interface
+--------------
+
+Each lane is registered in the block and leaves on M4 pins on the notch's inner edges, in the order of
+pin_order.rst (lanes 0 and 1 on the west-facing edge, lanes 2 and 3 on the south-facing edge, bit 0 of each lane
+nearest the corner, clk_tx on M5 at 0.48 um from the corner). The serializer captures the lanes on clk_tx as it
+reaches the block's clk_tx pin. The block meets a 500 ps output delay and a 20 ps hold requirement against that
+pin at SS and FF with 5% on-chip variation, so the serializer's setup at its own pins may take up to 500 ps of
+the period, wire from the notch edge included, and its hold requirement must stay within 20 ps. The lane
+registers switch within 2.5 ps of each other at FF and their clock arrives about 254 ps after the clk_tx pin at
+SS (run signoff-4), which the serializer sees as clock-to-output delay.
+
+Clocks and reset order
+----------------------
+
+clk_tx enters at the notch's inner corner, clk_bb and clk_cfg on the west and south edges. The three clocks are
+asynchronous to each other, and every crossing inside the block is synchronized, so the SoC needs no relation
+between them.
+
+Each reset input is asserted asynchronously and must be released in step with its clock. The resets can be
+released in any order. The usual order at power-on is:
+
+1. Hold ``rst_tx_n``, ``rst_bb_n`` and ``rst_cfg_n`` low while the PLL locks. clk_tx comes from the serializer's
+   divider and may be stopped during this time. While the clk_tx side is in reset, ``in_ready`` is low, whether
+   clk_tx runs or not, and a register request waits.
+2. Start clk_tx and release ``rst_tx_n``. The clk_tx side is out of reset at the fifth clk_tx edge after the
+   release, and ``in_ready`` can rise at the fourth clk_bb edge after that.
+3. Release ``rst_cfg_n`` and program the registers, the state tables and the coefficient memory, then ENABLE.
+4. Release ``rst_bb_n`` and start the ingress stream.
+
+The tables and the coefficient memory keep their contents through every reset and through a scan test, and are
+not initialized at power-on.
 
 Radio-state strobes
 -------------------
@@ -67,11 +99,56 @@ or closer, a load is always outstanding, and register accesses to the state tabl
 wait until the strobes stop. The timing controller should therefore leave a gap of at least 12 cycles after a burst
 of strobes before the SoC reprograms the tables.
 
+Scan
+----
+
+The block has 32 scan chains of 8,279 flops in all (run signoff-4): 30 on clk_tx, one on clk_bb (265 flops) and
+one on clk_cfg (81 flops), the longest 275 flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and every
+flop inverts, as doc/interface.rst states. The order of each chain is in the flow's chain list
+(``build/flow/scan_chains.txt``), which the tester's patterns must follow.
+
+In shift the tester holds ``scan_en`` at 1 and the three resets inactive (high), and runs each clock at 100 MHz or
+slower. The shift-mode constraints time every scan port against the clock of its chain with half the period
+outside the block (5 ns input and output delay at 100 MHz). Shift holds every memory idle, so a scan test leaves
+the state tables and the coefficient memory as they were, and draws no memory power. Each domain must be reset
+after a scan test.
+
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into build/views: the GDS, the abstract LEF, a timing model for
-each of SS, TT and FF, the netlist without fill, taps and decaps, the SPEF, and the SDC of both modes.
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - make target
+   * - routed layout
+     - build/views/pbg.gds
+     - ``make views``
+   * - netlist without fill, taps and decaps
+     - build/views/pbg.v
+     - ``make views``
+   * - parasitics
+     - build/views/pbg.spef
+     - ``make views``
+   * - abstract
+     - views/pbg.lef (committed), build/views/pbg.lef
+     - ``make views``
+   * - timing models at SS, TT and FF
+     - views/pbg_SS.lib, views/pbg_TT.lib, views/pbg_FF.lib (committed), build/views/
+     - ``make views``
+   * - constraints that sign-off reads, both modes
+     - constraints/pbg_func.sdc, constraints/pbg_shift.sdc
+     - none (committed)
+   * - plain constraints for the integrator's timer, both modes
+     - build/views/pbg_func_plain.sdc, build/views/pbg_shift_plain.sdc
+     - ``make views``
+   * - trunk plan with measured gate arrivals
+     - doc/clock_trunk.rst
+     - none (committed)
+   * - serializer pin order
+     - doc/pin_order.rst
+     - none (committed)
 
 - The LEF's outline is an L. It carries an OVERLAP polygon of the L, written after the obstructions, and no
   obstruction inside the notch, so the serializer can be placed there and reach the lane and clk_tx pins from the
@@ -79,9 +156,12 @@ each of SS, TT and FF, the netlist without fill, taps and decaps, the SPEF, and 
   polygon is then read as one more obstruction shape. Pins are cleared by the wide-metal spacing, and nothing is
   drawn on the Pad layer, so bump pads can sit over the block.
 - The timing models are written one corner per session from an SDC without driving cells. They carry no derates,
-  so the top applies its own 5% to the block. They leave out the crossing bounds between the block's clocks, which
-  lie inside it. ``scan_en`` is free in them, so the top holds it at 0 by case analysis in functional mode.
-- The SDC files source the sign-off command's helper for the port budgets (``at_mean_arrival``).
+  so the top applies its own 5% to the block. They cover the functional mode only and leave out the crossing
+  bounds between the block's clocks, which lie inside it. ``scan_en`` is free in them, so the top holds it at 0 by
+  case analysis in functional mode.
+- The constraints that sign-off reads source the sign-off command's helper for the port budgets. The plain
+  constraints are written from the routed layout with every value spelled out, and give the same worst slacks
+  (runs/ record of the release).
 
 ``make lef-check`` holds the LEF to the plan: the L outline and notch size, no obstruction in the notch, the lane and
 clk_tx pins on the notch's inner edges in the serializer's order of pin_order.rst, and the other pins on their edges.
