@@ -62,6 +62,32 @@ foreach {check side} {setup max hold min} {
   puts $result [format "%s %s %s %.3f %s" $mode $corner $check [worst_slack -$side] \
     [expr {$ports eq "" ? "-" : [format %.3f $ports]}]]
 }
+
+# REFERENCE REGISTERS
+# A port budget counts from the clock arrival at its reference pin, so between two constraint sets a
+# port path can differ by the difference of their references' arrivals, and by nothing else. The
+# sign-off constraints keep their references in the variable outside, the plain ones name them.
+set references [dict create]
+if {[info exists ::outside]} {
+  dict for {clock words} $::outside {
+    set at [lsearch -exact $words -reference_pin]
+    if {$at >= 0} {
+      dict set references $clock [get_full_name [lindex $words [expr {$at + 1}]]]
+    }
+  }
+} else {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  foreach {match clock name} [regexp -all -inline -- {-clock (\S+) -reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict set references $clock $name
+  }
+}
+dict for {clock name} $references {
+  set pin [get_pins $name]
+  puts $result [format "%s %s reference %s %.3f %.3f" $mode $corner $clock \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
 close $result
 
 # WORST PATHS
