@@ -122,8 +122,9 @@ FINAL_CHECKS = floorplan-check \
 	"clock-targets CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef" \
 	lef-check "views-compare -j 4" worst-paths place-picture
 
-# The views are built first, since sign-off compares the committed abstracts with them.
-signoff: synth final equivalence views
+# The views are built first, since sign-off compares the committed abstracts with them, and so are the
+# DEFs of the floorplan check, which sign-off's faults copy.
+signoff: synth final equivalence views $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
 	@failed=""; \
 	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for step in $(FINAL_CHECKS); do \
