@@ -46,7 +46,7 @@ keeps every clk_tx register under 300 ps there.
 A gate belongs to the north arm when it stands north of the notch's edge. Every gate is therefore reached
 through exactly three buffers, and the arms differ in wire and in load.
 
-Buffer positions of run signoff-4, as the flow's tree step prints them:
+Buffer positions of run signoff-5, as the flow's tree step prints them:
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ Each region's tree is built below its gate by the tree builder with a skew bound
 balance one gated region against another, so the flow then delays each region right after its gate until its
 mean register latency at SS is within half a step of the slowest region's. It inserts BUFx4 cells one by one
 and sizes the last one for the smallest miss at SS and FF. The common region, whose registers are spread over
-most of the die, has the deepest tree and sets the target. In run signoff-4 each chain region took two pads, the
+most of the die, has the deepest tree and sets the target. In run signoff-5 each chain region took two pads, the
 ungated branch seven and the lane branch six.
 
 The memory clock pins are taken off their nets before the tree is built, since the builder would give them a
@@ -118,7 +118,7 @@ that the budget allows for. The specification's limits are judged by these two (
 early and late arrival at each pin instead, which gives about 20 ps less insertion and less than half the skew,
 and it is used for the region and lane figures below, where the derate is the same on both sides.
 
-The figures are from run signoff-4, in which ``make signoff`` rebuilt the layout from a clean checkout.
+The figures are from run signoff-5, in which ``make signoff`` rebuilt the layout from a clean checkout.
 
 .. list-table::
    :header-rows: 1

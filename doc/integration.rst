@@ -4,7 +4,7 @@ Integration notes
 Supply bumps
 ------------
 
-PBG draws 95.9 mW at TT in sign-off's power analysis of the bench workload (run signoff-4), 77.7 mW of it in the
+PBG draws 95.9 mW at TT in sign-off's power analysis of the bench workload (run signoff-5), 77.7 mW of it in the
 memories, on about 0.02 mm2. Its grid must therefore be fed at bump pads right above it, never along the whole
 length of its top straps. The block's supply pins are its M9 straps (vertical, 2 um wide, VDD and VSS
 pairs every 18.72 um). The SoC must place a bump pad over the block at each position below, on the net given.
@@ -53,7 +53,7 @@ report writes from it the feed points of the drop analysis, three on the strap u
 of the sign-off configuration's power table (``bumps/bumps.toml``).
 
 The drop that counts against the specification's 3% is the one that sign-off computes at the workload's power
-from these pads: 2.57% (18.0 mV) on the worse rail in run signoff-4. It is an estimate, since the memories have
+from these pads: 2.57% (18.0 mV) on the worse rail in run signoff-5. It is an estimate, since the memories have
 only their Liberty power and the specification's fixed figures. The SoC's own drop down to the pads adds to the
 block's, so the SoC must keep its share within the 0.43% that is left of the 3%.
 
@@ -67,7 +67,7 @@ reaches the block's clk_tx pin. The block meets a 500 ps output delay and a 20 p
 pin at SS and FF with 5% on-chip variation, so the serializer's setup at its own pins may take up to 500 ps of
 the period, wire from the notch edge included, and its hold requirement must stay within 20 ps. The lane
 registers switch within 2.5 ps of each other at FF and their clock arrives about 254 ps after the clk_tx pin at
-SS (run signoff-4), which the serializer sees as clock-to-output delay.
+SS (run signoff-5), which the serializer sees as clock-to-output delay.
 
 Clocks and reset order
 ----------------------
@@ -102,7 +102,7 @@ of strobes before the SoC reprograms the tables.
 Scan
 ----
 
-The block has 32 scan chains of 8,279 flops in all (run signoff-4): 30 on clk_tx, one on clk_bb (265 flops) and
+The block has 32 scan chains of 8,279 flops in all (run signoff-5): 30 on clk_tx, one on clk_bb (265 flops) and
 one on clk_cfg (81 flops), the longest 275 flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and every
 flop inverts, as doc/interface.rst states. The order of each chain is in the flow's chain list
 (``build/flow/scan_chains.txt``), which the tester's patterns must follow.

@@ -97,8 +97,12 @@ Own checks
    * - no memory enable active while ``scan_en`` is 1, at every macro port of a netlist
      - tb/pbg_scan_tb.sv
      - ``scan-shift``
+   * - the plain constraints of each mode give sign-off's worst setup and hold slack at SS and FF
+     - scripts/view_timing.tcl, scripts/views_compare.tcl
+     - ``views-compare``
 
-Sign-off plants a fault for each of them in a copy of the project (``[[fault]]`` in signoff/pbg.toml, files in
+``make signoff`` runs every one of them on the final views after the sign-off run, except the probe build, which
+runs on the RTL. Sign-off plants a fault for each of them in a copy of the project (``[[fault]]`` in signoff/pbg.toml, files in
 tests/faults) and fails unless the check then fails with its message. The clock-targets fault takes minutes at two
 corners, so it is planted only at a release.
 
@@ -128,6 +132,9 @@ corners, so it is planted only at a release.
      - the bench (``test=workload``, ``test=reset_access``, ``test=resets``)
    * - a stream one slot late, chain 3's gate enable stuck at 1, chain 1's gate enable held by its reset term
      - ``probe`` (the bench passes all three)
+
+The plain-constraint comparison has no sign-off fault. It was seen to fail on a plain file with 7 ps of hold
+uncertainty (views-1), and on the closure layout with a fixed 0.5 ps allowance for port paths (signoff-4).
 
 Known weaknesses
 ----------------
