@@ -10,3 +10,5 @@ signoff-3,2026-12-21,052e889,sign-off (whole),4,19.8,0,5.1,0,0,42344,6911.5,55.2
 views-1,2026-12-21,d0c0eac,hand-off views (signoff-3 layout),4,19.8,0,5.1,,,,,,plain SDC equal to the sign-off constraints at SS and FF within 0.115 ps; worst paths recorded
 trial-1,2026-12-21,e9731f5,sign-off groups without bench (work tree),4,30.6,0,5.5,0,0,42950,6962.9,,closure RTL: every layout and timing check passed; only the bench-fed goal was not measured
 signoff-4,2026-12-21,56f8db7,sign-off (clean checkout),4,30.6,0,5.5,0,0,42950,6962.9,,SIGNOFF FAIL: the floorplan fault found no floorplan DEF in its copy; views-compare missed by 0.015 ps; both fixed
+signoff-5,2026-12-21,044bbea,sign-off (clean checkout),4,30.6,0,5.5,0,0,42950,6962.9,54.76,SIGNOFF PASS: 31 passed; every own check passed; make signoff 39 min
+release-1,2026-12-21,044bbea,release (--release),4,30.6,0,5.5,0,0,42950,6962.9,54.76,SIGNOFF PASS: 31 passed, 17 faults planted; release 1.0
