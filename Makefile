@@ -136,6 +136,7 @@ signoff: synth final equivalence views $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RE
 # CONTINUOUS INTEGRATION
 ci:
 	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+	$(MAKE) probe
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equivalence

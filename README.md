@@ -64,8 +64,8 @@ Open and weak items, none of which sign-off counts against the block:
 ## Use
 
 ```
-make ci          # what CI runs: lock, design, bench, coverage and mutants; synthesis; placement;
-                 # equivalence of the placed netlist; early sign-off; floorplan check (about 11 min)
+make ci          # what CI runs: lock, design, bench, coverage and mutants; the probe build; synthesis;
+                 # placement; equivalence of the placed netlist; early sign-off; floorplan check (about 9 min)
 make bench       # the eleven testbench runs in the simulator
 make signoff     # rebuild to GDS, the whole sign-off run, then every own check on the final views
 make check       # floorplan, scan shift, four-state reset and SLVT checks
