@@ -102,7 +102,7 @@ Own checks
      - ``views-compare``
 
 ``make signoff`` runs every one of them on the final views after the sign-off run, except the probe build, which
-runs on the RTL. Sign-off plants a fault for each of them in a copy of the project (``[[fault]]`` in signoff/pbg.toml, files in
+runs on the RTL in CI. Sign-off plants a fault for each of them in a copy of the project (``[[fault]]`` in signoff/pbg.toml, files in
 tests/faults) and fails unless the check then fails with its message. The clock-targets fault takes minutes at two
 corners, so it is planted only at a release.
 
