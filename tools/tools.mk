@@ -8,6 +8,8 @@ EQUIV_THREADS := 4
 # Words: output folder, threads, FIR_TAPS (empty for the RTL's default), RTL files.
 SYNTH_INPUTS := tools/synth.tcl constraints/pbg_func.sdc
 synthesize = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS) "$(2)" $(RTL) > $(1)/synth.log 2>&1
+# The same for other RTL files, such as an ECO's patched copy. Words: output folder, FIR_TAPS, RTL files.
+synthesize_files = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS) "$(2)" $(3) > $(1)/synth.log 2>&1
 
 # PLACE AND ROUTE
 OPENROAD_EXE := $(shell command -v laypnr)
