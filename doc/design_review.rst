@@ -170,3 +170,65 @@ run that covers it. Bench runs are named by their plusargs (``pbg_tb``).
      - The worst setup and hold path of each mode and corner, with their main stages, is recorded for the final
        layout.
      - runs/ record of the release run
+
+Release 1.1
+-----------
+
+The parity error injection change (ERROR_INJECT, see the plan's section on release 1.1) was reviewed in one more
+pass before its RTL, from the requirements, the plan and the change to the specification. The pass worked each
+chain's beat checks edge by edge around disables, enables, the three resets, loads, status writes and scan.
+Bench runs are those of the ECO's own configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - P1
+     - minor
+     - A chain disabled at a slot edge with a beat in its read register and enabled again with the other slot
+       parity checks two beats at consecutive edges. A register that counts only a rise of the error flag sees
+       one error, so a status clear at the edge after the second check is not overridden, and the request, still
+       pending at the second check, is taken twice.
+     - The register file counts the chain's flag at the edge after each edge that the chain's clock gave
+       (``chain_clocked_q``, the applied enables one edge late), and a check that follows a flagged check takes
+       no request. The specification states the consecutive checks.
+     - ``test=parity_inject`` (requests waiting through disables and taken after the enable; one error per
+       request) and sign-off's equivalence of the ECO netlist with the patched RTL
+   * - P2
+     - moderate
+     - A chain disabled in a running stream keeps an unchecked beat, and after ``rst_bb_n`` ends the stream and
+       the chain is enabled again, that beat is checked with no stream running and takes a waiting request. The
+       specification said a request waits while no stream runs.
+     - The specification says that a beat read before the chain's clock stopped is checked after the enable,
+       whether or not a stream runs, and can take a request.
+     - ``test=parity_inject`` (chain 3 disabled with a request waiting when ``rst_bb_n`` ends the stream). The
+       model treats that check as optional after a flush and plans no access that depends on it.
+   * - P3
+     - minor
+     - The specification's summary said a request waits until the chain reads a beat, while the cycle rule lets
+       a beat read one edge before the write take it.
+     - The summary speaks of the chain's next beat check.
+     - ``test=parity_inject``
+   * - P4
+     - minor
+     - The specification said every other register was unchanged, but an error flag frozen high by a disable set
+       STATUS.parity again at every edge in 1.0 and counts once in 1.1.
+     - The register section states the difference.
+     - ``test=parity_inject`` (a status clear while chain 2 is disabled)
+   * - P5
+     - minor
+     - ``test=registers`` writes 0xDEADBEEF to 0x0040 as an unmapped address and expects zero back, which 1.1 reads
+       as 0xF with four requests waiting.
+     - The patched model expects the requests, and later checks in the run follow from them.
+     - ``test=registers`` of the ECO's configuration
+   * - P6
+     - minor
+     - The plan named three changed modules where five change, and the scan figures of the integration notes
+       (8,279 flops, longest chain 275) did not count the eight new flops.
+     - Plan and integration notes corrected.
+     - Scan shift run on the ECO netlist (``make signoff``)

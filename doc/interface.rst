@@ -93,7 +93,8 @@ slot edge every chain gets one pair of samples, either a FIFO beat or a zero pai
   the slot cadence never changes.
 
 A stream ends only when the FIFO is flushed by a reset of either side. A beat read with a bad parity bit sets that
-chain's STATUS.parity bit and is used as it is.
+chain's STATUS.parity bit and is used as it is. In release 1.1, ERROR_INJECT makes a beat count as one with a bad
+parity bit (see Parity error injection).
 
 Chain function
 --------------
@@ -267,7 +268,10 @@ Accesses use a four-phase handshake on clk_cfg:
    ``cfg_ack`` is low.
 
 Addresses are byte addresses, and bits 1:0 are ignored. A read of an unmapped address returns zero, a write to one
-is dropped, and both are acknowledged. Fields not listed read as zero.
+is dropped, and both are acknowledged. Fields not listed read as zero. Release 1.1 adds ERROR_INJECT at 0x0040,
+which is unmapped in release 1.0. STATUS.parity differs in one case. In 1.1 an error found by the last check before a
+chain's clock stops counts once, so writing 1 clears the bit while the chain is disabled, where 1.0 set it again at
+every edge until the chain was enabled. Every other register is the same in both releases.
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +332,12 @@ is dropped, and both are acknowledged. Fields not listed read as zero.
      - RO
      - 0
      - [16:0] applied beam offset of chain c
+   * - 0x0040
+     - ERROR_INJECT (1.1)
+     - W1S, RO
+     - 0
+     - [3:0] parity error injection of chains 0 to 3: writing 1 requests one, and the bit reads 1 while the
+       request waits
    * - ``0x1000 + 0x100*c + 4*i``
      - STATEc[i]
      - RW
@@ -351,6 +361,67 @@ memory are not initialized, and no reset changes them.
 An access to a table or to the coefficient memory waits while a load is outstanding, up to the load's coefficient
 edge, so a load reads the tables as they were at its strobe. A table write that reaches the table at or before a
 strobe's edge b is seen by that load, and a later one by the next load.
+
+Parity error injection (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ERROR_INJECT lets software test its handling of parity errors. Writing 1 to bit c requests one parity error on
+chain c, and writing 0 leaves a bit as it is. A request waits for chain c's next beat check, and the beat checked
+then counts as a beat with a bad parity bit: it sets STATUS.parity[c] and the request clears. The beat itself is used as
+it is, so no lane word changes. Each request gives exactly one error, and a second write of 1 to a waiting request
+changes nothing.
+
+Chain c checks each beat at the second edge of its own regional clock after the beat's read edge, which is
+r(q) + 2 while the chain is enabled. A beat read at one of the last two edges before the chain's clock stops is
+checked at the first edges after the chain is enabled again. Let the write be performed at clk_tx edge w. The
+request is taken by chain c's first check at or after edge w + 1, and STATUS.parity[c] is set and ERROR_INJECT[c]
+reads 0 from the edge after that check, which is where a bad parity bit in that beat would set the status bit.
+Zero pairs are not beats and are never checked, so idle slots and underflow slots never take a request. A request
+therefore waits, and is not dropped, while chain c is disabled or has no beat to check. A beat that chain c read
+before its clock stopped is checked after the enable even if no stream runs then, and it can take a request. Two
+such beats can be checked at consecutive edges: the first takes the request, and the second counts as an error
+only with a bad parity bit of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a real parity error in the beat that takes the request
+     - one error: STATUS.parity[c] is set once and the request clears
+   * - a real parity error found by chain c's check at the write edge w
+     - order is free: that error may take the request instead of the next check; either way STATUS.parity[c] is
+       set and the request clears once
+   * - STATUS write of 1 to bit c+2 at the edge where the injected error sets it
+     - the error wins, and STATUS.parity[c] reads 1
+   * - ERROR_INJECT write of 1 at the edge where the previous request of chain c clears
+     - the new request waits for the next beat
+   * - request while chain c is disabled, or while no stream runs
+     - it waits; chain c's first check after its enable is applied takes it, which is of a beat that chain c
+       read before it was disabled if there is one, and otherwise of the first beat of a running stream
+   * - chain c disabled between a beat's read and its check
+     - the check, and the error it reports, come at the first edges after chain c is enabled again
+   * - request during a load
+     - no interaction: ERROR_INJECT is not held by a load, and a load that enables or disables chain c moves
+       the beat that takes the request as the rows above say
+   * - ``rst_tx_n`` while a request waits
+     - the request is dropped and ERROR_INJECT reads 0
+   * - ``rst_bb_n`` while a request waits
+     - the request waits; it is taken by a beat read before the stream ends or by the first beat of the next
+       stream (order is free), and gives one error either way
+   * - ``rst_cfg_n`` while a request waits
+     - no effect on the request
+   * - scan shift
+     - ERROR_INJECT changes like every other register, and the reset after the test clears it
+
+The request bits live in the register file on the shared clock. Each chain reads its request bit on its own
+regional clock, and the register file sees the chain's error flag on the shared clock and clears the request
+there. A chain reads beats only while its clock runs, and the shared clock runs while any chain is enabled and for
+at least one edge after the last chain's enable is applied low, so every flag that a chain raises is seen. With
+chain c's clock stopped, a request only waits. With the shared clock stopped, no chain is enabled and no access is
+in progress, so there is no request to set and no beat to take one. The register file counts the chain's flag
+only at the edge after one that the chain's clock gave, so a flag that stays high while chain c's clock is stopped
+is counted once, and writing 1 to STATUS.parity[c] clears the bit.
 
 Resets
 ------
@@ -427,7 +498,7 @@ Scan
 
 In shift mode ``scan_en`` is 1, every clock gate is open, each clock runs at 100 MHz and the resets are held
 inactive. Every memory is held idle while ``scan_en`` is 1, with no read or write, so a scan test leaves the
-state tables and the coefficient memory as they were. Each domain must be reset after a scan test. Scan chain n shifts from ``scan_in[n]`` to ``scan_out[n]``. Each chain holds flip-flops of one clock only,
+state tables and the coefficient memory as they were. Each domain must be reset after a scan test, which also clears ERROR_INJECT (release 1.1). Scan chain n shifts from ``scan_in[n]`` to ``scan_out[n]``. Each chain holds flip-flops of one clock only,
 at most 400 of them. The scan flip-flops have an inverting output, so a chain with an odd number of flip-flops
 delivers the complement of what was shifted in. In functional mode ``scan_out`` carries the last flip-flop of each
 chain, and its value is not specified.

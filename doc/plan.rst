@@ -271,3 +271,41 @@ The outline was frozen at the same point, from the 53% starting utilization of t
 
 Sign-off computes die and core area over the bounding box (27,174 and 26,457 um2), so its utilization figure is
 lower than the one over the L, which scripts/check_floorplan.py reports.
+
+Release 1.1: parity error injection
+-----------------------------------
+
+Release 1.1 is the routed database of release 1.0 with one functional change, ERROR_INJECT (see the interface
+specification, Parity error injection). It is made as an ECO, so the RTL, the constraints and the flow of 1.0 stay
+as they are and still rebuild the 1.0 database exactly. The change to the RTL, the model and the testbench is kept
+as patches in eco/parity_inject, and make applies them to a copy in the build folder.
+
+The change is small. It adds logic to two modules and wiring to three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+     - clock
+   * - ``pbg_regs``
+     - request register ``inject_q[3:0]``, set by a write of 1 to 0x0040 and cleared by the chain's error event;
+       ``chain_clocked_q[3:0]``, the applied enables one edge late, so that a chain's error flag counts only
+       at the edge after one that the chain's clock gave; the event sets ``parity_q``; the read multiplexer
+       returns the requests at 0x0040
+     - shared gated clock
+   * - ``pbg_ingress_read``
+     - the beat check flags an error when the beat's parity is bad, or when the chain's request is set and the
+       check at the edge before found no error
+     - chain's gated clock
+   * - ``pbg_common``, ``pbg_chain``, ``pbg``
+     - the four request bits run from the register file to the chains
+     -
+
+The chain's check is the flop ``parity_err``, which is loaded two edges after the beat's read and was already a
+pulse into the register file in 1.0. The request is read by that flop on the chain's clock and cleared in the
+register file on the shared clock, one edge after the flag rises, so a beat checked every second edge takes a
+request exactly once. After a chain is enabled again, two beats that it read before its clock stopped can be
+checked at consecutive edges, and the request is then still pending at the second check, which the flag of the
+first check blocks. The eight new flops are scan flops on the shared gated clock, and the ECO adds them at the
+end of a scan chain of that clock.
