@@ -8,6 +8,10 @@ comma := ,
 
 include tools/tools.mk
 -include tools/checks.mk
+
+# The hand-off views and their checks are of release 1.1, the ECO's layout.
+VIEWS_FINAL = $(FLOW_BUILD)/results/asap7/pbg/parity_inject/6_final
+VIEWS_SIGNOFF = $(PROJECT_DIR)/build/signoff/pbg_parity_inject
 -include flow/flow.mk
 
 # SOURCES
@@ -23,6 +27,8 @@ LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 EQUIV_LIBS := $(sort $(wildcard $(foreach vt,LVT RVT SLVT,$(LIBERTY)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
 	$(MACROS:%=$(LIBERTY)/%.lib)
+
+include eco/eco.mk
 
 # STAGES
 # A stage runs again only when the content of its inputs or its command differs from the last run's,
@@ -112,23 +118,26 @@ probe:
 check: floorplan-check scan-shift xcheck slvt
 
 # SIGN-OFF
-# The whole run judges the final layout; the own scripts then judge the same views. Every step runs,
-# and the target fails if any of them failed.
+# Release 1.0 is rebuilt from the sources, and the ECO of release 1.1 is run on its database. Each layout is
+# then judged by the sign-off command and by the own scripts. Every step runs, and the target fails if any
+# of them failed. The views are built first, since sign-off compares the committed abstracts with them, and so
+# are the DEFs of the floorplan check, which sign-off's faults copy.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_CHECKS = floorplan-check \
 	"scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" \
 	"xcheck XCHECK_NETLISTS='synth=build/synth/pbg.v final=$(FINAL_NETLIST)'" \
 	"slvt SLVT_NETLIST=$(FINAL_NETLIST)" \
-	"clock-targets CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef" \
-	lef-check "views-compare -j 4" worst-paths place-picture
+	"clock-targets CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef"
 
-# The views are built first, since sign-off compares the committed abstracts with them, and so are the
-# DEFs of the floorplan check, which sign-off's faults copy.
-signoff: synth final equivalence views $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
+signoff: synth final equivalence $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def eco-layout views
 	@failed=""; \
-	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:pbg"; \
 	for step in $(FINAL_CHECKS); do \
 		eval $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+	done; \
+	signoff run signoff/pbg_parity_inject.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:pbg_parity_inject"; \
+	for step in $(ECO_CHECKS); do \
+		eval $(MAKE) --no-print-directory $$step || failed="$$failed eco:$${step%% *}"; \
 	done; \
 	if [[ -n "$$failed" ]]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
 	echo "make signoff: PASS"
@@ -136,6 +145,8 @@ signoff: synth final equivalence views $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RE
 # CONTINUOUS INTEGRATION
 ci:
 	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-source
+	signoff run signoff/pbg_parity_inject.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 	$(MAKE) probe
 	$(MAKE) synth
 	$(MAKE) place

@@ -124,7 +124,7 @@ $(FLOW_BUILD)/pbg_routed.png: $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/image.tcl
 VIEWS_BUILD   ?= $(PROJECT_DIR)/build/views
 VIEWS_CORNERS  = SS TT FF
 VIEWS_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-VIEWS_FINAL    = $(FLOW_RESULTS)/6_final
+VIEWS_FINAL   ?= $(FLOW_RESULTS)/6_final
 VIEWS_COPIES   = $(addprefix $(VIEWS_BUILD)/,pbg.gds pbg.spef pbg_func.sdc pbg_shift.sdc)
 VIEWS_MODELS   = $(VIEWS_CORNERS:%=$(VIEWS_BUILD)/pbg_%.lib)
 VIEWS_MODES    = func shift
