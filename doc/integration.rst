@@ -1,6 +1,10 @@
 Integration notes
 =================
 
+These notes are for release 1.1, which is release 1.0 with the parity error injection ECO. The two releases have
+the same outline, pins, pin order and abstract, so a top that has taken 1.0 takes 1.1 without a change to its
+floorplan or its routing to the block. The figures below are of 1.1 unless a run of 1.0 is named.
+
 Supply bumps
 ------------
 
@@ -102,16 +106,35 @@ of strobes before the SoC reprograms the tables.
 Scan
 ----
 
-The block has 32 scan chains of 8,279 flops in all (run signoff-5): 30 on clk_tx, one on clk_bb (265 flops) and
-one on clk_cfg (81 flops), the longest 275 flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and every
-flop inverts, as doc/interface.rst states. The order of each chain is in the flow's chain list
-(``build/flow/scan_chains.txt``), which the tester's patterns must follow.
+The block has 32 scan chains of 8,287 flops in all: 30 on clk_tx, one on clk_bb (265 flops) and one on clk_cfg
+(81 flops), the longest 275 flops. Release 1.1 adds its eight new flops at the end of chain 19 (shared clock
+region), which grows from 238 to 246 flops and keeps an even count, so its inversion is that of 1.0. Chain n runs
+from ``scan_in[n]`` to ``scan_out[n]``, and every flop inverts, as doc/interface.rst states. The order of each chain
+is in the ECO's chain list (``build/eco/parity_inject/scan_chains.txt``, written by ``make eco-layout``), which the
+tester's patterns must follow.
 
 In shift the tester holds ``scan_en`` at 1 and the three resets inactive (high), and runs each clock at 100 MHz or
 slower. The shift-mode constraints time every scan port against the clock of its chain with half the period
 outside the block (5 ns input and output delay at 100 MHz). Shift holds every memory idle, so a scan test leaves
 the state tables and the coefficient memory as they were, and draws no memory power. Each domain must be reset
 after a scan test.
+
+Parity error injection (release 1.1)
+------------------------------------
+
+ERROR_INJECT at 0x0040 lets the SoC's software test its handling of FIFO parity errors. Writing 1 to bit c makes
+chain c report one parity error on the next beat that it checks, exactly as a bad parity bit would: STATUS.parity[c]
+is set and the request bit clears. The beat is used as it is, so the lane words do not change and the serializer
+sees nothing. A request waits while chain c is disabled or has no beat to check, and ``rst_tx_n`` drops it. In
+1.0 the address is unmapped, so software that must run on both releases can read ERROR_INJECT back after a write
+of 1 with chain c disabled: 1.1 reads the bit as 1 and 1.0 reads zero. The full rules, and the outcome where a
+request meets a reset, a load, a status write or a disable, are in the interface specification.
+
+A test of the handling runs as:
+
+1. Write 1 to ERROR_INJECT bit c with chain c enabled and a stream running.
+2. Wait for the error handler, or poll STATUS until bit c + 2 is set. ERROR_INJECT bit c then reads 0.
+3. Write 1 to STATUS bit c + 2 to clear the error.
 
 Hand-off views
 --------------
@@ -122,7 +145,7 @@ Hand-off views
    * - view
      - file
      - make target
-   * - routed layout
+   * - routed layout of release 1.1
      - build/views/pbg.gds
      - ``make views``
    * - netlist without fill, taps and decaps

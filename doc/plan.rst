@@ -309,3 +309,52 @@ request exactly once. After a chain is enabled again, two beats that it read bef
 checked at consecutive edges, and the request is then still pending at the second check, which the flag of the
 first check blocks. The eight new flops are scan flops on the shared gated clock, and the ECO adds them at the
 end of a scan chain of that clock.
+
+ECO stage
+~~~~~~~~~
+
+``make eco-layout`` runs after the 1.0 layout is built, and again whenever the content of its inputs changes (the
+patches, the patched netlist, the 1.0 database, the stage's scripts):
+
+1. The patches are applied to a copy of rtl/, tb/ and model/, and the patched model writes the bench vectors
+   (``make eco-source``).
+2. The patched RTL is synthesized with the project's synthesis script (``make eco-synth``).
+3. scripts/eco_patch.py writes the netlist patch. The registers whose next state the change alters are listed in
+   eco/parity_inject/changed.txt, and the new registers are those that the 1.0 netlist lacks. The patch is the
+   fan-in cones of their inputs in the patched netlist, cut wherever a net's logic equals that of a net of the
+   1.0 routed netlist. Nets are matched by structure (cell functions, pins and the registers, memories and ports
+   at the cone's edge, with buffers, inverter pairs, drive strength and threshold voltage left out), since
+   synthesis restructures far beyond the change and the layout's repair renames and rewires nets.
+4. flow/eco.tcl reads the 1.0 final database, removes the filler cells, creates the new scan flops and the cone's
+   cells, reconnects the changed inputs and sweeps every cell that then drives nothing. Each new cell starts at the
+   mean place of the cells that it connects to. The new flops join the nearest leaf net of their regional gate's
+   tree and the nearest scan enable net, and are stitched at the end of the chain of that gate whose last flop
+   lies nearest. Every other cell is locked while the new cells are legalized.
+5. Setup, hold, slew and capacitance are repaired with every cell and net outside the change held as it is, so
+   only the new cells are sized and only the changed nets are buffered. The new buffers are legalized the same way.
+6. The nets whose pins changed lose their wires and are routed again by incremental global routing and detailed
+   routing. Fillers are placed again, supplies connected, and the flow's own final steps write the database, DEF,
+   netlist, parasitics and GDS of the flow variant ``parity_inject``.
+
+The ECO's own sign-off configuration bounds its size from the patch (runs/ record of the ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - cells_added
+     - 372
+     - the 248 cells of the patch (8 flops, 240 copied gates), plus at most one repair buffer for every two of them
+   * - cells_removed
+     - 741
+     - the cells of the 1.0 layout in the fan-in cones of the 12 changed inputs, which is all that the sweep can
+       reach
+   * - cells_resized, cells_moved
+     - 0
+     - every cell of 1.0 is held during placement and repair
+   * - nets_rerouted
+     - 1,360
+     - the 907 nets whose pins change, plus half as many again for neighbours that the detailed router moves
+       while it clears its own violations

@@ -136,11 +136,77 @@ corners, so it is planted only at a release.
 The plain-constraint comparison has no sign-off fault. It was seen to fail on a plain file with 7 ps of hold
 uncertainty (views-1), and on the closure layout with a fixed 0.5 ps allowance for port paths (signoff-4).
 
+Release 1.1
+-----------
+
+The parity error injection ECO has its own sign-off configuration (signoff/pbg_parity_inject.toml), whose design
+description (eco/parity_inject/design.json) names the patched copy of the RTL and the bench in the build folder.
+The bench source needed no change: the patched model writes the vectors of every run, and the description adds
+the run ``test=parity_inject``, so the ECO's bench has twelve runs. The patched model checks itself on 53 cases.
+Every run of 1.0 writes the same vectors for 1.1 except ``test=registers``, whose write of 0xDEADBEEF to 0x0040 now
+leaves four requests waiting (P5).
+
+``test=parity_inject`` covers the cases of the specification's injection table that the ports can show, and checks
+STATUS, the read-back of ERROR_INJECT and every lane word against the model:
+
+- the reset value, write 1 to set, write 0 and bits 31:4 ignored, read-back of waiting requests
+- a request written in the first cycle after each reset ends (``rst_tx_n``, ``rst_bb_n``, ``rst_cfg_n``), with
+  no chain enabled, with all four enabled and no stream, and with a stream running
+- each chain alone and all four at once, with the error cleared by a STATUS write and a STATUS write of other bits
+  leaving it
+- a request written while a load reads, which the load does not hold
+- a request that waits while its chain is disabled, through a second write, a STATUS clear and a ``rst_cfg_n``, and
+  is taken once after the enable
+- ``rst_bb_n`` while a request waits, with and without a chain disabled; ``rst_tx_n`` dropping a waiting request
+
+The model works out the window of edges in which each access can be performed (at least ten clk_tx edges after
+the one before) and refuses a plan whose outcome would depend on the order of an access and the check that takes
+a request, since the bench cannot see that order.
+
+Each kind of check of the run was seen to fail on a wrong version of the patched RTL. These are sign-off faults of
+the ECO's configuration (eco/parity_inject/faults):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failure in ``test=parity_inject``
+   * - chain 2 never sees its request
+     - STATUS read 0x100 where 0x110 is expected
+   * - the error does not clear the request
+     - ERROR_INJECT read 0x2 where 0 is expected
+   * - the injected beat is corrupted instead of flagged, so its lane words change
+     - a lane 1 word after the stream start
+   * - a request dropped while its chain is disabled
+     - ERROR_INJECT read 0 where 0x5 is expected (``test=registers`` fails as well)
+   * - a zero pair takes a request
+     - ERROR_INJECT read 0 where 0x2 is expected (``test=registers`` fails as well)
+   * - ERROR_INJECT without reset
+     - an unknown read-back after power-on, and a request that ``rst_tx_n`` does not drop
+
+``make signoff`` runs every own check of 1.0 on the ECO layout as well: the floorplan check on the routed DEF, scan
+shift through all 32 chains with the new flops, the four-state reset check on the patched RTL and both netlists,
+the SLVT share, the clock targets, and, on the views of 1.1, the LEF check and the plain-constraint comparison.
+
+Not covered for 1.1:
+
+- A real parity error still cannot be made at the ports, so the two rows of the injection table that pair an
+  injected error with a real one are not exercised.
+- Collisions at one edge (a STATUS clear at the edge where the error sets the bit, an ERROR_INJECT write at the edge
+  where a request clears) cannot be seen at the ports, since the edge at which an access is performed is not
+  visible there. A design where the clear wins behaves at the ports exactly as a correct one whose write lands one
+  edge earlier, so such a fault passes the bench. The probe build does not check these either.
+- Whether a waiting request was taken by a beat held over a disable or by the next beat, and the exact edge of the
+  error, are not checked, since reads come tens of edges later. Both paths run.
+- The bench does no scan shift, so scan clearing ERROR_INJECT is not covered by a run; the scan shift check moves
+  data through the new flops.
+
 Known weaknesses
 ----------------
 
-- A parity error cannot be injected at the ports, so the parity check and STATUS.parity are not exercised. The
-  check that STATUS.parity stays clear catches a parity generator or checker that fires on good data.
+- In release 1.0 a parity error cannot be injected at the ports, so the parity check and STATUS.parity are not
+  exercised there. The check that STATUS.parity stays clear catches a parity generator or checker that fires on
+  good data. Release 1.1 exercises them through ERROR_INJECT.
 - UNDERFLOW_COUNT saturation at 0xFFFF is not reached (it takes about 131 us).
 - The order-free collisions of interface.rst (a table write racing a strobe, a pending-register write racing an
   apply edge) are avoided by the bench rather than exercised.

@@ -118,3 +118,19 @@ eco-checks:
 	echo "eco checks: PASS"
 
 .PHONY: eco-floorplan-check eco-checks
+
+# ECO PICTURE
+# The ECO layout with the cells that it added and the wires of the nets that it routed again
+ECO_PICTURE ?= runs/pbg_parity_inject_eco.png
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL).def flow/eco_picture.tcl flow/eco_picture.py flow/plan.tcl
+	PICTURE_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef PICTURE_DEF=$(ECO_FINAL).def PICTURE_DATA=$(ECO_BUILD)/picture.tsv \
+	PICTURE_ADDED=$(ECO_BUILD)/records/cells_added.txt PICTURE_REROUTED=$(ECO_BUILD)/records/nets_rerouted.txt \
+	openroad -no_init -no_splash -exit -threads 1 flow/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+	@grep '^Picture:' $(ECO_BUILD)/picture.log
+	$(or $(PYTHON_EXE),python3) flow/eco_picture.py $(ECO_BUILD)/picture.tsv $@ "PBG 1.1: parity injection ECO"
+
+.PHONY: eco-picture

@@ -91,7 +91,6 @@ reason = "registers are word aligned and the specification ignores address bits 
 # The feed points are the bump pads of the integration notes, three on the M9 strap under each pad,
 # as flow/bumps.tcl writes them from the layout.
 [power]
-workload = "test=workload"
 sources.VDD = [
   ["M9", 22.800, 3.400],
   ["M9", 22.800, 8.400],

@@ -3,6 +3,10 @@
 include = ["signoff/pbg.limits.toml", "signoff/pbg.common.toml"]
 design = "design.json"
 
+# The workload run gives the activity for power.
+[power]
+workload = "test=workload"
+
 [files]
 synth = "build/synth/pbg.v"
 def = "build/flow/results/asap7/pbg/base/6_final.def"

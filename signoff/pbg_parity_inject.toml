@@ -3,6 +3,10 @@
 include = ["signoff/pbg.limits.toml", "signoff/pbg.common.toml"]
 design = "eco/parity_inject/design.json"
 
+# The workload run gives the activity for power.
+[power]
+workload = "test=workload,cases=cases"
+
 [files]
 synth = "build/eco/parity_inject/synth/pbg.v"
 def = "build/flow/results/asap7/pbg/parity_inject/6_final.def"
