@@ -143,8 +143,11 @@ The parity error injection ECO has its own sign-off configuration (signoff/pbg_p
 description (eco/parity_inject/design.json) names the patched copy of the RTL and the bench in the build folder.
 The bench source needed no change: the patched model writes the vectors of every run, and the description adds
 the run ``test=parity_inject``, so the ECO's bench has twelve runs. The patched model checks itself on 53 cases.
-Every run of 1.0 writes the same vectors for 1.1 except ``test=registers``, whose write of 0xDEADBEEF to 0x0040 now
-leaves four requests waiting (P5).
+Three runs write other vectors for 1.1 than for 1.0. ``test=registers`` writes 0xDEADBEEF to 0x0040, which now
+leaves four requests waiting (P5). ``test=enable_late`` adds a phase with all four chains disabled for 200 edges
+while the stream runs, and ``test=extremes`` a stream with a steady envelope that puts chain 0's FIR sum four
+below a multiple of 2^15, so that a low product bit reaches the modulator. Both came from mutants of review draws
+(below).
 
 ``test=parity_inject`` covers the cases of the specification's injection table that the ports can show, and checks
 STATUS, the read-back of ERROR_INJECT and every lane word against the model:
@@ -158,6 +161,8 @@ STATUS, the read-back of ERROR_INJECT and every lane word against the model:
 - a request that waits while its chain is disabled, through a second write, a STATUS clear and a ``rst_cfg_n``, and
   is taken once after the enable
 - ``rst_bb_n`` while a request waits, with and without a chain disabled; ``rst_tx_n`` dropping a waiting request
+- a request for a chain that was disabled with a beat in its read register and is enabled again after the FIFO
+  has run dry, which that held beat must take
 
 The model works out the window of edges in which each access can be performed (at least ten clk_tx edges after
 the one before) and refuses a plan whose outcome would depend on the order of an access and the check that takes
@@ -187,6 +192,39 @@ the ECO's configuration (eco/parity_inject/faults):
 ``make signoff`` runs every own check of 1.0 on the ECO layout as well: the floorplan check on the routed DEF, scan
 shift through all 32 chains with the new flops, the four-state reset check on the patched RTL and both netlists,
 the SLVT share, the clock targets, and, on the views of 1.1, the LEF check and the plain-constraint comparison.
+
+Sign-off's mutation check on the patched RTL catches 29 of 30 mutants over all modules and 17 of 20 in control
+logic. Its survivors are those of 1.0 (the two gate enables, the loader slot choice and the FIFO address load
+below); none lies in the parity or injection path, where the draw placed one mutant (the check flag's reset
+value, caught). Two more draws were run for review (``--seed 2`` and ``--seed 3``). Their survivors were worked
+through, and three of them now fail the bench with the new cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor (draw)
+     - status
+   * - a low product bit of chain 0's FIR stuck at 1 (seed 2)
+     - caught by ``test=extremes`` (lane 0 word 19 after the stream start)
+   * - the read control's busy term left out of the shared clock's enable (seed 2)
+     - caught by ``test=enable_late`` (``in_ready`` low with at most 63 beats in the FIFO)
+   * - chain 2's gate enable with the reset term inverted (seed 2)
+     - caught by ``test=parity_inject``: the chain's clock ran while it was disabled, so the beat that it held is
+       gone and the request waits
+   * - a bit of chain 3's phase read register inverted (seed 2)
+     - the inversion applies on the hold path as well, so the bit is right again before the sample is used, and a
+       history restart blanks what is left after a clock stop
+   * - the read control's decision ignoring the clk_tx reset (seed 2, two mutants)
+     - it acts only at the first edge of a reset, where every flop it feeds is reset except the FIFO read address,
+       which is loaded again before any read
+   * - chain 0's FIFO read enable stuck at 1 (seed 2)
+     - the extra reads refill the read register only at edges whose data nothing uses
+   * - the FIFO address loaded on the opposite edges (seed 3)
+     - the read pointer moves only at the decision edges, so every read edge sees the same address
+   * - the clk_cfg reset not reaching the port flops (seed 3)
+     - visible only with ``cfg_req`` held high into ``rst_cfg_n``, which would raise ``cfg_ack`` in reset; the
+       bench lowers ``cfg_req`` with the reset, and catching it needs a bench change, which this release does not
+       make (listed as a miss)
 
 Not covered for 1.1:
 

@@ -134,3 +134,12 @@ $(ECO_PICTURE): $(ECO_FINAL).def flow/eco_picture.tcl flow/eco_picture.py flow/p
 	$(or $(PYTHON_EXE),python3) flow/eco_picture.py $(ECO_BUILD)/picture.tsv $@ "PBG 1.1: parity injection ECO"
 
 .PHONY: eco-picture
+
+# Signal wires of the ECO's routed layout, as route-image draws 1.0's
+eco-route-image: $(ECO_BUILD)/pbg_routed.png
+
+$(ECO_BUILD)/pbg_routed.png: $(ECO_FINAL).def flow/image.tcl
+	FLOW_WIRES=1 FLOW_IMAGE_WIDTH=600 FLOW_DEF=$(ECO_FINAL).def FLOW_IMAGE=$@ FLOW_LEFS="$(FLOW_HOME)/platforms/asap7/lef" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 4 flow/image.tcl > $(@:.png=.log) 2>&1
+
+.PHONY: eco-route-image

@@ -12,3 +12,5 @@ trial-1,2026-12-21,e9731f5,sign-off groups without bench (work tree),4,30.6,0,5.
 signoff-4,2026-12-21,56f8db7,sign-off (clean checkout),4,30.6,0,5.5,0,0,42950,6962.9,,SIGNOFF FAIL: the floorplan fault found no floorplan DEF in its copy; views-compare missed by 0.015 ps; both fixed
 signoff-5,2026-12-21,044bbea,sign-off (clean checkout),4,30.6,0,5.5,0,0,42950,6962.9,54.76,SIGNOFF PASS: 31 passed; every own check passed; make signoff 39 min
 release-1,2026-12-21,044bbea,release (--release),4,30.6,0,5.5,0,0,42950,6962.9,54.76,SIGNOFF PASS: 31 passed, 17 faults planted; release 1.0
+eco-1,2026-12-21,69ce00d,ECO layout (work tree),4,-470.2,,,0,0,,,,first ECO pass: copied cones unsized (flow report); repair of the changed paths added
+eco-2,2026-12-21,69ce00d,ECO sign-off groups (work tree),4,30.6,0,5.5,0,0,43054,,,equivalence failed on 16 registers (nets reused by name) and 29 nets lacked parasitics (unescaped names); both fixed

@@ -13,3 +13,17 @@ pbg,setup_slack_ns,0.030595
 pbg,synth_cells,38502
 pbg,timed_endpoints,35279
 pbg,wire_length_um,271977
+pbg_parity_inject,bench_lane_gbps,128
+pbg_parity_inject,cell_area_um2,6971.91
+pbg_parity_inject,core_area_um2,26456.5
+pbg_parity_inject,die_area_um2,27174.1
+pbg_parity_inject,excepted_endpoints,406
+pbg_parity_inject,exceptions,21
+pbg_parity_inject,hold_slack_ns,0.005511
+pbg_parity_inject,max_delays_ns,1
+pbg_parity_inject,period_ns,1
+pbg_parity_inject,power_mw,96.0063
+pbg_parity_inject,setup_slack_ns,0.030563
+pbg_parity_inject,synth_cells,38677
+pbg_parity_inject,timed_endpoints,35311
+pbg_parity_inject,wire_length_um,278026

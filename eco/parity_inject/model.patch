@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-21 18:29:42.092778232 +0000
-+++ b/model/gen_cases.py	2026-12-21 18:29:42.096013478 +0000
+--- a/model/gen_cases.py	2026-12-21 19:41:39.938125835 +0000
++++ b/model/gen_cases.py	2026-12-21 19:41:39.940809950 +0000
 @@ -3,12 +3,14 @@
  import os
  import random
@@ -288,7 +288,64 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # DATA
  
  IDENTITY = ([32767, 0, 0, 0], [16384, 16384, 0, 0])
-@@ -1018,8 +1156,141 @@
+@@ -428,6 +566,11 @@
+     return beats
+ 
+ 
++def level_beats(rng, level, count):
++    return [beat_of([(sample(level, rng.getrandbits(17)), sample(level, rng.getrandbits(17)))] * CHAINS)
++            for _ in range(count)]
++
++
+ def zero_beats(count, phase=0):
+     return [beat_of([(sample(0, phase), sample(0, phase))] * CHAINS) for _ in range(count)]
+ 
+@@ -614,7 +757,7 @@
+     s.pending(0xF, 0x06000000, beams(rng))
+     s.strobe_now(3)
+     s.begin_stream()
+-    s.feed(random_beats(rng, 1400))
++    s.feed(random_beats(rng, 1800))
+     s.lock()
+ 
+     s.write(ADDR_ENABLE, 0xB)
+@@ -632,6 +775,16 @@
+     s.at(s.cursor + 300)
+     s.strobe(3)
+     s.at(s.cursor + 300)
++
++    # every chain disabled while the stream runs, whose slots go on reading beats
++    s.write(ADDR_ENABLE, 0x0)
++    s.strobe(7)
++    s.quiet()
++    s.read(ADDR_APPLIED)
++    s.at(s.cursor + 200)
++    s.write(ADDR_ENABLE, 0xF)
++    s.strobe(3)
++    s.at(s.cursor + 300)
+     s.finish()
+     return s
+ 
+@@ -880,6 +1033,18 @@
+     s.strobe(21)
+     s.at(s.cursor + 500)
+ 
++    # tap sum just below an output step
++    # With a steady envelope of 6007 the phase 0 sum is 4 below a multiple of 2^15 and bit 2 of the
++    # low half of tap 0's product is clear, so a sum raised by that bit shows within four lane words.
++    s.reset("bb", 20)
++    s.fraction(6, [10886, -3860, 0, 0], [16384, 16384, 0, 0])
++    s.state(24, [RadioState(0, 6, 0)] * CHAINS)
++    s.strobe_now(24)
++    s.begin_stream()
++    s.feed(level_beats(rng, 6007, 420))
++    s.lock()
++    s.at(s.cursor + 300)
++
+     # equal settings from the start of a stream give equal lanes, and one beat starts it
+     s.reset("bb", 20)
+     s.read(ADDR_STATUS, mask=STATUS_RUNNING)
+@@ -1018,8 +1183,166 @@
      return s
  
  
@@ -421,8 +478,33 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    s.read(ADDR_STATUS)
 +    s.read(ADDR_ERROR_INJECT)
 +    s.at(s.cursor + 100)
++
++    # chain 2 disabled, then the FIFO runs dry; with no beat to read, the enable checks the beat held
++    # over the disable, which takes a request written in between
++    s.write(ADDR_ENABLE, 0xB)
++    s.strobe(1)
++    s.quiet()
++    s.at(max(s.cursor, 2 * len(s.segment.slots) + 60))
++    s.write(ADDR_ERROR_INJECT, 0x4)
++    dry_slots(s)
++    s.read(ADDR_ERROR_INJECT)
++    s.write(ADDR_ENABLE, 0xF)
++    s.strobe(1)
++    s.quiet()
++    s.at(s.cursor + 10)
++    dry_slots(s)
++    s.read(ADDR_STATUS, mask=0xF << STATUS_PARITY_SHIFT)
++    dry_slots(s)
++    s.read(ADDR_ERROR_INJECT)
++    dry_slots(s, TAIL - ACCESS_EDGES - 8)
 +    s.finish()
 +    return s
++
++
++def dry_slots(s, edges=0):
++    """Empty slots after the last beat, up to the checks of an access issued now."""
++    needed = (s.cursor + ACCESS_EDGES + 8 + edges) // 2 + 1
++    s.segment.slots.extend([None] * max(0, needed - len(s.segment.slots)))
 +
 +
  RUNS = [run_workload, run_resets, run_poweron, run_enable_late, run_strobes, run_delay_raise, run_reset_access,
@@ -431,7 +513,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def main():
-@@ -1041,7 +1312,7 @@
+@@ -1041,7 +1364,7 @@
                  os.makedirs(CASES, exist_ok=True)
                  with open(path, "w") as handle:
                      handle.write(text)
@@ -441,8 +523,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      if stale:
          print("out of date:", " ".join(stale))
 diff -ruN a/model/pbg_model.py b/model/pbg_model.py
---- a/model/pbg_model.py	2026-12-21 18:29:42.092946727 +0000
-+++ b/model/pbg_model.py	2026-12-21 18:29:42.096225685 +0000
+--- a/model/pbg_model.py	2026-12-21 19:41:39.938214257 +0000
++++ b/model/pbg_model.py	2026-12-21 19:41:39.940732651 +0000
 @@ -1,5 +1,6 @@
  #!/usr/bin/env python3
  import argparse
