@@ -196,8 +196,9 @@ the SLVT share, the clock targets, and, on the views of 1.1, the LEF check and t
 Sign-off's mutation check on the patched RTL catches 29 of 30 mutants over all modules and 17 of 20 in control
 logic. Its survivors are those of 1.0 (the two gate enables, the loader slot choice and the FIFO address load
 below); none lies in the parity or injection path, where the draw placed one mutant (the check flag's reset
-value, caught). Two more draws were run for review (``--seed 2`` and ``--seed 3``). Their survivors were worked
-through, and three of them now fail the bench with the new cases:
+value, caught). Two more draws were run for review (``--seed 2`` and ``--seed 3``). The first missed the bar over all modules (25
+of 30). Their survivors were worked through, and three of them now fail the bench with the new cases, after which
+the seed 2 draw catches 27 of 30 and 19 of 20:
 
 .. list-table::
    :header-rows: 1
