@@ -3,7 +3,8 @@ Integration notes
 
 These notes are for release 1.1, which is release 1.0 with the parity error injection ECO. The two releases have
 the same outline, pins, pin order and abstract, so a top that has taken 1.0 takes 1.1 without a change to its
-floorplan or its routing to the block. The figures below are of 1.1 unless a run of 1.0 is named.
+floorplan or its routing to the block. The committed views/pbg.lef is the file of release 1.0, unchanged, and
+sign-off's rebuilt check finds it equal to the LEF that ``make views`` writes from the ECO layout. The figures below are of 1.1 unless a run of 1.0 is named.
 
 Supply bumps
 ------------

@@ -336,7 +336,9 @@ patches, the patched netlist, the 1.0 database, the stage's scripts):
    routing. Fillers are placed again, supplies connected, and the flow's own final steps write the database, DEF,
    netlist, parasitics and GDS of the flow variant ``parity_inject``.
 
-The ECO's own sign-off configuration bounds its size from the patch (runs/ record of the ECO):
+The ECO's layout goes to sign-off as DEF and GDS, as 1.0's does, since the router's own database cannot be read
+by the sign-off timer. The ECO's own sign-off configuration bounds its size from the patch (runs/ record of the
+ECO):
 
 .. list-table::
    :header-rows: 1
