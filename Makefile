@@ -147,6 +147,8 @@ ci:
 	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-source
 	signoff run signoff/pbg_parity_inject.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-unit
+	$(MAKE) eco-probe
 	$(MAKE) probe
 	$(MAKE) synth
 	$(MAKE) place

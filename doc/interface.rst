@@ -394,6 +394,8 @@ only with a bad parity bit of its own.
        set and the request clears once
    * - STATUS write of 1 to bit c+2 at the edge where the injected error sets it
      - the error wins, and STATUS.parity[c] reads 1
+   * - ERROR_INJECT write of 1 at the edge of the check that takes a waiting request of chain c
+     - the write merges with that request, so one error, and the bit reads 0 from the next edge
    * - ERROR_INJECT write of 1 at the edge where the previous request of chain c clears
      - the new request waits for the next beat
    * - request while chain c is disabled, or while no stream runs

@@ -189,6 +189,19 @@ the ECO's configuration (eco/parity_inject/faults):
    * - ERROR_INJECT without reset
      - an unknown read-back after power-on, and a request that ``rst_tx_n`` does not drop
 
+The unit bench ``pbg_inject_unit_tb`` (added by the ECO's patch as tb/pbg_inject_unit_tb.sv, ``make eco-unit``)
+drives the patched register file and four beat checks directly, on gated chain clocks of its own, and places every
+access on a chosen edge, checking that the access is performed there. It checks the collisions that the ports
+cannot show: a STATUS clear at the edge where an injected or a real error sets the bit, an ERROR_INJECT write at the
+edge where a request clears and at the edge of the check that takes it, writes of 0, two checks at consecutive
+edges after a re-enable, a flag held high while a chain's clock is stopped, and a reset mid-traffic. Four faults of
+the ECO's configuration show it failing (the clear winning over the error, the request clear winning over a new
+write, a second consecutive check taking the request, and the held flag counted at every edge as in 1.0). It runs
+in CI and in ``make signoff``. The reset of ``chain_clocked_q`` cannot be seen there either, since the chain's flags
+reset with it.
+
+The probe build of 1.0 runs the twelve runs of 1.1 on the patched RTL (``make eco-probe``, in CI).
+
 ``make signoff`` runs every own check of 1.0 on the ECO layout as well: the floorplan check on the routed DEF, scan
 shift through all 32 chains with the new flops, the four-state reset check on the patched RTL and both netlists,
 the SLVT share, the clock targets, and, on the views of 1.1, the LEF check and the plain-constraint comparison.
@@ -234,7 +247,8 @@ Not covered for 1.1:
 - Collisions at one edge (a STATUS clear at the edge where the error sets the bit, an ERROR_INJECT write at the edge
   where a request clears) cannot be seen at the ports, since the edge at which an access is performed is not
   visible there. A design where the clear wins behaves at the ports exactly as a correct one whose write lands one
-  edge earlier, so such a fault passes the bench. The probe build does not check these either.
+  edge earlier, so such a fault passes the bench. The unit bench below covers them, but only on the two changed
+  modules with their inputs driven directly, not in the block.
 - Whether a waiting request was taken by a beat held over a disable or by the next beat, and the exact edge of the
   error, are not checked, since reads come tens of edges later. Both paths run.
 - The bench does no scan shift, so scan clearing ERROR_INJECT is not covered by a run; the scan shift check moves

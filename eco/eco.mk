@@ -5,7 +5,7 @@
 ECO_DIR     := eco/parity_inject
 ECO_BUILD   := build/eco/parity_inject
 ECO_SRC     := $(ECO_BUILD)/src
-ECO_PATCHES := $(addprefix $(ECO_DIR)/,rtl.patch model.patch)
+ECO_PATCHES := $(addprefix $(ECO_DIR)/,rtl.patch model.patch tb.patch)
 ECO_BASE    := $(RTL) $(BENCH) $(wildcard tb/*.sv) $(wildcard model/*.py)
 
 eco_design = $(shell python3 -c 'import json; value = json.load(open("$(ECO_DIR)/design.json"))$(1); print(value if isinstance(value, str) else " ".join(value))')
@@ -39,7 +39,24 @@ eco-bench: eco-source
 	done; \
 	[[ -z "$$failed" ]]
 
-.PHONY: eco-source eco-bench
+# UNIT BENCH OF THE CHANGE
+# Collisions at one edge, which the ports cannot show, driven at the register file and the beat check directly
+ECO_UNIT_LOG := $(ECO_BUILD)/unit/pbg_inject_unit_tb.log
+
+eco-unit: eco-source
+	@mkdir -p $(dir $(ECO_UNIT_LOG))
+	@status=0; \
+	$(call simulate,pbg_inject_unit_tb,$(addprefix $(ECO_SRC)/,rtl/pbg_regs.sv rtl/pbg_ingress_read.sv tb/pbg_inject_unit_tb.sv),,,$(ECO_UNIT_LOG)) \
+		|| status=$$?; \
+	grep -E '^UNIT' $(ECO_UNIT_LOG) | grep -E 'FAIL|PASS' | head -20; \
+	[[ $$status -eq 0 ]] && grep -q '^UNIT PASS' $(ECO_UNIT_LOG) && ! grep -q '^UNIT FAIL' $(ECO_UNIT_LOG)
+
+# PROBE BUILD OF THE PATCHED COPY
+# The twelve runs with the latency and clock-gate probe of 1.0 bound inside the patched block
+eco-probe: eco-source
+	$(MAKE) --no-print-directory probe RTL="$(ECO_RTL)" BENCH_RUNS="$(ECO_BENCH_RUNS)" PROBE_DIR=$(ECO_BUILD)/probe
+
+.PHONY: eco-source eco-bench eco-unit eco-probe
 
 # SYNTHESIS OF THE PATCHED RTL
 ECO_SYNTH := $(ECO_BUILD)/synth
@@ -98,7 +115,7 @@ $(ECO_OUTPUTS) &: $(FLOW_RESULTS)/6_final.gds $(filter-out $(FLOW_RESULTS)/6_fin
 # OWN CHECKS OF THE ECO LAYOUT
 # The checks of release 1.0 on the ECO's final netlist, DEF and parasitics, and on the views, which are the
 # ECO's. The floorplan check reads the routed DEF in place of the placed one.
-ECO_CHECKS = eco-floorplan-check \
+ECO_CHECKS = eco-unit eco-floorplan-check \
 	"scan-shift SCAN_NETLIST=$(ECO_FINAL).v SCAN_CHAINS=$(ECO_CHAINS) SCAN_DIR=$(CHECKS_DIR)/eco_scan" \
 	"xcheck XCHECK_RTL='$(ECO_RTL)' XCHECK_NETLISTS='synth=$(ECO_SYNTH)/pbg.v final=$(ECO_FINAL).v' XCHECK_DIR=$(CHECKS_DIR)/eco_xcheck" \
 	"slvt SLVT_NETLIST=$(ECO_FINAL).v" \

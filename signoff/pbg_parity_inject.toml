@@ -116,3 +116,29 @@ fails = "bench:run/test=parity_inject,cases=cases"
 name = "inject_kept_by_tx_reset"
 build = "patch -s -p5 -d build/eco/parity_inject/src < eco/parity_inject/faults/inject_kept_by_tx_reset.patch"
 fails = "bench:run/test=parity_inject,cases=cases"
+
+# The unit bench drives the register file and the beat check at the edges where an access meets a check, which
+# the ports cannot show.
+[[fault]]
+name = "unit_status_clear_wins"
+build = "patch -s -p5 -d build/eco/parity_inject/src < eco/parity_inject/faults/unit_status_clear_wins.patch"
+command = "make eco-unit"
+says = "UNIT FAIL a chain 0 injected error and STATUS clear at one edge"
+
+[[fault]]
+name = "unit_request_clear_wins"
+build = "patch -s -p5 -d build/eco/parity_inject/src < eco/parity_inject/faults/unit_request_clear_wins.patch"
+command = "make eco-unit"
+says = "UNIT FAIL b chain 0 ERROR_INJECT write at the edge where its request clears"
+
+[[fault]]
+name = "unit_second_check_takes_request"
+build = "patch -s -p5 -d build/eco/parity_inject/src < eco/parity_inject/faults/unit_second_check_takes_request.patch"
+command = "make eco-unit"
+says = "UNIT FAIL d chain 1 consecutive checks after a re-enable"
+
+[[fault]]
+name = "unit_held_flag_counts"
+build = "patch -s -p5 -d build/eco/parity_inject/src < eco/parity_inject/faults/unit_held_flag_counts.patch"
+command = "make eco-unit"
+says = "UNIT FAIL e chain 0 injected error flag held while its clock is stopped"
