@@ -199,6 +199,7 @@ The figures are from run signoff-5, in which ``make signoff`` rebuilt the layout
 Sign-off's own clock check on this layout reads a mean clk_tx arrival of 255 ps at SS and 19 ps of skew.
 
 Release 1.1 left the trunk, the gates and the regional trees as they were and added its eight flops to two leaf
-nets of the shared region. Its figures (run signoff-6) are the same but for clk_tx insertion of 294.9 and 176.9
-ps, skew of 66.4 and 39.0 ps, and the gate enables' worst setup and hold slack of 266.9 and 404.2 ps at SS and
-590.9 and 202.6 ps at FF, which fell at SS since the new registers load the applied enables.
+nets of the shared region. Its figures (run signoff-6) are the same, gate arrivals included, but for clk_tx
+insertion of 295.0 and 176.9 ps, skew of 66.6 and 38.9 ps, and the gate enables' worst setup and hold slack of
+235.8 and 401.1 ps at SS and 566.0 and 199.9 ps at FF. The setup slack fell since the new registers in the shared
+region load the applied enables, whose flops stand beside their gates on the trunk.

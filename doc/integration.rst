@@ -9,7 +9,7 @@ sign-off's rebuilt check finds it equal to the LEF that ``make views`` writes fr
 Supply bumps
 ------------
 
-PBG draws 95.9 mW at TT in sign-off's power analysis of the bench workload (run signoff-5), 77.7 mW of it in the
+PBG draws 96.0 mW at TT in sign-off's power analysis of the bench workload (run signoff-6), 77.8 mW of it in the
 memories, on about 0.02 mm2. Its grid must therefore be fed at bump pads right above it, never along the whole
 length of its top straps. The block's supply pins are its M9 straps (vertical, 2 um wide, VDD and VSS
 pairs every 18.72 um). The SoC must place a bump pad over the block at each position below, on the net given.
@@ -58,7 +58,7 @@ report writes from it the feed points of the drop analysis, three on the strap u
 of the sign-off configuration's power table (``bumps/bumps.toml``).
 
 The drop that counts against the specification's 3% is the one that sign-off computes at the workload's power
-from these pads: 2.57% (18.0 mV) on the worse rail in run signoff-5. It is an estimate, since the memories have
+from these pads: 2.57% (18.0 mV) on the worse rail in run signoff-6. It is an estimate, since the memories have
 only their Liberty power and the specification's fixed figures. The SoC's own drop down to the pads adds to the
 block's, so the SoC must keep its share within the 0.43% that is left of the 3%.
 
@@ -72,7 +72,7 @@ reaches the block's clk_tx pin. The block meets a 500 ps output delay and a 20 p
 pin at SS and FF with 5% on-chip variation, so the serializer's setup at its own pins may take up to 500 ps of
 the period, wire from the notch edge included, and its hold requirement must stay within 20 ps. The lane
 registers switch within 2.5 ps of each other at FF and their clock arrives about 254 ps after the clk_tx pin at
-SS (run signoff-5), which the serializer sees as clock-to-output delay.
+SS (runs signoff-5 and signoff-6, the same in both releases), which the serializer sees as clock-to-output delay.
 
 Clocks and reset order
 ----------------------

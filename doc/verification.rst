@@ -141,8 +141,9 @@ Release 1.1
 
 The parity error injection ECO has its own sign-off configuration (signoff/pbg_parity_inject.toml), whose design
 description (eco/parity_inject/design.json) names the patched copy of the RTL and the bench in the build folder.
-The bench source needed no change: the patched model writes the vectors of every run, and the description adds
-the run ``test=parity_inject``, so the ECO's bench has twelve runs. The patched model checks itself on 53 cases.
+The top-level bench source needed no change: the patched model writes the vectors of every run, and the
+description adds the run ``test=parity_inject``, so the ECO's bench has twelve runs. The ECO's bench patch adds
+only the unit bench described below. The patched model checks itself on 53 cases.
 Three runs write other vectors for 1.1 than for 1.0. ``test=registers`` writes 0xDEADBEEF to 0x0040, which now
 leaves four requests waiting (P5). ``test=enable_late`` adds a phase with all four chains disabled for 200 edges
 while the stream runs, and ``test=extremes`` a stream with a steady envelope that puts chain 0's FIR sum four
