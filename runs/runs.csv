@@ -14,4 +14,6 @@ signoff-5,2026-12-21,044bbea,sign-off (clean checkout),4,30.6,0,5.5,0,0,42950,69
 release-1,2026-12-21,044bbea,release (--release),4,30.6,0,5.5,0,0,42950,6962.9,54.76,SIGNOFF PASS: 31 passed, 17 faults planted; release 1.0
 eco-1,2026-12-21,69ce00d,ECO layout (work tree),4,-470.2,,,0,0,,,,first ECO pass: copied cones unsized (flow report); repair of the changed paths added
 eco-2,2026-12-21,69ce00d,ECO sign-off groups (work tree),4,30.6,0,5.5,0,0,43054,,,equivalence failed on 16 registers (nets reused by name) and 29 nets lacked parasitics (unescaped names); both fixed
-eco-3,2026-12-21,8fd625e,sign-off (work tree),4,30.6,0,5.5,0,0,43054,6971.9,55.53,SIGNOFF PASS: 31 passed; recorded; first whole run failed the power workload name
+eco-3,2026-12-21,8fd625e,sign-off (work tree),4,30.6,0,5.5,0,0,43033,6971.9,55.53,SIGNOFF PASS: 31 passed; recorded; first whole run failed the power workload name
+signoff-6,2026-12-21,2825c71,sign-off of 1.0 and 1.1 (clean checkout),4,30.6,0,5.5,0,0,43033,6971.9,55.53,SIGNOFF PASS for pbg (30) and pbg_parity_inject (32); every own check passed on both; make signoff 75 min; 1.0 figures as signoff-5
+release-2,2026-12-21,2825c71,release (--release) of 1.0 and 1.1,4,30.6,0,5.5,0,0,43033,6971.9,55.53,SIGNOFF PASS on both configurations with every fault planted (17 and 6); release 1.1

@@ -7,42 +7,51 @@ runs the envelope through a 2x interpolating FIR and a two-phase second-order de
 locally synthesized carrier with the modulator bits. The block is one flat ASAP7 level at 1.0 GHz with 17 SRAM
 macros, in an L-shaped outline whose notch holds the PLL and serializer.
 
-![Routed layout (run signoff-5)](runs/pbg_routed.png)
+![Routed layout of release 1.1 (run signoff-6)](runs/pbg_routed.png)
 
 ## Targets and results
 
-Release 1.0. Figures come from the layout of commit 044bbea (flow inputs unchanged since 56f8db7), rebuilt from a
-clean checkout by `make signoff` in run signoff-5 and signed off by the release run release-1 (runs/), except where
-another run is named.
+Release 1.1 is release 1.0 with one functional ECO, a software-controlled parity error injection (ERROR_INJECT,
+doc/interface.rst), made on 1.0's routed database (doc/plan.rst, Release 1.1). Figures of 1.1 come from the ECO
+layout that `make signoff` rebuilt from a clean checkout in run signoff-6 and that the release run release-2
+signed off; those of 1.0 from runs signoff-5 and release-1 (runs/). Both columns are measured by the same checks
+with the same limits.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +30.6 ps | signoff-5 |
-| hold at SS / FF, 8 ps uncertainty | >= 0 | +24.8 / +5.5 ps | signoff-5 |
-| lane throughput, from the lane words that matched | >= 128 Gb/s | 128.0 Gb/s | signoff-5 (bench workload) |
-| latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | `make probe` |
-| radio-state apply after its strobe | <= 12 cycles | 12 | bench `test=strobes` |
-| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | signoff-5 (own script) |
-| clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 160.0 / 27.7, 95.1 / 16.9 ps | signoff-5 (own script) |
-| clk_tx arrivals at the five regional gates | within 20 ps | 14.8 ps | signoff-5 |
-| clk_tx flops behind the gates | >= 95% | 97.9% | signoff-5 |
-| lane register arrivals | within 25 ps | 2.5 ps | signoff-5 |
-| gate enables, setup / hold, propagated clocks, no exceptions | >= 0 | +321 / +199 ps | signoff-5 |
-| starting utilization over the L core | 53% | 53.0% | signoff-5 (floorplan check) |
-| die area, bounding box of the L | <= 27,175 um2 | 27,174 um2 | signoff-5 |
-| SLVT share of cells | <= 28% | 7.8% | signoff-5 |
-| static IR drop at the workload, bump feeds | <= 3% | 2.57% at 95.9 mW | signoff-5 |
-| synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 38,502 | signoff-5 |
+| target | limit | 1.0 | 1.1 | run |
+|---|---|---|---|---|
+| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +30.6 ps | +30.6 ps | sign-off |
+| hold at SS / FF, 8 ps uncertainty | >= 0 | +24.8 / +5.5 ps | +24.8 / +5.5 ps | sign-off |
+| shift mode setup at SS / hold at FF | >= 0 | +738.8 / +5.5 ps | +724.3 / +5.5 ps | sign-off |
+| lane throughput, from the lane words that matched | >= 128 Gb/s | 128.0 Gb/s | 128.0 Gb/s | bench workload |
+| latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | same RTL path | `make probe` (1.0) |
+| radio-state apply after its strobe | <= 12 cycles | 12 | 12 | bench `test=strobes` |
+| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | 295.0 / 66.6, 176.9 / 38.9 ps | own script |
+| clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 160.0 / 27.7, 95.1 / 16.9 ps | own script |
+| clk_tx arrivals at the five regional gates | within 20 ps | 14.8 ps | 14.8 ps | own script |
+| clk_tx flops behind the gates | >= 95% | 97.9% | 97.9% | own script |
+| lane register arrivals | within 25 ps | 2.5 ps | 2.5 ps | own script |
+| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +321 / +199 ps | +236 / +200 ps | own script |
+| starting utilization over the L core | 53% | 53.0% | 53.0% (unchanged floorplan) | floorplan check |
+| die area, bounding box of the L | <= 27,175 um2 | 27,174 um2 | 27,174 um2 | sign-off |
+| SLVT share of cells | <= 28% | 7.8% | 7.9% | own script |
+| static IR drop at the workload, bump feeds | <= 3% | 2.57% at 95.9 mW | 2.57% at 96.0 mW | sign-off |
+| synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 38,502 | 38,677 | sign-off |
+| ECO size: cells added / removed / resized / moved | <= 372 / 741 / 0 / 0 | | 303 / 220 / 0 / 0 | sign-off |
+| ECO size: nets rerouted | <= 1,360 | | 1,120 | sign-off |
 
-Insertion delay and skew are defined in doc/clock_trunk.rst, which also gives the trunk report's mean figures.
+Insertion delay and skew are defined in doc/clock_trunk.rst, which also gives the trunk report's mean figures. The
+ECO's bounds are derived in doc/plan.rst, and its layout with the added cells and rerouted nets marked is
+runs/pbg_parity_inject_eco.png.
 
 ## Status
 
-Signed off and released as 1.0: `make signoff` from a clean checkout of commit 044bbea gave SIGNOFF PASS (31
-checks, run signoff-5), and `signoff run signoff/pbg.toml --release` on that layout gave SIGNOFF PASS with every
-fault planted (run release-1). Every own check passes on the same layout. The RTL was frozen at commit
-41f10de and changed after the freeze only for the review findings R13, R15 and R16 (doc/plan.rst, RTL freeze); the
-outline did not change.
+Release 1.1 is signed off: `make signoff` from a clean checkout of commit 2825c71 with an empty build folder rebuilt
+1.0, ran the ECO on it, and gave SIGNOFF PASS for both configurations (30 checks for signoff/pbg.toml, 32 for
+signoff/pbg_parity_inject.toml) with every own check passing on both layouts (run signoff-6, 75 min). `make views`
+then found every view current, and `signoff run --release` gave SIGNOFF PASS on both configurations with every
+fault planted (run release-2). Release 1.0's layout is rebuilt bit for bit and still signs off. Commits after
+2825c71 add the ECO's unit bench, its faults and the probe build of the patched copy to CI and `make signoff`,
+and the records; they change no flow input and no RTL (doc/verification.rst, runs/).
 
 Open and weak items, none of which sign-off counts against the block:
 
@@ -50,27 +59,33 @@ Open and weak items, none of which sign-off counts against the block:
   the 20 ps allowed, since one trunk arm carries one gate against four on the other (doc/clock_trunk.rst).
 - The placement is not guided per chain: chain 1's modulator logic sits in the east arm, away from its macros and
   its lane (runs/pbg_placement.png). Timing is met, but region guides would shorten those wires.
+- The ECO copies its cones as the patched synthesis built them, 240 gates where a hand edit would reuse more of
+  the parity trees, so it removes 220 cells of 1.0 and adds 303. The gate enables' setup slack at SS fell from 321
+  to 236 ps, since the new registers in the shared region load the applied enables, whose flops stand beside
+  their gates on the trunk.
 - Power and IR drop are estimates: the memories have only their Liberty power and the specification's fixed
   figures.
-- Two gate-enable mutants survive sign-off's mutation check, because its bench may not look inside the block; the
-  probe build catches both. Three more survive that change nothing at the ports (doc/verification.rst).
-- Parity errors cannot be injected at the ports, and UNDERFLOW_COUNT saturation and the order-free collisions are
-  not exercised.
+- Two gate-enable mutants survive sign-off's mutation check in both releases, because its bench may not look
+  inside the block; the probe build catches both. Two more survive that change nothing at the ports
+  (doc/verification.rst). No mutant of the injection path survives.
+- A real parity error still cannot be made at the ports, and collisions of an access with a check at one edge
+  cannot be seen there (doc/verification.rst, Release 1.1). UNDERFLOW_COUNT saturation and the order-free
+  collisions of 1.0 are not exercised.
 - The hand-off timing models carry no derates and cover the functional mode only; the kit's technology LEF has no
   OVERLAP layer, so a top must add one to honour the L (doc/integration.rst).
 
 ## Use
 
-## Use
-
 ```
-make ci          # what CI runs: lock, design, bench, coverage and mutants; the probe build; synthesis;
-                 # placement; equivalence of the placed netlist; early sign-off; floorplan check (about 9 min)
-make bench       # the eleven testbench runs in the simulator
-make signoff     # rebuild to GDS, the whole sign-off run, then every own check on the final views
+make ci          # what CI runs: lock, design, bench, coverage and mutants of both releases; the probe
+                 # build; synthesis; placement; equivalence of the placed netlist; early sign-off; floorplan check
+make bench       # the eleven testbench runs of 1.0 in the simulator
+make eco-bench   # the twelve runs of 1.1 on the patched copy
+make eco-layout  # the ECO on the 1.0 database (after make final)
+make signoff     # rebuild 1.0 to GDS, run the ECO, sign off both layouts, then every own check on both
 make check       # floorplan, scan shift, four-state reset and SLVT checks
 make probe       # the bench runs with the latency and clock-gate probe bound inside the block
-make views       # hand-off views in build/views: GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, plain SDC
+make views       # hand-off views of 1.1 in build/views: GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, plain SDC
 make views-commit  # copy the LEF and Liberty models into views/
 ```
 
@@ -80,7 +95,7 @@ The test command is `.ci/run`, which installs what it uses and runs `make ci`.
 
 | view | where | built by |
 |---|---|---|
-| routed layout (GDS), netlist without fill and taps, SPEF | build/views/ | `make views` (after `make final`) |
+| routed layout of 1.1 (GDS), netlist without fill and taps, SPEF | build/views/ | `make views` |
 | abstract LEF, Liberty at SS, TT and FF | views/ (committed), build/views/ | `make views`, copied by `make views-commit` |
 | constraints read by sign-off, functional and shift | constraints/ | committed |
 | plain constraints for an integrator's timer, both modes | build/views/pbg_*_plain.sdc | `make views` |
@@ -90,7 +105,8 @@ The test command is `.ci/run`, which installs what it uses and runs `make ci`.
 
 ## Required tools
 
-- `signoff`, the sign-off command of the machine, which judges the block (`signoff run signoff/pbg.toml`).
+- `signoff`, the sign-off command of the machine, which judges the block (`signoff run signoff/pbg.toml` for 1.0,
+  `signoff run signoff/pbg_parity_inject.toml` for 1.1).
 - The synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with OpenROAD-flow-scripts
   in `$FLOW_HOME` and its ASAP7 platform.
 - OpenROAD, Verilator, Yosys and Python 3 for the own checks and the reference model.
@@ -103,11 +119,12 @@ The test command is `.ci/run`, which installs what it uses and runs `make ci`.
 | model/, tests/cases/ | bit-exact reference model and the bench vectors that it generates |
 | tests/faults/ | deliberate faults that sign-off plants to show each own check and bench case failing |
 | tb/ | the self-checking bench `pbg_tb`, its probe, the scan shift bench and the four-state reset bench |
+| eco/ | the ECO of release 1.1: patches of the RTL and model, its design description, faults, make include |
 | constraints/ | SDC of the functional and shift modes |
 | flow/ | floorplan, pins, macros, power grid, scan, placement, clock trunk and trees, routing, views |
 | tools/ | everything that names the tools: make include, synthesis script, equivalence job |
 | scripts/ | own checks: floorplan and scan targets, scan shift, SLVT share, clock targets, LEF, plain SDC |
 | views/ | committed hand-off abstracts: LEF and Liberty at SS, TT and FF (generated by make views) |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configurations of 1.0 and 1.1, their shared part and the locked limits |
 | doc/ | specification (interface.rst), plan, design review, verification, clock trunk, pin order, integration notes |
 | runs/ | the run table and a record of each run that decided something |
