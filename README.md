@@ -23,7 +23,7 @@ with the same limits.
 | hold at SS / FF, 8 ps uncertainty | >= 0 | +24.8 / +5.5 ps | +24.8 / +5.5 ps | sign-off |
 | shift mode setup at SS / hold at FF | >= 0 | +738.8 / +5.5 ps | +724.3 / +5.5 ps | sign-off |
 | lane throughput, from the lane words that matched | >= 128 Gb/s | 128.0 Gb/s | 128.0 Gb/s | bench workload |
-| latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | same RTL path | `make probe` (1.0) |
+| latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | 16 (17) cycles + delay | `make probe`, `make eco-probe` |
 | radio-state apply after its strobe | <= 12 cycles | 12 | 12 | bench `test=strobes` |
 | clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | 295.0 / 66.6, 176.9 / 38.9 ps | own script |
 | clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 160.0 / 27.7, 95.1 / 16.9 ps | own script |
