@@ -43,6 +43,17 @@ if {$fir_taps ne ""} {
 }
 read_rtl -top pbg {*}$options $sources
 
+# HIERARCHY
+# A derivative that places each unit in a region of its own keeps the units as modules through synthesis, so
+# that every cell's name begins with its unit's instance. The netlist is still written flat.
+set keep_units {}
+if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
+    set keep_units $::env(SYNTH_KEEP_UNITS)
+}
+if {[llength $keep_units]} {
+    set_keep_hierarchy {*}$keep_units
+}
+
 # REGISTERS
 # Registers keep their names and polarity, and constant or equal ones stay, so that the sign-off
 # check against the RTL pairs every register.
@@ -125,4 +136,8 @@ puts $summary [format "worst_setup_slack_ps %.1f" [worst_slack -max]]
 puts $summary [format "total_negative_slack_ps %.1f" [total_negative_slack -max]]
 close $summary
 
-write_netlist $out_dir/pbg.v
+if {[llength $keep_units]} {
+    write_netlist -flat -paths $out_dir/pbg.v
+} else {
+    write_netlist $out_dir/pbg.v
+}

@@ -10,6 +10,9 @@ SYNTH_INPUTS := tools/synth.tcl constraints/pbg_func.sdc
 synthesize = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS) "$(2)" $(RTL) > $(1)/synth.log 2>&1
 # The same for other RTL files, such as an ECO's patched copy. Words: output folder, FIR_TAPS, RTL files.
 synthesize_files = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS) "$(2)" $(3) > $(1)/synth.log 2>&1
+# The same with modules kept as hierarchy through synthesis, for a layout with a region per unit. The netlist is
+# written flat, with each cell's name beginning with its unit. Words: output folder, FIR_TAPS, RTL files, modules.
+synthesize_units = SYNTH_KEEP_UNITS="$(4)" gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS) "$(2)" $(3) > $(1)/synth.log 2>&1
 
 # PLACE AND ROUTE
 OPENROAD_EXE := $(shell command -v laypnr)
