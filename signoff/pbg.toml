@@ -1,6 +1,6 @@
 # Release 1.0, the layout that make builds from the sources. Modes, memories, crossings, scan and power
 # are shared with the ECO configurations.
-include = ["signoff/pbg.limits.toml", "signoff/pbg.common.toml"]
+include = ["signoff/pbg.limits.toml", "signoff/pbg.common.toml", "signoff/pbg.bumps.toml"]
 design = "design.json"
 
 # The workload run gives the activity for power.

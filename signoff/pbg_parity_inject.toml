@@ -1,6 +1,6 @@
 # Release 1.1: release 1.0's routed database with the parity error injection ECO. The limits are release
 # 1.0's, unchanged.
-include = ["signoff/pbg.limits.toml", "signoff/pbg.common.toml"]
+include = ["signoff/pbg.limits.toml", "signoff/pbg.common.toml", "signoff/pbg.bumps.toml"]
 design = "eco/parity_inject/design.json"
 
 # The workload run gives the activity for power.
