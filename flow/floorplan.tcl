@@ -47,7 +47,11 @@ set aspect $::env(FLOOR_ASPECT)
 set notch_w $::env(FLOOR_NOTCH_WIDTH)
 set notch_h $::env(FLOOR_NOTCH_HEIGHT)
 set margin $::env(FLOOR_MARGIN)
-set total_area [expr {$cell_area + $scan_area + $macro_area}]
+set spare_area 0.0
+if {[info exists ::env(FLOOR_SPARE_AREA)]} {
+  set spare_area $::env(FLOOR_SPARE_AREA)
+}
+set total_area [expr {$cell_area + $scan_area + $spare_area + $macro_area}]
 set core_target [expr {$total_area / $utilization}]
 
 proc core_of_l {width height notch_x notch_y margin} {
@@ -92,6 +96,9 @@ set ::env(CORE_AREA) [lmap value $core_points {format %.3f $value}]
 puts [expr {$frozen ? "Outline frozen" : "Outline sizing"}]
 puts [format "  standard cells (synthesized)   %10.1f um2" $cell_area]
 puts [format "  scan swap                      %10.1f um2" $scan_area]
+if {$spare_area > 0} {
+  puts [format "  spare cells (planned)          %10.1f um2" $spare_area]
+}
 puts [format "  macros (%2d)                    %10.1f um2" $macro_count $macro_area]
 puts [format "  total                          %10.1f um2" $total_area]
 puts [format "  target utilization             %10.1f %%" [expr {100 * $utilization}]]

@@ -8,28 +8,31 @@ endif
 FLOW_BUILD   ?= $(PROJECT_DIR)/build/flow
 FLOW_NETLIST ?= $(PROJECT_DIR)/build/synth/pbg.v
 FLOW_SDC     ?= $(PROJECT_DIR)/constraints/pbg_func.sdc
-FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/pbg/base
-FLOW_LOGS     = $(FLOW_BUILD)/logs/asap7/pbg/base
+FLOW_VARIANT ?= base
+FLOW_CONFIG  ?= $(FLOW_DIR)/config.mk
+FLOW_STAMPS  ?= $(FLOW_BUILD)
+FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/pbg/$(FLOW_VARIANT)
+FLOW_LOGS     = $(FLOW_BUILD)/logs/asap7/pbg/$(FLOW_VARIANT)
 
 # Q flops have no scan twin, and clock gates stay as instantiated. The
 # platform's own list is replaced on the command line, so it is repeated.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDFL* ICG*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=$(FLOW_BUILD) \
 	FLOW_DIR=$(FLOW_DIR) FLOW_BUILD=$(FLOW_BUILD) \
 	FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	OPENROAD_EXE=$(OPENROAD_EXE) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
-floorplan_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/config.mk \
+floorplan_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_EXTRA_floorplan) \
 	$(addprefix $(FLOW_DIR)/,floorplan.tcl scan.tcl scan_swap.tcl plan.tcl pins.tcl macros.tcl pdn.tcl grid_check.tcl)
-place_INPUTS = $(FLOW_DIR)/config.mk \
+place_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_EXTRA_place) \
 	$(FLOW_SDC) $(addprefix $(FLOW_DIR)/,plan.tcl scan.tcl anchors.tcl scan_stitch.tcl constraints.tcl \
 	global_place_post.tcl place_report.tcl)
-cts_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_SDC) \
+cts_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_EXTRA_cts) $(FLOW_SDC) \
 	$(addprefix $(FLOW_DIR)/,plan.tcl clock.tcl clock_trunk.tcl clock_balance.tcl stage_report.tcl ports.tcl)
-route_INPUTS = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_DIR)/,plan.tcl clock.tcl stage_report.tcl route_report.tcl)
-final_INPUTS = $(FLOW_DIR)/config.mk \
+route_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_EXTRA_route) $(addprefix $(FLOW_DIR)/,plan.tcl clock.tcl stage_report.tcl route_report.tcl)
+final_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_EXTRA_final) \
 	$(addprefix $(FLOW_DIR)/,plan.tcl clock.tcl stage_report.tcl bumps.tcl final_setup.tcl final_report.tcl)
 
 .PHONY: floorplan global_place place cts route final floorplan-check place-image route-image flow-tool flow-inputs
@@ -40,7 +43,7 @@ flow-tool:
 
 # A stage's input list is rewritten only when the content of an input
 # changes, so make reruns a stage on content, not on dates.
-$(FLOW_BUILD)/%.inputs: flow-inputs
+$(FLOW_STAMPS)/%.inputs: flow-inputs
 	@mkdir -p $(@D)
 	@sha256sum $($*_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -48,7 +51,7 @@ $(FLOW_BUILD)/%.inputs: flow-inputs
 flow-inputs:
 
 # FLOORPLAN
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.inputs | flow-tool
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.inputs | flow-tool
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -60,7 +63,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.inputs | flow-tool
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
 # PLACEMENT
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.inputs | flow-tool
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.inputs | flow-tool
 	$(FLOW_MAKE) NUM_CORES=8 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -70,20 +73,20 @@ global_place: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/3_3_place_gp.v
 place: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v
 
 # CLOCK TREE
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/cts.inputs | flow-tool
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.inputs | flow-tool
 	$(FLOW_MAKE) NUM_CORES=8 do-4_1_cts do-4_cts
 
 cts: $(FLOW_RESULTS)/4_cts.def
 
 # ROUTING
 # Global routing, its repair, detailed routing and filler cells
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/route.inputs | flow-tool
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.inputs | flow-tool
 	$(FLOW_MAKE) NUM_CORES=8 do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.def
 
 # FINAL DEF, NETLIST, PARASITICS AND GDS
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/final.inputs | flow-tool
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.inputs | flow-tool
 	$(FLOW_MAKE) NUM_CORES=8 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 final: $(FLOW_RESULTS)/6_final.gds

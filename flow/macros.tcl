@@ -40,6 +40,10 @@ proc find_macro {master_name pattern} {
 set fifo_x [expr {$margin + $::plan_strip}]
 foreach arm {north south} first {0 2} {
   set fifo_width 0.0
+  set row_chains [list $first [expr {$first + 1}]]
+  if {[info exists ::plan_row_order]} {
+    set row_chains [dict get $::plan_row_order $arm]
+  }
   foreach chain [list $first [expr {$first + 1}]] {
     set fifo [find_macro fakeregfile_64x64 "(^|\\.)u_chain${chain}\\..*u_fifo\\."]
     lassign [master_size $fifo] fifo_width fifo_height
@@ -52,7 +56,10 @@ foreach arm {north south} first {0 2} {
 
   set x [expr {$fifo_x + $fifo_width + $::plan_fifo_channel}]
   set middle [plan_arm_middle $arm]
-  foreach chain [list $first [expr {$first + 1}]] {
+  if {[info exists ::plan_row_shift]} {
+    set middle [expr {$middle + [dict get $::plan_row_shift $arm]}]
+  }
+  foreach chain $row_chains {
     set envelope [find_macro fakeram7_256x32 "(^|\\.)u_chain${chain}\\..*u_delay_env\\."]
     set phase [find_macro fakeram7_256x34 "(^|\\.)u_chain${chain}\\..*u_delay_phase\\."]
     lassign [master_size $envelope] envelope_width row_height
