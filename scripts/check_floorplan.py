@@ -5,6 +5,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict, deque
 
 # TARGETS
@@ -28,6 +29,16 @@ PIN_SIDES = [
     (r"(cfg|radio|scan)_.*|clk_cfg|rst_.*", "south"),
 ]
 SYNCHRONIZER = re.compile(r"(^|\.)u_rst_(tx|bb|cfg)\.|(^|\.)(meta_q|sync_q)(\\|\[|\$|$)")
+REGION_START_DENSITY_MAX = 60.0
+SPARE = re.compile(r"^spare(\d\d)_")
+SPARE_FLOP = re.compile(r"^spare\d\d_\d\d_sdfh")
+SPARE_ISLANDS = 32
+SPARE_ISLAND_CELLS = 16
+PAD_SIZE = 14.0
+PADS_PER_RAIL = 16
+NORTH_PADS_PER_RAIL = 6
+PAD_FEED_OFFSETS = (-5.0, 0.0, 5.0)
+PAD_LAYER = "M9"
 
 
 class Failure(Exception):
@@ -79,9 +90,11 @@ def statements(section):
             statement = []
 
 
-def section(text, name):
+def section(text, name, required=True):
     match = re.search(r"^%s\s+\d+\s*;(.*?)^END\s+%s" % (name, name), text, re.M | re.S)
     if not match:
+        if not required:
+            return ""
         raise Failure("DEF has no %s section" % name)
     return match.group(1)
 
@@ -139,8 +152,23 @@ def read_def(path):
                 port_nets[pin] = name
         for routed in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)", line):
             routed_layers[name].add(routed.group(1))
+
+    regions = {}
+    for line in statements(section(text, "REGIONS", required=False)):
+        name = re.match(r"-\s+(\S+)", line).group(1)
+        points = [(int(x) / units, int(y) / units)
+                  for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line.split("+", 1)[0])]
+        regions[name] = [(min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
+                         for a, b in zip(points[0::2], points[1::2])]
+    groups = {}
+    for line in statements(section(text, "GROUPS", required=False)):
+        head, _, tail = line.rstrip(";").partition("+")
+        fields = head.split()
+        region = re.search(r"REGION\s+(\S+)", tail)
+        groups[fields[1]] = {"region": region.group(1) if region else None, "members": fields[2:]}
     return {"die": die, "rows": rows, "components": components, "pins": pins,
-            "nets": nets, "port_nets": port_nets, "routed_layers": routed_layers}
+            "nets": nets, "port_nets": port_nets, "routed_layers": routed_layers,
+            "regions": regions, "groups": groups}
 
 
 # GEOMETRY
@@ -174,6 +202,22 @@ def footprint(component, masters):
 
 def on_grid(value, grid):
     return abs(value / grid - round(value / grid)) < 1e-4
+
+
+# FLOW SETTINGS
+# A variant's config.mk includes 1.0's, whose settings it then overrides, so an include is read in
+# its place and the last assignment of a variable counts.
+def read_config(path):
+    with open(path) as handle:
+        text = handle.read()
+    flow_dir = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow")
+    return re.sub(r"^\s*-?include\s+(\S+)\s*$",
+                  lambda match: read_config(match.group(1).replace("$(FLOW_DIR)", flow_dir)), text, flags=re.M)
+
+
+def setting(config, name):
+    values = re.findall(r"^\s*export\s+%s\s*\??=\s*(\S+)" % name, config, re.M)
+    return values[-1] if values else None
 
 
 # CHECKS
@@ -314,8 +358,7 @@ def check_pins(checker, layout, outline):
 def check_routing(checker, layout, config):
     layers = {}
     for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER"):
-        match = re.search(r"^\s*export\s+%s\s*\??=\s*(\S+)" % name, config, re.M)
-        layers[name] = match.group(1) if match else None
+        layers[name] = setting(config, name)
     settings_ok = layers["MAX_ROUTING_LAYER"] == "M7" and all(
         value in SIGNAL_LAYERS for value in layers.values())
     checker.report("routing layer settings", settings_ok, " ".join("%s=%s" % item for item in layers.items()))
@@ -344,8 +387,8 @@ def single_path_cell(layout, masters, inst):
         return None
     inputs = [p for p, (d, u) in master["pins"].items() if d == "INPUT" and u not in ("POWER", "GROUND")]
     outputs = [p for p, (d, u) in master["pins"].items() if d == "OUTPUT" and u not in ("POWER", "GROUND")]
-    if len(inputs) == 1 and len(outputs) == 1 and re.match(r"(BUF|INV|HB)", layout["components"][inst]["master"]):
-        return inputs[0], outputs[0], layout["components"][inst]["master"].startswith("INV")
+    if len(inputs) == 1 and len(outputs) == 1 and re.match(r"(BUF|INV|HB|CKINV)", layout["components"][inst]["master"]):
+        return inputs[0], outputs[0], layout["components"][inst]["master"].startswith(("INV", "CKINV"))
     return None
 
 
@@ -443,7 +486,8 @@ def check_scan(checker, layout, masters):
         if len(gates) > 1:
             several_gates.append(index)
         synchronizers.extend(flop for flop in order if SYNCHRONIZER.search(flop))
-    unchained = sorted(flops - seen)
+    spare_flops = sorted(flop for flop in flops - seen if SPARE_FLOP.match(flop))
+    unchained = sorted(flops - seen - set(spare_flops))
     lengths = [len(order) for order, _, _ in chains.values()]
     checker.report("scan chains", bool(chains) and len(chains) <= MAX_CHAINS and not broken,
                    "%d chains (at most %d), %s" % (len(chains), MAX_CHAINS, broken[:3] or "each from scan_in[n] to scan_out[n]"))
@@ -451,8 +495,9 @@ def check_scan(checker, layout, masters):
         max(lengths, default=0), MAX_CHAIN_LENGTH, long_chains[:3]))
     checker.report("scan chain clocks", bool(chains) and not mixed_clocks,
                    mixed_clocks[:3] or "one clock in every chain; %d chains span several gate regions" % len(several_gates))
-    checker.report("scan flops stitched", bool(flops) and not unchained, "%d scan flops, %d outside a chain %s" % (
-        len(flops), len(unchained), unchained[:3]))
+    checker.report("scan flops stitched", bool(flops) and not unchained, "%d scan flops, %d outside a chain %s%s" % (
+        len(flops), len(unchained), unchained[:3],
+        ", %d spare flops off the chains" % len(spare_flops) if spare_flops else ""))
     checker.report("synchronizers unscanned", not synchronizers, synchronizers[:3] or "none in a chain")
 
 
@@ -493,26 +538,271 @@ def check_lane_registers(checker, layout, masters):
         count, len(far), LANE_REGISTER_REACH, far[:3]))
 
 
+# REGIONS
+def box_overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def in_boxes(boxes, x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)
+
+
+def centre(component, masters):
+    x0, y0, x1, y1 = footprint(component, masters)
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def cell_area(component, masters):
+    master = masters[component["master"]]
+    return master["width"] * master["height"]
+
+
+def logic_cell(component, masters):
+    master = masters[component["master"]]
+    return not (master["class"].startswith(("BLOCK", "CORE SPACER", "CORE WELLTAP", "ENDCAP"))
+                or component["master"].startswith(("FILLER", "DECAP", "TAPCELL")))
+
+
+def macro_overlap(layout, masters, boxes):
+    area = 0.0
+    for component in layout["components"].values():
+        if component["status"] != "UNPLACED" and masters[component["master"]]["class"].startswith("BLOCK"):
+            macro = footprint(component, masters)
+            area += sum(box_overlap(macro, box) for box in boxes)
+    return area
+
+
+def check_regions(checker, start, layout, masters):
+    if not start["regions"] or not start["groups"]:
+        raise Failure("the floorplan DEF has no regions or no groups")
+    if not layout["regions"]:
+        raise Failure("the placed DEF has no regions")
+    spares = [c for name, c in layout["components"].items() if SPARE.match(name) and c["status"] != "UNPLACED"]
+
+    # Density at the start: the group's cells, the macros on the boxes and the spares that placement added
+    for name, boxes in sorted(start["regions"].items()):
+        area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes)
+        members = [member for group in start["groups"].values() if group["region"] == name
+                   for member in group["members"]]
+        missing = [member for member in members if member not in start["components"]]
+        if missing:
+            raise Failure("group of region %s names %d cells that the floorplan DEF lacks, first %s" % (
+                name, len(missing), missing[0]))
+        cells = sum(cell_area(start["components"][member], masters) for member in members if not SPARE.match(member))
+        macros = macro_overlap(start, masters, boxes)
+        spare_area = sum(cell_area(c, masters) for c in spares if in_boxes(boxes, *centre(c, masters)))
+        density = 100.0 * (cells + macros + spare_area) / area if area > 0 else float("inf")
+
+        placed_boxes = layout["regions"].get(name, [])
+        placed_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in placed_boxes)
+        placed = macro_overlap(layout, masters, placed_boxes) + sum(
+            cell_area(c, masters) for c in layout["components"].values()
+            if c["status"] != "UNPLACED" and logic_cell(c, masters) and in_boxes(placed_boxes, *centre(c, masters)))
+        placed_density = "%.2f %% placed" % (100.0 * placed / placed_area) if placed_area > 0 \
+            else "no such region in the placed DEF"
+        checker.report("region %s" % name, density <= REGION_START_DENSITY_MAX and placed_area > 0,
+                       "%.1f um2, %.2f %% at the start (at most %g %%) of %d cells, %.1f um2 macros, %d spares; %s" % (
+                           area, density, REGION_START_DENSITY_MAX, len(members), macros,
+                           sum(1 for c in spares if in_boxes(boxes, *centre(c, masters))), placed_density))
+
+    # Cells of each unit inside its own region, by the unit's name prefix
+    for name, boxes in sorted(layout["regions"].items()):
+        prefix = "u_%s." % name
+        own = [(cell, c) for cell, c in layout["components"].items()
+               if cell.startswith(prefix) and not masters[c["master"]]["class"].startswith("BLOCK")]
+        outside = []
+        for cell, component in own:
+            if component["status"] == "UNPLACED":
+                outside.append("%s unplaced" % cell)
+                continue
+            x, y = centre(component, masters)
+            if not in_boxes(boxes, x, y):
+                outside.append("%s at (%.2f, %.2f)" % (cell, x, y))
+        share = 100.0 * (len(own) - len(outside)) / len(own) if own else 0.0
+        checker.report("cells in region %s" % name, bool(own) and not outside,
+                       "%d of %d %s cells inside (%.2f %%, 100 %% needed)%s" % (
+                           len(own) - len(outside), len(own), prefix.rstrip("."), share,
+                           ", outside: %s" % ", ".join(outside[:3]) if outside else ""))
+
+
+# SPARE CELLS
+def check_spares(checker, layout, masters, outline, margin, halo, reach):
+    islands = defaultdict(list)
+    for name, component in layout["components"].items():
+        match = SPARE.match(name)
+        if match:
+            islands[match.group(1)].append(component)
+    count = sum(len(cells) for cells in islands.values())
+    expected = SPARE_ISLANDS * SPARE_ISLAND_CELLS
+    uneven = ["spare%s (%d)" % (island, len(cells)) for island, cells in sorted(islands.items())
+              if len(cells) != SPARE_ISLAND_CELLS]
+    checker.report("spare cells", count == expected and len(islands) == SPARE_ISLANDS and not uneven,
+                   "%d by name in %d islands (%d x %d = %d)%s" % (
+                       count, len(islands), SPARE_ISLANDS, SPARE_ISLAND_CELLS, expected,
+                       ", islands of another size: %s" % ", ".join(uneven[:5]) if uneven else ""))
+
+    centres = {}
+    for island, cells in sorted(islands.items()):
+        points = [centre(c, masters) for c in cells if c["status"] != "UNPLACED"]
+        if points:
+            centres[island] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    # Points of the L core on a 1 um grid, off the macros and their halos
+    keep_outs = []
+    for component in layout["components"].values():
+        if component["status"] != "UNPLACED" and masters[component["master"]]["class"].startswith("BLOCK"):
+            x0, y0, x1, y1 = footprint(component, masters)
+            keep_outs.append((x0 - halo[0], y0 - halo[1], x1 + halo[0], y1 + halo[1]))
+    width, height = outline[0], outline[1]
+    worst = (-1.0, None, None)
+    points = 0
+    for column in range(int(math.floor(width - 2 * margin)) + 1):
+        x = margin + column
+        for row in range(int(math.floor(height - 2 * margin)) + 1):
+            y = margin + row
+            if not inside_l(outline, x, y, x, y, margin=margin):
+                continue
+            if any(k0 <= x <= k2 and k1 <= y <= k3 for k0, k1, k2, k3 in keep_outs):
+                continue
+            points += 1
+            distance, island = min(((math.hypot(x - cx, y - cy), name) for name, (cx, cy) in centres.items()),
+                                   default=(float("inf"), None))
+            if distance > worst[0]:
+                worst = (distance, (x, y), island)
+    distance, point, island = worst
+    checker.report("spare reach", bool(centres) and point is not None and distance <= reach,
+                   "worst %.2f um at (%.2f, %.2f), nearest spare%s (at most %g um), %d core points off the macros" % (
+                       distance, point[0] if point else 0, point[1] if point else 0, island, reach, points))
+    for island, (x, y) in sorted(centres.items()):
+        print("%-4s %-26s centre (%.2f, %.2f), %d cells" % ("", "spare%s" % island, x, y, len(islands[island])))
+
+
+# BUMP PADS
+def read_pads(path):
+    with open(path) as handle:
+        lines = [line.split() for line in handle if line.strip()]
+    if not lines or lines[0] != ["rail", "x_um", "y_um"]:
+        raise Failure("%s does not begin with the header 'rail x_um y_um'" % path)
+    pads = []
+    for fields in lines[1:]:
+        if len(fields) != 3:
+            raise Failure("%s: unparsed line %s" % (path, " ".join(fields)))
+        pads.append((fields[0], float(fields[1]), float(fields[2])))
+    return pads
+
+
+def read_power_sources(path):
+    """Power sources of a sign-off configuration and the files it includes, by rail."""
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    includes = config.get("include", [])
+    sources = {}
+    for included in [includes] if isinstance(includes, str) else includes:
+        for rail, points in read_power_sources(included).items():
+            if rail in sources:
+                raise Failure("sources.%s is given twice in %s and its includes" % (rail, path))
+            sources[rail] = points
+    for rail, points in config.get("power", {}).get("sources", {}).items():
+        if rail in sources:
+            raise Failure("sources.%s is given twice in %s and its includes" % (rail, path))
+        sources[rail] = [(layer, float(x), float(y)) for layer, x, y in points]
+    return sources
+
+
+def check_pads(checker, outline, pads_path, power_path):
+    notch_y = outline[3]
+    try:
+        pads = read_pads(pads_path)
+    except (OSError, ValueError, Failure) as error:
+        checker.report("bump pads", False, "the pad table could not be read: %s" % error)
+        return
+
+    # Count by rail and arm, and the sign-off sources against the pads
+    findings = []
+    counts = []
+    rails = sorted({rail for rail, _, _ in pads} | {"VDD", "VSS"})
+    for rail in rails:
+        rail_pads = [(x, y) for name, x, y in pads if name == rail]
+        north = sum(1 for _, y in rail_pads if y > notch_y)
+        counts.append("%s %d (%d north)" % (rail, len(rail_pads), north))
+        if rail not in ("VDD", "VSS"):
+            findings.append("%s is no rail" % rail)
+        elif len(rail_pads) != PADS_PER_RAIL or north != NORTH_PADS_PER_RAIL:
+            findings.append("%s has %d pads with %d north, %d with %d needed" % (
+                rail, len(rail_pads), north, PADS_PER_RAIL, NORTH_PADS_PER_RAIL))
+    try:
+        sources = read_power_sources(power_path)
+    except (OSError, ValueError, TypeError, Failure) as error:
+        findings.append("no power sources read from %s: %s" % (power_path, error))
+        sources = None
+    if sources is not None:
+        for rail in sorted(set(rails) | set(sources)):
+            expected = [(x, y + offset) for name, x, y in pads if name == rail for offset in PAD_FEED_OFFSETS]
+            given = [(x, y) for layer, x, y in sources.get(rail, []) if layer == PAD_LAYER]
+            other_layers = [layer for layer, _, _ in sources.get(rail, []) if layer != PAD_LAYER]
+            lacking = [p for p in expected if not any(abs(p[0] - q[0]) < 0.005 and abs(p[1] - q[1]) < 0.005
+                                                      for q in given)]
+            padless = [q for q in given if not any(abs(p[0] - q[0]) < 0.005 and abs(p[1] - q[1]) < 0.005
+                                                   for p in expected)]
+            if lacking:
+                findings.append("%d %s feed points of the pads are no source, first (%.3f, %.3f)" % (
+                    len(lacking), rail, *lacking[0]))
+            if padless:
+                findings.append("%d %s sources lack a pad, first (%.3f, %.3f)" % (len(padless), rail, *padless[0]))
+            if other_layers:
+                findings.append("%d %s sources on %s, not %s" % (
+                    len(other_layers), rail, "/".join(sorted(set(other_layers))), PAD_LAYER))
+    total = sum(len(points) for points in sources.values()) if sources else 0
+    checker.report("bump pads", not findings, "%s; %s" % (", ".join(counts), "; ".join(findings) or
+                   "%d a rail with %d north, %d sources of %s on the pads" % (
+                       PADS_PER_RAIL, NORTH_PADS_PER_RAIL, total, power_path)))
+
+    # Footprints against each other and the outline
+    half = PAD_SIZE / 2
+    overlaps = []
+    for index, (rail, x, y) in enumerate(pads):
+        for other, ox, oy in pads[index + 1:]:
+            if abs(x - ox) < PAD_SIZE - 1e-6 and abs(y - oy) < PAD_SIZE - 1e-6:
+                overlaps.append("%s (%.2f, %.2f)/%s (%.2f, %.2f)" % (rail, x, y, other, ox, oy))
+    outside = ["%s (%.2f, %.2f)" % (rail, x, y) for rail, x, y in pads
+               if not inside_l(outline, x - half, y - half, x + half, y + half)]
+    checker.report("pad footprints", bool(pads) and not overlaps and not outside,
+                   "%d pads of %g um, overlapping: %s, outside the L or in the notch: %s" % (
+                       len(pads), PAD_SIZE, ", ".join(overlaps[:3]) or "none", ", ".join(outside[:3]) or "none"))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan checks of a placed layout")
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
     parser.add_argument("--lef-dir", required=True, help="folder with the technology, cell and macro LEFs")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--start-utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        default=START_UTILIZATION, help="range of the starting utilization in %%")
+    parser.add_argument("--placed-utilization-max", type=float, default=PLACED_UTILIZATION_MAX, metavar="PCT")
+    parser.add_argument("--regions", action="store_true",
+                        help="density of each placement region, and its unit's cells inside it")
+    parser.add_argument("--pads", help="bump pad table of the flow (rail x_um y_um)")
+    parser.add_argument("--power-config", help="sign-off configuration that lists the pads' power sources")
+    parser.add_argument("--spare-reach", type=float, metavar="UM",
+                        help="farthest a point of the core may lie from a spare island's centre")
     args = parser.parse_args()
+    if args.regions and not args.floorplan:
+        parser.error("--regions needs --floorplan")
+    if args.pads and not args.power_config:
+        parser.error("--pads needs --power-config")
 
     checker = Checker()
     try:
         lefs = sorted(glob.glob(os.path.join(args.lef_dir, "*.lef")))
         masters, _ = read_lefs(lefs)
-        with open(args.config) as handle:
-            config = handle.read()
+        config = read_config(args.config)
         halo = []
         for name in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
-            match = re.search(r"^\s*export\s+%s\s*\??=\s*([\d.]+)" % name, config, re.M)
-            if not match:
+            value = setting(config, name)
+            if value is None:
                 raise Failure("%s is not set in %s" % (name, args.config))
-            halo.append(float(match.group(1)))
+            halo.append(float(value))
         layout = read_def(args.def_file)
         outline = l_outline(layout["die"])
         margin = core_margin(layout)
@@ -521,17 +811,24 @@ def main():
         if args.floorplan:
             start = read_def(args.floorplan)
             start_util = utilization(start, masters, l_outline(start["die"]), core_margin(start), False)
-            checker.report("starting utilization", START_UTILIZATION[0] <= start_util <= START_UTILIZATION[1],
-                           "%.2f %% over the L core (%.0f to %.0f %%)" % (start_util, *START_UTILIZATION))
+            low, high = args.start_utilization
+            checker.report("starting utilization", low <= start_util <= high,
+                           "%.2f %% over the L core (%g to %g %%)" % (start_util, low, high))
         placed_util = utilization(layout, masters, outline, margin, True)
-        checker.report("placed utilization", placed_util <= PLACED_UTILIZATION_MAX,
-                       "%.2f %% over the L core, taps included (at most %.0f %%), core %.1f um2" % (
-                           placed_util, PLACED_UTILIZATION_MAX, l_core_area(outline, margin)))
+        checker.report("placed utilization", placed_util <= args.placed_utilization_max,
+                       "%.2f %% over the L core, taps included (at most %g %%), core %.1f um2" % (
+                           placed_util, args.placed_utilization_max, l_core_area(outline, margin)))
         check_cells(checker, layout, masters, outline, margin, halo)
         check_pins(checker, layout, outline)
         check_lane_registers(checker, layout, masters)
         check_routing(checker, layout, config)
         check_scan(checker, layout, masters)
+        if args.regions:
+            check_regions(checker, start, layout, masters)
+        if args.spare_reach is not None:
+            check_spares(checker, layout, masters, outline, margin, halo, args.spare_reach)
+        if args.pads:
+            check_pads(checker, outline, args.pads, args.power_config)
     except (Failure, OSError, AttributeError, KeyError, ValueError) as error:
         print("FAIL could not run the check: %s: %s" % (type(error).__name__, error))
         return 2

@@ -17,6 +17,7 @@ INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7_75t_\w+$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
+SPARE_FLOP = re.compile(r"^spare\d\d_\d\d_sdfh")
 SIMULATION_TIMEOUT_S = 1800
 
 
@@ -498,6 +499,9 @@ def run(arguments):
     chained = {flop for chain in traced.values() for flop in chain["flops"]}
     loose = sorted(name for name, (master, _, _) in netlist.instances.items()
                    if SCAN_FLOP.match(master) and name not in chained)
+    # Spare flops have every input tied low and belong to no chain.
+    spare_flops = [name for name in loose if SPARE_FLOP.match(strip_escapes(name))]
+    loose = [name for name in loose if name not in spare_flops]
     if loose:
         findings.append(f"{len(loose)} scan flops lie on no chain, first {loose[0]}")
     for index, chain in traced.items():
@@ -541,6 +545,8 @@ def run(arguments):
         print(f"FIGURE scan_shift_cycles {cycles}")
     failing = {int(match.group(1)) for match in (re.match(r"chain (\d+)\b", line) for line in findings) if match}
     print(f"FIGURE scan_failing_chains {len(failing)}")
+    if spare_flops:
+        print(f"NOTE spare flops off the chains: {' '.join(spare_flops)}")
     for finding in findings:
         print(f"FAIL {finding}")
     if findings:
