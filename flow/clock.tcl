@@ -169,6 +169,15 @@ proc pad_miss {pins targets} {
   return $miss
 }
 
+# A variant whose gates stand in crowded rows sets ::clock_pad_legalize, so
+# that each pad buffer is measured where legalization puts it, not where it
+# was inserted. Release 1.0 leaves it unset.
+proc pad_legalize {} {
+  if {[info exists ::clock_pad_legalize] && $::clock_pad_legalize} {
+    detailed_placement
+  }
+}
+
 proc pad_branch {name driver pins targets} {
   set added {}
   set first $driver
@@ -186,6 +195,7 @@ proc pad_branch {name driver pins targets} {
       -location [inst_center $driver] -buffer_name ${name}_pad -net_name ${name}_pad]
     set driver [sta::sta_to_db_inst $buffer]
     lappend added $driver
+    pad_legalize
     estimate_parasitics -placement
   }
   if {[llength $added] > 0} {
@@ -201,6 +211,7 @@ proc pad_branch {name driver pins targets} {
       }
     }
     replace_cell [$last getName] $best
+    pad_legalize
     estimate_parasitics -placement
     set_dont_touch [lmap inst $added {$inst getName}]
     if {$touched} {

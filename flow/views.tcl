@@ -36,5 +36,10 @@ if {![info exists ::env(VIEWS_CORNER)]} {
   set_propagated_clock [all_clocks]
 
   # TIMING MODEL
-  write_timing_model -library_name ${design}_$::env(VIEWS_CORNER) -cell_name $design $::env(VIEWS_LIB)
+  # A mode other than the functional one names its library apart.
+  set library ${design}_$::env(VIEWS_CORNER)
+  if {[info exists ::env(VIEWS_LIBRARY)]} {
+    set library $::env(VIEWS_LIBRARY)
+  }
+  write_timing_model -library_name $library -cell_name $design $::env(VIEWS_LIB)
 }

@@ -306,10 +306,16 @@ def list_tables(text):
     return tables
 
 
-def read_pin_order(path):
-    """{port: (edge, offset, layer)} from the serializer's pin order."""
+def read_pin_order(path, section=None):
+    """{port: (edge, offset, layer)} from the serializer's pin order, or from its first table under a
+    section of that title."""
     with open(path) as handle:
         text = handle.read()
+    if section is not None:
+        heading = re.search(r"^%s\n([=\-~^\"'`#*+]{3,})$" % re.escape(section), text, re.M)
+        if not heading:
+            raise Failure("%s has no section %r" % (path, section))
+        text = text[heading.end():]
     for rows in list_tables(text):
         header = [cell.lower() for cell in rows[0]] if rows else []
         if "edge" in header and "port" in header and "layer" in header:
@@ -444,12 +450,13 @@ def main():
     parser = argparse.ArgumentParser(description="Outline, notch and pin check of the block's abstract")
     parser.add_argument("lef", help="the hand-off LEF")
     parser.add_argument("--pin-order", required=True, help="the serializer's pin order (reStructuredText)")
+    parser.add_argument("--section", help="title of the section whose table gives the pin order")
     args = parser.parse_args()
 
     checker = Checker()
     try:
         name, macro = read_lef(args.lef)
-        expected = read_pin_order(args.pin_order)
+        expected = read_pin_order(args.pin_order, args.section)
         print("Macro %s, SIZE %.3f x %.3f um, %d pins, %d obstruction shapes" % (
             name, macro["size"][0], macro["size"][1], len(macro["pins"]), len(macro["obs"])))
         notch_width, notch_height = check_outline(checker, macro)
