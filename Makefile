@@ -29,6 +29,7 @@ EQUIV_LIBS := $(sort $(wildcard $(foreach vt,LVT RVT SLVT,$(LIBERTY)/asap7sc7p5t
 	$(MACROS:%=$(LIBERTY)/%.lib)
 
 include eco/eco.mk
+include flow/compact/compact.mk
 
 # STAGES
 # A stage runs again only when the content of its inputs or its command differs from the last run's,
@@ -118,8 +119,9 @@ probe:
 check: floorplan-check scan-shift xcheck slvt
 
 # SIGN-OFF
-# Release 1.0 is rebuilt from the sources, and the ECO of release 1.1 is run on its database. Each layout is
-# then judged by the sign-off command and by the own scripts. Every step runs, and the target fails if any
+# Release 1.0 is rebuilt from the sources, the ECO of release 1.1 is run on its database, and the derivative
+# of release 1.2 is synthesized and laid out in flow variant compact. Each layout is then judged by the
+# sign-off command and by the own scripts. Every step runs, and the target fails if any
 # of them failed. The views are built first, since sign-off compares the committed abstracts with them, and so
 # are the DEFs of the floorplan check, which sign-off's faults copy.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
@@ -129,7 +131,8 @@ FINAL_CHECKS = floorplan-check \
 	"slvt SLVT_NETLIST=$(FINAL_NETLIST)" \
 	"clock-targets CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef"
 
-signoff: synth final equivalence $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def eco-layout views
+signoff: synth final equivalence $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def eco-layout views \
+		compact-defs compact-equivalence compact-views
 	@failed=""; \
 	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:pbg"; \
 	for step in $(FINAL_CHECKS); do \
@@ -138,6 +141,10 @@ signoff: synth final equivalence $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)
 	signoff run signoff/pbg_parity_inject.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:pbg_parity_inject"; \
 	for step in $(ECO_CHECKS); do \
 		eval $(MAKE) --no-print-directory $$step || failed="$$failed eco:$${step%% *}"; \
+	done; \
+	signoff run signoff/pbg_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:pbg_compact"; \
+	for step in $(COMPACT_CHECKS); do \
+		eval $(MAKE) --no-print-directory $$step || failed="$$failed compact:$${step%% *}"; \
 	done; \
 	if [[ -n "$$failed" ]]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
 	echo "make signoff: PASS"
@@ -155,6 +162,10 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) floorplan-check
+	$(MAKE) compact-place
+	$(MAKE) compact-equivalence
+	$(MAKE) compact-early
+	$(MAKE) compact-floorplan-check
 
 help:
 	@echo "Targets: synth, floorplan, place, cts, route, final, views, views-commit, views-compare, worst-paths,"

@@ -13,11 +13,13 @@ CLASSES = [
     ("u_cg_chain2", 0xff7f0e, 0xff7f0e, "behind the chain 2 gate"),
     ("u_cg_chain3", 0x9467bd, 0x9467bd, "behind the chain 3 gate"),
     ("u_cg_common", 0x17a2b8, 0x17a2b8, "behind the common gate"),
+    ("spare", 0xe60099, 0xe60099, "spare cells"),
     ("macro", 0xf4f1e8, 0x303030, "memories"),
     ("wire", 0x000000, 0x000000, "clk_tx trunk and lane branch wires"),
     ("lane", 0xd62728, 0xd62728, "lane registers"),
     ("trunk", 0x000000, 0x000000, "trunk and lane branch buffers"),
     ("gate", 0xffff00, 0x000000, "regional clock gates"),
+    ("region", None, 0xb00000, "placement regions"),
     ("die", None, 0x000000, None),
     ("backing", 0xffffff, 0xffffff, None),
     ("text", None, 0x000000, None),
@@ -82,6 +84,7 @@ def side_label(text, x, y, size):
     add_backed_text(text, x - 1.6 if right else x + 1.6, y, size, right)
 
 
+regions = {}
 for words in rows:
     kind = words[0]
     if kind == "die":
@@ -105,6 +108,8 @@ for words in rows:
             add_backed_text("root", x - 1.4, y - 2.4, 2.4, True)
         elif words[1] in ("north", "south"):
             add_backed_text(words[1] + " arm", x + 1.4, y + 2.0, 2.4)
+    elif kind == "region":
+        regions.setdefault(words[1], []).append(db.DBox(x0, y0, x1, y1))
     elif kind == "gate":
         x, y = mark("gate", x0 - 0.6, y0 - 0.6, x1 + 0.6, y1 + 0.6)
         side_label(words[1].replace("u_cg_", "gate "), x, y - 2.4, 2.4)
@@ -113,21 +118,33 @@ for words in rows:
 
 top.shapes(layers["die"]).insert(db.DPolygon(die))
 
+# Each region is drawn as the outline of its merged boxes, named at the corner of its largest box.
+for name, boxes in sorted(regions.items()):
+    region = db.Region()
+    for box in boxes:
+        region.insert(box.to_itype(layout.dbu))
+    region.merge()
+    top.shapes(layers["region"]).insert(region)
+    largest = max(boxes, key=lambda box: box.area())
+    add_backed_text(name.replace("chain", "region chain "), largest.left + 1.0, largest.top - 2.0, 2.4)
+
 # LEGEND IN THE NOTCH
 # The notch holds the PLL and serializer, so the block has nothing there.
 x = notch.x + 4.0
 y = outline.top - 5.0
 add_text("PBG placement, final layout", x, y, 3.0, halign=db.HAlign.HAlignLeft)
 y -= 6.0
-for name, fill, frame, text in CLASSES:
-    if text is None:
-        continue
+present = {words[0] for words in rows}
+entries = [entry for entry in CLASSES
+           if entry[3] is not None and (entry[0] not in ("spare", "region") or entry[0] in present)]
+step = min(4.6, (y - notch.y - 6.0) / len(entries))
+for name, fill, frame, text in entries:
     if name == "wire":
         add_box(name, x, y - WIRE_WIDTH / 2, x + 2.8, y + WIRE_WIDTH / 2)
     else:
         add_box(name, x, y - 1.4, x + 2.8, y + 1.4)
     add_text(text, x + 4.6, y, 2.4, halign=db.HAlign.HAlignLeft)
-    y -= 4.6
+    y -= step
 add_text("notch: PLL and serializer", x, notch.y + 3.0, 2.4, halign=db.HAlign.HAlignLeft)
 
 # RENDERING
@@ -151,7 +168,7 @@ for order, (name, fill, frame, _text) in enumerate(CLASSES):
     else:
         node.fill_color = fill
         node.dither_pattern = 0
-    node.width = 2 if name in ("die", "macro") else 1
+    node.width = 2 if name in ("die", "macro", "region") else 1
     view.insert_layer(view.end_layers(), node)
 
 margin = 2.0

@@ -162,7 +162,9 @@ foreach inst [$block getInsts] {
   if {[string match *PHYSICAL* [$master getType]] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
-  if {[dict exists $classes $name]} {
+  if {[regexp {^spare\d\d_} $name]} {
+    set class spare
+  } elseif {[dict exists $classes $name]} {
     set class [dict get $classes $name]
     if {$class in {trunk gate}} {
       continue
@@ -173,5 +175,14 @@ foreach inst [$block getInsts] {
     set class cell
   }
   puts $out [box_line $class $name $inst]
+}
+
+# PLACEMENT REGIONS
+# A layout with regions, such as the derivative's, gets their boxes drawn as outlines.
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $out [format "region\t%s\t-\t%.3f\t%.3f\t%.3f\t%.3f" [$region getName] \
+      [plan_microns [$box xMin]] [plan_microns [$box yMin]] [plan_microns [$box xMax]] [plan_microns [$box yMax]]]
+  }
 }
 close $out

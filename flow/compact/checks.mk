@@ -1,0 +1,70 @@
+# COMPACT DERIVATIVE CHECKS
+# Each target judges the layout files of flow variant compact as they stand, and builds none.
+COMPACT_CHECK_DEF    ?= $(COMPACT_RESULTS)/3_place.def
+COMPACT_PADS         ?= $(COMPACT_RESULTS)/bump_pads.txt
+COMPACT_POWER_CONFIG ?= $(PROJECT_DIR)/signoff/pbg_compact.toml
+
+# FLOORPLAN CHECK
+# The placed DEF is the default. The routed layout is checked with COMPACT_CHECK_DEF=.../6_final.def.
+compact-floorplan-check:
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --config $(FLOW_DIR)/compact/config.mk \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --floorplan $(COMPACT_RESULTS)/2_floorplan.def \
+	  --start-utilization 59.0 60.0 --placed-utilization-max 68 --regions --spare-reach 20 \
+	  --pads $(COMPACT_PADS) --power-config $(COMPACT_POWER_CONFIG) \
+	  $(COMPACT_CHECK_DEF)
+
+# SLVT SHARE
+# Over the functional cells, with the 32 spare islands of 16 cells counted apart
+COMPACT_SPARE_CELLS := 512
+
+compact-slvt: SLVT_NETLIST = $(COMPACT_RESULTS)/3_place.v
+compact-slvt:
+	python3 $(PROJECT_DIR)/scripts/slvt_share.py --spares $(COMPACT_SPARE_CELLS) $(SLVT_NETLIST)
+
+.PHONY: compact-floorplan-check compact-slvt
+
+# BUMP PADS OF THE SIGN-OFF
+# The power sources of signoff/pbg_compact.bumps.toml are the feed points that the final stage writes
+# from the layout's pads. compact-bumps-commit writes the file; compact-bumps-check fails when the
+# committed sources differ from the layout's.
+COMPACT_BUMPS_BUILT     = $(COMPACT_RESULTS)/bumps/bumps.toml
+COMPACT_BUMPS_COMMITTED = signoff/pbg_compact.bumps.toml
+
+compact-bumps-commit: $(COMPACT_BUMPS_BUILT)
+	{ printf '%s\n' '# POWER' \
+	  '# Release 1.2. The feed points are the bump pads of the integration notes, three on the M9 strap under' \
+	  '# each pad. Written by make compact-bumps-commit from the bumps.toml that flow/compact/final_report.tcl' \
+	  '# writes from the layout.' '[power]'; cat $(COMPACT_BUMPS_BUILT); } > $(COMPACT_BUMPS_COMMITTED)
+
+compact-bumps-check:
+	@test -f $(COMPACT_BUMPS_BUILT) || { echo "compact-bumps-check: FAIL, no $(COMPACT_BUMPS_BUILT)"; exit 1; }
+	@sed -n '/^sources/,$$p' $(COMPACT_BUMPS_COMMITTED) > $(COMPACT_BUMPS_BUILT).committed
+	@if cmp -s $(COMPACT_BUMPS_BUILT).committed $(COMPACT_BUMPS_BUILT); then \
+	  echo "compact-bumps-check: PASS, the sign-off's sources are the layout's pads"; \
+	else echo "compact-bumps-check: FAIL, $(COMPACT_BUMPS_COMMITTED) differs from the layout's pads" \
+	  "(make compact-bumps-commit writes it)"; exit 1; fi
+
+.PHONY: compact-bumps-commit compact-bumps-check
+
+# CHECKS OF THE ROUTED DERIVATIVE
+# The project's own checks on the derivative's final layout, as make signoff runs them. Each step runs,
+# and compact-checks fails if any of them failed.
+COMPACT_FINAL = $(COMPACT_RESULTS)/6_final
+COMPACT_CHAINS = $(FLOW_BUILD)/compact/scan_chains.txt
+COMPACT_CHECKS = "compact-floorplan-check COMPACT_CHECK_DEF=$(COMPACT_FINAL).def" compact-bumps-check \
+	"scan-shift SCAN_NETLIST=$(COMPACT_FINAL).v SCAN_CHAINS=$(COMPACT_CHAINS) SCAN_DIR=$(CHECKS_DIR)/compact_scan" \
+	"xcheck XCHECK_RTL='$(ECO_RTL)' XCHECK_NETLISTS='synth=$(COMPACT_SYNTH)/pbg.v final=$(COMPACT_FINAL).v' \
+	  XCHECK_DIR=$(CHECKS_DIR)/compact_xcheck" \
+	"compact-slvt SLVT_NETLIST=$(COMPACT_FINAL).v" \
+	"clock-targets CLOCK_DEF=$(COMPACT_FINAL).def CLOCK_SPEF=$(COMPACT_FINAL).spef CLOCK_DIR=$(CHECKS_DIR)/compact_clock" \
+	compact-lef-check "compact-views-compare -j 4" compact-place-picture
+
+compact-checks:
+	@failed=""; \
+	for step in $(COMPACT_CHECKS); do \
+		eval $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+	done; \
+	if [[ -n "$$failed" ]]; then echo "compact checks: FAIL ($$failed )"; exit 1; fi; \
+	echo "compact checks: PASS"
+
+.PHONY: compact-checks

@@ -1,0 +1,4 @@
+source [file join [file dirname [info script]] .. constraints.tcl]
+source [file join [file dirname [info script]] .. plan.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+regions_guard_placement
