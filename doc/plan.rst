@@ -360,3 +360,236 @@ ECO):
      - 1,360
      - the 907 nets whose pins change, plus half as many again for neighbours that the detailed router moves
        while it clears its own violations
+
+Release 1.2: compact derivative
+-------------------------------
+
+Release 1.2 is an area derivative. It has the function of release 1.1 (the RTL of 1.0 with the patch in
+eco/parity_inject) and the same ports, serializer pin order, clocks, modes, memories and constraints, and it is
+laid out anew in an L sized from a starting utilization of 60%. Releases 1.0 and 1.1 keep their scripts and
+rebuild as released. The derivative's flow variant is ``compact``, and its layout scripts stand in flow/compact,
+where they add to or replace the hooks of 1.0.
+
+Netlist
+~~~~~~~
+
+Synthesis of the patched copy keeps ``u_chain0`` to ``u_chain3`` and ``u_common`` as modules and writes the
+netlist flat with every cell named after its unit (``u_chain2._01714_``), so that a region can take a chain's cells
+by name. The first synthesis (build/compact/synth) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - cell area (um2)
+     - macros (um2)
+   * - ``u_chain0`` to ``u_chain3``, each
+     - 8,645
+     - 1,682
+     - 1,308.4
+     - 960.3
+   * - ``u_common``
+     - 4,292
+     - 1,226
+     - 626.2
+     - 712.3
+   * - top level (ingress, register port, resets, gates)
+     - 1,091
+     - 382
+     - 174.9
+     -
+   * - total
+     - 39,963
+     - 8,336
+     - 6,034.7
+     - 4,553.3
+
+The hierarchy costs no timing at synthesis. The estimate of the worst setup path is -90.6 ps against -241.6 ps for
+the flat netlist of 1.1, with 1.5% SLVT against 3.6%, for 1,286 more cells (3.3%), most of them buffers at the
+unit borders. The 1.1 figures stay those of its flat netlist.
+
+Outline
+~~~~~~~
+
+The L rule is 1.0's, and the floorplan hook sizes H for 60% over the L core with a margin of 1.08 um. The area
+counted is the netlist's cells, the growth of the flops that are swapped for scan flops, the spare cells planned
+below, and the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, synthesized
+     - 6,034.7 um2
+   * - scan swap (8,336 flops)
+     - 604.1 um2
+   * - spare cells (26 islands, planned)
+     - about 75 um2
+   * - macros (17)
+     - 4,553.3 um2
+   * - L core needed at 60%
+     - 18,780 um2
+   * - bounding box W x H
+     - 185.22 x 132.30 um (24,504.6 um2), H on the 0.54 um grid of two rows
+   * - notch
+     - 74.09 x 66.15 um
+   * - L core
+     - 18,922.5 um2, so 59.5% at the start
+
+The box is 2,669.8 um2 (9.8%) smaller than 1.0's 27,174.4 um2. The figures are fixed at the first floorplan, and
+FLOOR_HEIGHT then freezes the outline, as for 1.0. The derivative's own goal is a die area of at most that box, and
+its floorplan check holds 60% over the L core. The 53% stays the target of 1.0 and 1.1.
+
+An arm is 66.15 um tall, which holds two stacked FIFOs (56 um with halos) and a delay macro (42 um). Macros keep
+1.0's arrangement and channels: the ingress strip (6.48 um) and the FIFO column on the west edge, one row of four
+delay macros per arm, which ends 89.4 um from the west edge and leaves 20.6 um of logic room before the notch, and
+the coefficient memory with the four tables under the notch. The channels are checked against the router's
+congestion map at the first global route and widened only where it overflows.
+
+The lane pins keep 1.0's order. The shorter notch edge (66.15 um) takes 64 pins at a pitch of 0.912 um in place
+of 0.96 um, by 1.0's rule for an edge that is too short, on both notch edges.
+
+Chain regions
+~~~~~~~~~~~~~
+
+Each chain gets a placement region over its macros and lane pins, and ``u_common`` gets one over its macros under
+the notch. Regions are inclusive: a unit's cells must stay inside, and the top-level cells (ingress, register
+port, resets, gates) and the buffers that the tree and repair add may stand anywhere. Because the whole L is at
+59.5%, the regions tile the core and are drawn so that each is as full as the whole at the start, which is below
+60% for every one of them. The start is counted at the floorplan, over the unit's cells after the scan swap, its
+spare cells and the macros inside the region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content at the start (um2)
+     - area at 59.5% (um2)
+     - where
+   * - chain 0
+     - 2,405 (1,430 cells, 15 spares, 960 macros)
+     - about 4,040
+     - the upper half of the north arm from the west edge to the notch, with its own delay pair down to the row's
+       foot and without chain 1's pair
+   * - chain 1
+     - 2,405
+     - about 4,040
+     - the lower half of the north arm, with its own delay pair up to the row's top, and a strip of the south arm
+       under the north arm's east end, west of the inner corner
+   * - chain 2
+     - 2,405
+     - about 4,040
+     - the upper half of the south arm from the west edge, less chain 1's strip, and under the notch the part
+       nearer the corner
+   * - chain 3
+     - 2,405
+     - about 4,040
+     - the lower half of the south arm, and under the notch the part to the east
+   * - ``u_common``
+     - 1,436 (715 cells, 9 spares, 712 macros)
+     - about 2,410
+     - under the notch along the south edge, over its five memories and the register-port pins
+
+The north arm holds 7,208 um2 of core, 38.1% of the L. Chains 0 and 1 need about 8,080 um2 at 59.5%, so the arm
+is 872 um2 short. Only chain 1's band touches the south arm, so the strip beside the inner corner joins chain 1's
+region, and chain 0's region takes the same area more of the north arm at its east end, where the boundary between
+the two bands drops below the middle. Both regions then touch the west-facing notch edge along their own lane's
+pins. The floorplan hook computes the boxes from the outline, the macros and the netlist, and prints each region's
+area and start density. The floorplan check reads the regions and groups from the DEF and reports each region's
+density at the start and after placement, and each chain's share of cells inside its region.
+
+Tree, repair and hold buffers join the region of the cells that they drive, by a hook that runs before each
+detailed placement. A buffer whose loads lie in several regions joins the region that holds most of them.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare islands are created after global placement so that a later fix can be made in the metal layers alone. An
+island holds a tie-low cell and 14 gates and flops, all RVT: two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one
+XOR2x1, one AO22x1 (the library has no two-input multiplexer, so an AO22 with a spare inverter stands in), one
+AOI21x1, one OAI21x1 and two SDFHx1. Every input is tied low and every output is left open. The gates are
+dont_touch. The flops are not, since the tree builder stops on a dont_touch flop, and their clock pins are tied
+low, so they are not clock sinks.
+
+Islands stand on a grid of their own in each arm, two rows per arm and evenly spaced columns, five in the north
+arm (21.8 um apart) and eight in the south arm (22.9 um apart). The farthest point of the core is then 19.6 um from
+an island's centre. An island that falls on a macro or its halo moves to the nearest free rows. The 26 islands
+hold 390 cells, about 1% of the functional cells. The spare flops stay out of
+the scan chains, and the scan check lists them by name. The synthesized cell figure and the SLVT share are
+computed over the functional cells, and the spares are reported on a line of their own (D4).
+
+Power grid and bump pads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is 1.0's: M1 and M2 rails, straps on M5 to M7, a mesh of 1.6 um M8 straps and 2 um M9 straps, with a VDD
+and VSS pair every 18.72 um on M9, the VSS strap 4 um east of its VDD strap. The bump pads keep 1.0's pitch of 37.44
+by 35 um a rail.
+
+In 1.0 the flow's own estimate gave 11.0 mV (1.75%) on VDD and 18.9 mV (3.00%) on VSS. The worst VSS nodes all lie
+at the east edge under the notch (x = 191 um, with the densest logic and the five table memories). The cause is the
+place of the grid relative to the outline, not the rails' straps, which are drawn alike:
+
+- The M9 pattern starts at the west edge, so VSS's last strap stands at x = 176.6 um, 17.4 um inside the core's
+  east edge, while VDD's stands at 191.3 um. The east strip's VSS current runs sideways through M8 and below.
+- Pads sit on every second strap from the first, so VSS's pad columns stand 7 and 37.4 um from the west and east
+  edges, and VDD's 21.7 and 22.5 um.
+
+For the derivative the floorplan script places the M9 pattern so that it is mirror-symmetric about the box's
+vertical centre line, with VSS's straps the mirror images of VDD's. That holds when W - 2 p - 4 = 18.72 n for the
+first VDD strap centre p and an odd n, and with W = 185.22 um it gives p = 6.37 um (n = 9). The pad columns are
+then VSS at 10.37 + 37.44 k and VDD at 25.09 + 37.44 k, mirror images of each other, 10.37 and 25.09 um from the
+two edges for each rail. Both rails then have the same resistance to their pads.
+
+The pad rows change. In 1.0 they alternate VDD and VSS 17.5 um apart, but eight such rows with 14 um pads need
+136.5 um, more than H = 132.3 um, so one rail would lose its fourth row (D3 counts each rail alone). In the
+derivative both rails share four rows 35 um apart, and within a row the pads alternate 14.72 and 22.72 um apart in
+x, so no two footprints overlap and each rail keeps 37.44 by 35 um. The rows stand at y = 13.65 + 35 j, centred in
+the box. The two lower rows lie in the south arm and hold five pads a rail. The two upper rows lie in the north arm,
+where a pad must end west of the notch (x + 7 <= 111.13), and hold three pads a rail. Each rail then has 16 pads,
+6 of them (37.5%) in the north arm, whose share of the L's core is 38.1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - pad columns x (um)
+     - rows y (um)
+     - pads
+   * - VSS
+     - 10.37, 47.81, 85.25, 122.69, 160.13
+     - 13.65, 48.65 (all columns); 83.65, 118.65 (first three)
+     - 16
+   * - VDD
+     - 25.09, 62.53, 99.97, 137.41, 174.85
+     - 13.65, 48.65 (all columns); 83.65, 118.65 (first three)
+     - 16
+
+The drop is analysed at exactly these pads, three feed points on the strap under each as in 1.0, by the flow's
+final report and by sign-off, and the integration notes list them. Scaling 1.0's 2.57% by 16 pads over 12% less
+area at the same power gives about 2.9%, within the 3% per rail. If the routed layout exceeds it, the M8 and M9
+widths are raised before anything else, since those layers took 1.5 points of the 1.0 budget.
+
+Clock trunk
+~~~~~~~~~~~
+
+The trunk keeps 1.0's form: a root buffer at the inner corner, one arm buffer for each arm placed where its gates
+are equally far by wire, a tap buffer beside each gate, and the lane branch from the corner that splits once per
+notch edge and once per lane. The taps move with the regions. Through global placement each chain's gate stands at
+the middle of its region's logic east of its delay pair, and the common gate between its memories, and after it
+each gate moves to the centroid of what it clocks. The arms are shorter than in 1.0 (the box is 10 um narrower and
+7 um lower), and every gate lies within about 75 um of the corner, so the gate spread is expected to fall from
+1.0's 14.8 ps. Every clock target of 1.0 applies, and the clock check measures the gate arrivals, the spread and
+the lane window on the routed layout.
+
+Checks
+~~~~~~
+
+signoff/pbg_compact.toml includes the specification's limits and the common part, with its own design
+description (the twelve bench runs of 1.1), its layout files, its bump pads and its die-area goal. The own
+checks on the derivative's layout are the floorplan check with 60%, each region's density and each chain's share,
+the pad count per rail and arm and the spare spacing, the scan shift through every chain with the spare flops
+listed, the four-state reset check, SLVT over the functional cells, the clock targets, the LEF check and the views
+comparison.
