@@ -232,3 +232,146 @@ Bench runs are those of the ECO's own configuration.
        (8,279 flops, longest chain 275) did not count the eight new flops.
      - Plan and integration notes corrected.
      - Scan shift run on the ECO netlist (``make signoff``)
+
+Release 1.2: compact derivative
+-------------------------------
+
+The plan of the derivative (the plan's section on release 1.2, as of commit e8c279a) was read by one reviewer who
+had only the requirements and that section, before the first layout. The findings D1 to D4 came with the plan. The
+first pass's own findings (C1 to C9) were kept only as one-line summaries, since its full notes were lost with the
+build machine before they were committed. A second pass by a reviewer with the same two inputs, on the same text,
+was run after the first layouts and worked each case in figures (E1 to E8). Runs named here are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - D1
+     - serious
+     - The north arm is 37.5% of the L, and chains 0 and 1 with their macros fill 66 to 70% of it at the start,
+       while the south arm starts at 54 to 57%. Regions that hold each chain to its band remove the placer's
+       relief.
+     - Regions drawn by area from the first netlist, each at most 60% at the start. Only chain 1's band touches
+       the south arm, so chain 1's region takes the south arm beside the inner corner, next to its lane edge,
+       and chain 0's takes the north-arm area that chain 1 leaves. Chain 0 takes no south-arm area: it would need
+       a corridor past chain 1's lane pins.
+     - Floorplan check of the compact variant in CI and in make signoff (regions at 59.87, 59.94, 59.92 and 55.59%
+       at the start, every chain cell inside its region); runs/pbg_compact_placement.png; run compact-1
+   * - D2
+     - serious in part
+     - The compact die area is held by no locked file, so a grown outline would still pass the locked 27,175 um2.
+     - The derivative's configuration holds its own die-area goal (at most 24,305.0 um2, the first floorplan's
+       box), and its floorplan check holds 59 to 60% over the L core. FLOOR_HEIGHT froze the outline.
+     - Sign-off goals of signoff/pbg_compact.toml (run signoff-7); floorplan check in CI
+   * - D3
+     - moderate
+     - A 183 by 131 um box keeps 16 pads a rail on the 37.44 by 35 um grid only if its first column and row lie
+       near the west and south edges. Otherwise 10 remain, and the drop scales to about 4.1%.
+     - The M9 pattern is mirrored about the box's centre line and both rails share four pad rows centred in the
+       box: 16 pads a rail, 6 in the north arm. The integration notes list exactly those pads, and the drop is
+       analysed on them.
+     - Sign-off ir (VDD 1.76%, VSS 1.26%, run signoff-7); pad count per rail and arm in the floorplan check, with
+       a planted fault; make compact-bumps-check; run compact-2
+   * - D4
+     - minor
+     - Spare cells in the cell total raise the SLVT allowance, and move the instance count toward the plan with
+       cells that serve no function.
+     - The cell figure and the SLVT share count functional cells, and spares are reported on a line of their own.
+     - make compact-slvt (11.00% of 45,063 functional cells, 512 spares apart), with the planted fault
+       compact_slvt_spares
+   * - C1
+     - moderate
+     - The drop was planned by scaling 1.0's figure, which leaves little room to the 3%.
+     - The drop is measured on the routed layout at the listed pads, per rail.
+     - Sign-off ir (run signoff-7); the flow's estimate per rail in run compact-2
+   * - C2 to C4
+     - serious
+     - The region map of the plan: inclusive regions tiling the whole core, a region for the shared unit, and
+       boundaries drawn by hand.
+     - Exclusive regions for the four chains, solved by area to at most 60% each, the shared unit and the top
+       level outside them.
+     - Floorplan check (region densities, chain shares) in CI; run compact-1
+   * - C5
+     - moderate
+     - Buffers joining the region of their loads could take the hand-placed trunk buffers off their places.
+     - Trunk, tap and lane-branch buffers and the clock gates are FIRM and join no region.
+     - Trunk report and clock check on the routed layout (gate spread 3.6 ps at SS); run compact-3
+   * - C6
+     - none
+     - The review read a 53% utilization into the locked limits.
+     - Not a fault: the locked limits hold no utilization. 53% stays the target of 1.0 and 1.1, 60% the
+       derivative's own.
+     - Floorplan checks of both variants
+   * - C7
+     - moderate
+     - The spare reach was planned on the grid, before the islands move off the macros.
+     - The reach is measured on the placed and routed layouts, after the moves.
+     - Floorplan check, spare reach 19.58 um (20 allowed), with a planted fault
+   * - C8
+     - minor
+     - One tie cell per island drives every spare input.
+     - Two tie cells per island, 16 pins each. The flops are not dont_touch, since the tree builder stops on one.
+     - Sign-off electrical passes slew and capacitance on the tie nets (run signoff-7). It checks no fanout,
+       since neither the Liberty nor the constraints set a limit.
+   * - C9
+     - minor
+     - The narrower lane pitch is not needed on the longer notch edge.
+     - Kept on both edges on purpose, so that the two notch edges keep equal offsets for the serializer.
+     - make compact-lef-check against the derivative's table in pin_order.rst
+   * - E1
+     - serious
+     - Scaling 1.0's worse rail (3.00% on VSS) by the 10% smaller core gives 3.33%. Mirroring does not move the
+       load, which stays at the east end under the notch.
+     - The drop is measured per rail on the routed layout, at the workload's power.
+     - Sign-off ir: VDD 1.76% (12.3 mV), VSS 1.26% (8.8 mV), both worst at the state tables (run signoff-7)
+   * - E2
+     - moderate
+     - With the plan's boxes chain 1 touches the west-facing notch edge over 11.9 um, while its lane pins span
+       28.3 um, so its lane registers could sit 18 um from their pins.
+     - The region solver ends the chain regions at the gap between the two lanes of each notch edge, so each
+       chain's region holds its own lane's pins.
+     - Floorplan check: 128 lane registers, none beyond 15 um of its pin (run signoff-7)
+   * - E3
+     - moderate
+     - Chain 1's strip beside the inner corner cuts chain 2's band in two.
+     - Partly holds in the layout: chain 2's region is two parts that meet only at one corner (55.9, 48.6 um),
+       its FIFO side and its delay pair side. Its density and timing pass. The check does not count a region's
+       parts, which stays a weakness.
+     - Floorplan check (region densities); sign-off slack (run signoff-7)
+   * - E4
+     - moderate
+     - The rule that joins a buffer to the region of most of its loads has no answer for a tie, and could drag
+       the trunk.
+     - Trunk buffers and gates are FIRM and join no region. A tie goes to the first region counted. A cell with
+       loads in several regions is still joined to one of them: a scan-enable inverter was dragged 82 um, and its
+       slew was mended by the routed repair.
+     - Routed repair report (218 slew misses to none, run compact-4); sign-off electrical
+   * - E5
+     - moderate
+     - Pads of opposite rails in one row stand 0.72 um apart edge to edge.
+     - Open: the requirements give no bump spacing. The integration notes give the gap, and the pads shrink if
+       the SoC's bump rules need more.
+     - None yet; listed in the README's open items
+   * - E6
+     - serious
+     - The requirements set a starting utilization of 53%, and the derivative starts at 59.64%.
+     - The derivative is an area derivative at 60% as its own target. 1.0 and 1.1 keep 53%. The departure is
+       listed in the README as open for the customer's confirmation.
+     - Floorplan checks of both variants
+   * - E7
+     - minor
+     - The planned spare reach (19.6 um) is off by the grid's geometry, and north-arm islands must move off
+       macros.
+     - The reach is measured after the moves.
+     - Floorplan check, spare reach 19.58 um on the routed layout
+   * - E8
+     - none
+     - 64 pins at 0.96 um span 60.48 um, which seems to fit the 65.88 um edge.
+     - Not a fault: 1.0's rule counts the corner offset, the two gaps and the core margin, 66.24 + 1.08 um,
+       more than 65.88 um.
+     - make compact-lef-check

@@ -4,7 +4,8 @@ Integration notes
 These notes are for release 1.1, which is release 1.0 with the parity error injection ECO. The two releases have
 the same outline, pins, pin order and abstract, so a top that has taken 1.0 takes 1.1 without a change to its
 floorplan or its routing to the block. The committed views/pbg.lef is the file of release 1.0, unchanged, and
-sign-off's rebuilt check finds it equal to the LEF that ``make views`` writes from the ECO layout. The figures below are of 1.1 unless a run of 1.0 is named.
+sign-off's rebuilt check finds it equal to the LEF that ``make views`` writes from the ECO layout. The figures below are of 1.1 unless a run of 1.0 is named. Release 1.2, the compact
+derivative, has another outline and bump map, given in its own section at the end.
 
 Supply bumps
 ------------
@@ -189,3 +190,92 @@ Hand-off views
 
 ``make lef-check`` holds the LEF to the plan: the L outline and notch size, no obstruction in the notch, the lane and
 clk_tx pins on the notch's inner edges in the serializer's order of pin_order.rst, and the other pins on their edges.
+
+Release 1.2: compact derivative
+-------------------------------
+
+Release 1.2 has the function, ports, pin order, clocks, modes and constraints of 1.1 in a smaller L. A top that
+takes it must redo its floorplan around the block and its bump map over it. Its views are built by ``make
+compact-views`` into build/compact/views, and the LEF and Liberty are committed in views/compact. Figures are of
+run signoff-7.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 and 1.1
+     - 1.2
+   * - bounding box W x H
+     - 195.048 x 139.32 um
+     - 184.464 x 131.76 um
+   * - notch W x H (northeast)
+     - 78.03 x 69.66 um
+     - 73.764 x 65.88 um
+   * - box area
+     - 27,174.4 um2
+     - 24,305.0 um2 (2,869.4 um2, 10.6%, less)
+   * - lane pin pitch on the notch edges
+     - 0.96 um
+     - 0.912 um
+
+The serializer order is the same on both notch edges, and pin_order.rst gives the derivative's offsets. The other
+pins keep their edges and order, at positions that follow the smaller outline, as views/compact/pbg.lef gives them.
+
+Supply bumps
+~~~~~~~~~~~~
+
+The M9 straps form ten VDD and VSS pairs, mirror-symmetric about x = 92.232 um, so both rails have the same
+resistance to their pads. Both rails share four pad rows 35 um apart, and within a row the rails alternate. Each
+rail keeps a pad every 37.44 by 35 um, 16 pads a rail, 6 of them in the north arm. Every pad is a 14 um square
+centred on its strap, and pads of opposite rails in a row stand 0.72 um apart edge to edge. The SoC must place a
+bump pad at each position below, on the net given, in um from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row y
+     - VSS pad centres x
+     - VDD pad centres x
+   * - 13.38
+     - 9.992, 47.432, 84.872, 122.312, 159.752
+     - 24.712, 62.152, 99.592, 137.032, 174.472
+   * - 48.38
+     - 9.992, 47.432, 84.872, 122.312, 159.752
+     - 24.712, 62.152, 99.592, 137.032, 174.472
+   * - 83.38
+     - 9.992, 47.432, 84.872
+     - 24.712, 62.152, 99.592
+   * - 118.38
+     - 9.992, 47.432, 84.872
+     - 24.712, 62.152, 99.592
+
+The flow writes the table as ``bump_pads.txt`` beside the results, and the feed points of the drop analysis as
+``bumps/bumps.toml``, which signoff/pbg_compact.bumps.toml equals (``make compact-bumps-check``). At the bench
+workload sign-off reads 96.7 mW at TT and a static drop of 1.76% (12.3 mV) on VDD and 1.26% (8.8 mV) on VSS, both
+worst at the state tables under the notch. As for 1.1, the figures are estimates, since the memories have only
+their Liberty power, and the SoC's drop down to the pads adds to them.
+
+Timing models
+~~~~~~~~~~~~~
+
+The derivative's Liberty comes in two sets, one corner a session each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - files
+     - mode
+   * - functional
+     - views/compact/pbg_SS.lib, pbg_TT.lib, pbg_FF.lib (library ``pbg_<corner>``)
+     - constraints/pbg_func.sdc without input drivers, ``scan_en`` free
+   * - shift
+     - views/compact/pbg_shift_SS.lib, pbg_shift_TT.lib, pbg_shift_FF.lib (library ``pbg_shift_<corner>``)
+     - constraints/pbg_shift.sdc without input drivers: scan enable and the resets held, clocks at 10 ns
+
+Both sets name the cell ``pbg``, so a top reads one set per mode. It times functional paths with the functional
+models, holding ``scan_en`` at 0, and its scan paths with the shift models. Like 1.1's, the models carry no
+derates.

@@ -368,7 +368,8 @@ Release 1.2 is an area derivative. It has the function of release 1.1 (the RTL o
 eco/parity_inject) and the same ports, serializer pin order, clocks, modes, memories and constraints, and it is
 laid out anew in an L sized from a starting utilization of 60%. Releases 1.0 and 1.1 keep their scripts and
 rebuild as released. The derivative's flow variant is ``compact``, and its layout scripts stand in flow/compact,
-where they add to or replace the hooks of 1.0.
+where they add to or replace the hooks of 1.0. The figures below are those of the layout as built (run
+signoff-7); the last part lists what changed from the plan that was reviewed before the first layout.
 
 Netlist
 ~~~~~~~
@@ -408,14 +409,14 @@ by name. The first synthesis (build/compact/synth) gave:
 
 The hierarchy costs no timing at synthesis. The estimate of the worst setup path is -90.6 ps against -241.6 ps for
 the flat netlist of 1.1, with 1.5% SLVT against 3.6%, for 1,286 more cells (3.3%), most of them buffers at the
-unit borders. The 1.1 figures stay those of its flat netlist.
+unit borders. No unit is flattened. The 1.1 figures stay those of its flat netlist.
 
 Outline
 ~~~~~~~
 
 The L rule is 1.0's, and the floorplan hook sizes H for 60% over the L core with a margin of 1.08 um. The area
-counted is the netlist's cells, the growth of the flops that are swapped for scan flops, the spare cells planned
-below, and the macros:
+counted is the netlist's cells, the growth of the flops that are swapped for scan flops, the spare cells, and the
+macros:
 
 .. list-table::
    :header-rows: 1
@@ -426,100 +427,112 @@ below, and the macros:
      - 6,034.7 um2
    * - scan swap (8,336 flops)
      - 604.1 um2
-   * - spare cells (26 islands, planned)
-     - about 75 um2
+   * - spare cells (32 islands of 16 cells)
+     - 63.0 um2
    * - macros (17)
      - 4,553.3 um2
-   * - L core needed at 60%
-     - 18,780 um2
+   * - total
+     - 11,255.1 um2
    * - bounding box W x H
-     - 185.22 x 132.30 um (24,504.6 um2), H on the 0.54 um grid of two rows
+     - 184.464 x 131.76 um (24,305.0 um2), H on the 0.54 um grid of two rows
    * - notch
-     - 74.09 x 66.15 um
+     - 73.76 x 65.88 um
    * - L core
-     - 18,922.5 um2, so 59.5% at the start
+     - 18,767.0 um2, so 59.97% at sizing
 
-The box is 2,669.8 um2 (9.8%) smaller than 1.0's 27,174.4 um2. The figures are fixed at the first floorplan, and
-FLOOR_HEIGHT then freezes the outline, as for 1.0. The derivative's own goal is a die area of at most that box, and
-its floorplan check holds 60% over the L core. The 53% stays the target of 1.0 and 1.1.
+The box is 2,869.4 um2 (10.6%) smaller than 1.0's 27,174.4 um2. FLOOR_HEIGHT froze the outline at the first
+floorplan, as for 1.0, and the derivative's own goal is a die area of at most 24,305.0 um2. The floorplan check
+counts 59.64% over the L core at the floorplan (the scan-swapped cells and macros, before spares and taps) and
+holds it between 59 and 60%. The 53% stays the target of 1.0 and 1.1.
 
-An arm is 66.15 um tall, which holds two stacked FIFOs (56 um with halos) and a delay macro (42 um). Macros keep
-1.0's arrangement and channels: the ingress strip (6.48 um) and the FIFO column on the west edge, one row of four
-delay macros per arm, which ends 89.4 um from the west edge and leaves 20.6 um of logic room before the notch, and
-the coefficient memory with the four tables under the notch. The channels are checked against the router's
-congestion map at the first global route and widened only where it overflows.
+An arm is 65.88 um tall, which holds two stacked FIFOs and a delay macro (42 um). Macros keep 1.0's arrangement and
+channels: the ingress strip (6.48 um) and the FIFO column on the west edge, one row of four delay macros per arm,
+and the coefficient memory with the four tables under the notch. Each delay row stands lower than the arm's
+middle, by 8.64 um in the north arm and 6.48 um in the south arm, and in the south arm chain 3's pair stands west
+of chain 2's. The shifts give chain 0 the strip between the north row and chain 1's band, and keep 12 rows free
+above the south edge for chain 3's corridor under chain 2's pair. The router's congestion map of the first global
+route showed two hot spots, over chain 2's phase memory along its east edge and beside the four state tables under
+the notch (116 tracks over on 115 gcell edges). Repair and rerouting left 9 tracks there, and detailed routing
+closed, so the channels were kept at 1.0's widths. The state tables' pin channel is the first to widen if a later
+netlist grows.
 
-The lane pins keep 1.0's order. The shorter notch edge (66.15 um) takes 64 pins at a pitch of 0.912 um in place
-of 0.96 um, by 1.0's rule for an edge that is too short, on both notch edges.
+The lane pins keep 1.0's order. The shorter notch edge (65.88 um) cannot take 64 pins at 0.96 um with the two gaps
+and the margin, so by 1.0's rule the pitch drops to 0.912 um, on both notch edges (pin_order.rst).
 
 Chain regions
 ~~~~~~~~~~~~~
 
-Each chain gets a placement region over its macros and lane pins, and ``u_common`` gets one over its macros under
-the notch. Regions are inclusive: a unit's cells must stay inside, and the top-level cells (ingress, register
-port, resets, gates) and the buffers that the tree and repair add may stand anywhere. Because the whole L is at
-59.5%, the regions tile the core and are drawn so that each is as full as the whole at the start, which is below
-60% for every one of them. The start is counted at the floorplan, over the unit's cells after the scan swap, its
-spare cells and the macros inside the region.
+Each chain gets an exclusive placement region over its delay pair, its FIFO and its lane pins. ``u_common`` gets
+none: its cells, the top-level cells and the spare islands stand outside the regions, mainly in the south arm under
+the notch around the five shared memories. The hook computes the boxes from the outline, the macros and the
+netlist. It first reserves the shared unit's area along the south edge under the notch, sized for its content at
+70%, then solves each chain's boundaries so that its content, counted as its cells after the scan swap, its spare
+cells and its macros, fills at most 60% of it. The floorplan check reads the regions and groups from the DEF and
+reports each region's density at the start and after placement, and each chain's share of cells inside it.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - content at the start (um2)
-     - area at 59.5% (um2)
+     - area (um2)
+     - at the start
+     - placed (run signoff-7)
      - where
    * - chain 0
-     - 2,405 (1,430 cells, 15 spares, 960 macros)
-     - about 4,040
-     - the upper half of the north arm from the west edge to the notch, with its own delay pair down to the row's
-       foot and without chain 1's pair
+     - 4,069.9
+     - 59.87%
+     - 63.32%
+     - the upper part of the north arm from the west edge to the notch, with its own delay pair, down to the foot
+       of the row between chain 1's FIFO and pair
    * - chain 1
-     - 2,405
-     - about 4,040
-     - the lower half of the north arm, with its own delay pair up to the row's top, and a strip of the south arm
-       under the north arm's east end, west of the inner corner
+     - 4,069.1
+     - 59.94%
+     - 62.14%
+     - the lower part of the north arm with its own delay pair and the lane pins near the corner, and the south
+       arm beside the inner corner (x 55.9 to 109.6 um, y 43.5 to 64.8 um)
    * - chain 2
-     - 2,405
-     - about 4,040
-     - the upper half of the south arm from the west edge, less chain 1's strip, and under the notch the part
-       nearer the corner
+     - 4,063.7
+     - 59.92%
+     - 62.08%
+     - the upper part of the south arm from the west edge, its own delay pair, and a band under the notch
+       (x 109.6 to 142.3 um)
    * - chain 3
-     - 2,405
-     - about 4,040
-     - the lower half of the south arm, and under the notch the part to the east
-   * - ``u_common``
-     - 1,436 (715 cells, 9 spares, 712 macros)
-     - about 2,410
-     - under the notch along the south edge, over its five memories and the register-port pins
+     - 4,455.7
+     - 55.59%
+     - 59.60%
+     - the lower part of the south arm, a corridor under chain 2's pair, and the south arm's east end above the
+       shared memories
 
-The north arm holds 7,208 um2 of core, 38.1% of the L. Chains 0 and 1 need about 8,080 um2 at 59.5%, so the arm
-is 872 um2 short. Only chain 1's band touches the south arm, so the strip beside the inner corner joins chain 1's
-region, and chain 0's region takes the same area more of the north arm at its east end, where the boundary between
-the two bands drops below the middle. Both regions then touch the west-facing notch edge along their own lane's
-pins. The floorplan hook computes the boxes from the outline, the macros and the netlist, and prints each region's
-area and start density. The floorplan check reads the regions and groups from the DEF and reports each region's
-density at the start and after placement, and each chain's share of cells inside its region.
+The north arm holds 38% of the L's core, and chains 0 and 1 would fill it past 60% with their macros. Only chain
+1's band touches the south arm, so the relief that D1 asks for is taken by chain 1 alone: its region reaches down
+beside the inner corner, next to its own lane edge, and chain 0's region takes the area that chain 1 leaves in the
+north arm. Chain 0 would need a corridor past chain 1's lane pins to reach the south arm, and chain 1's pins would
+then stand in chain 0's region.
 
-Tree, repair and hold buffers join the region of the cells that they drive, by a hook that runs before each
-detailed placement. A buffer whose loads lie in several regions joins the region that holds most of them.
+The placer closes an exclusive region to every other cell, and its tree, repair and hold buffers join no region
+on their own. A hook therefore runs before each global and detailed placement and joins every movable cell
+outside the regions to the region that holds most of its loads. The regions are taken off while the tree is
+built, since the tree builder keeps its buffers out of every region, and put back after it. The clock gates, their
+enable flops and the trunk buffers are placed by hand and join no region.
 
 Spare cells
 ~~~~~~~~~~~
 
 Spare islands are created after global placement so that a later fix can be made in the metal layers alone. An
-island holds a tie-low cell and 14 gates and flops, all RVT: two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one
+island holds two tie-low cells and 14 gates and flops, all RVT: two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one
 XOR2x1, one AO22x1 (the library has no two-input multiplexer, so an AO22 with a spare inverter stands in), one
-AOI21x1, one OAI21x1 and two SDFHx1. Every input is tied low and every output is left open. The gates are
-dont_touch. The flops are not, since the tree builder stops on a dont_touch flop, and their clock pins are tied
-low, so they are not clock sinks.
+AOI21x1, one OAI21x1 and two SDFHx1. Every input is tied low, to each tie cell in turn, and every output is left
+open. The gates and ties are dont_touch. The flops are not, since the tree builder stops on a dont_touch flop, and
+their clock pins are tied low, so they are not clock sinks.
 
-Islands stand on a grid of their own in each arm, two rows per arm and evenly spaced columns, five in the north
-arm (21.8 um apart) and eight in the south arm (22.9 um apart). The farthest point of the core is then 19.6 um from
-an island's centre. An island that falls on a macro or its halo moves to the nearest free rows. The 26 islands
-hold 390 cells, about 1% of the functional cells. The spare flops stay out of
-the scan chains, and the scan check lists them by name. The synthesized cell figure and the SLVT share are
-computed over the functional cells, and the spares are reported on a line of their own (D4).
+Islands stand on a grid of their own in each arm, two rows per arm, six columns in the north arm and ten in the
+south arm, the first column in the ingress strip. A point that falls on a macro or its halo moves to a free edge
+of it, and of the free edges the hook takes the one that leaves the farthest core point nearest an island. The
+nearest edge alone pushed two islands apart beside the south arm's macros and left the corridor under them 21.0 um
+from any island. The 32 islands hold 512 cells, 1.1% of the 45,272 functional cells of the routed netlist. The
+farthest core point is 19.58 um from an island's centre on the routed layout (20 um allowed). The spare flops stay
+out of the scan chains, and the scan check lists them by name. The cell figure and the SLVT share are computed over
+the functional cells, and the spares are reported on a line of their own (D4).
 
 Power grid and bump pads
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -537,59 +550,69 @@ place of the grid relative to the outline, not the rails' straps, which are draw
 - Pads sit on every second strap from the first, so VSS's pad columns stand 7 and 37.4 um from the west and east
   edges, and VDD's 21.7 and 22.5 um.
 
-For the derivative the floorplan script places the M9 pattern so that it is mirror-symmetric about the box's
-vertical centre line, with VSS's straps the mirror images of VDD's. That holds when W - 2 p - 4 = 18.72 n for the
-first VDD strap centre p and an odd n, and with W = 185.22 um it gives p = 6.37 um (n = 9). The pad columns are
-then VSS at 10.37 + 37.44 k and VDD at 25.09 + 37.44 k, mirror images of each other, 10.37 and 25.09 um from the
-two edges for each rail. Both rails then have the same resistance to their pads.
+For the derivative the grid script places the M9 pattern mirror-symmetric about the box's vertical centre line
+(x = 92.232 um), with VSS's straps the mirror images of VDD's: the first VDD strap stands at 5.992 um and the last
+VSS strap at 178.472 um, ten pairs in all. The pad columns are VSS at 9.992 + 37.44 k and VDD at 24.712 + 37.44 k,
+mirror images of each other, so both rails have the same resistance to their pads. The flow's own estimate of the
+routed layout then reads 1.82% on VDD and 1.90% on VSS, where 1.0 read 1.75% and 3.00%.
 
 The pad rows change. In 1.0 they alternate VDD and VSS 17.5 um apart, but eight such rows with 14 um pads need
-136.5 um, more than H = 132.3 um, so one rail would lose its fourth row (D3 counts each rail alone). In the
-derivative both rails share four rows 35 um apart, and within a row the pads alternate 14.72 and 22.72 um apart in
-x, so no two footprints overlap and each rail keeps 37.44 by 35 um. The rows stand at y = 13.65 + 35 j, centred in
-the box. The two lower rows lie in the south arm and hold five pads a rail. The two upper rows lie in the north arm,
-where a pad must end west of the notch (x + 7 <= 111.13), and hold three pads a rail. Each rail then has 16 pads,
-6 of them (37.5%) in the north arm, whose share of the L's core is 38.1%.
-
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - pad columns x (um)
-     - rows y (um)
-     - pads
-   * - VSS
-     - 10.37, 47.81, 85.25, 122.69, 160.13
-     - 13.65, 48.65 (all columns); 83.65, 118.65 (first three)
-     - 16
-   * - VDD
-     - 25.09, 62.53, 99.97, 137.41, 174.85
-     - 13.65, 48.65 (all columns); 83.65, 118.65 (first three)
-     - 16
-
-The drop is analysed at exactly these pads, three feed points on the strap under each as in 1.0, by the flow's
-final report and by sign-off, and the integration notes list them. Scaling 1.0's 2.57% by 16 pads over 12% less
-area at the same power gives about 2.9%, within the 3% per rail. If the routed layout exceeds it, the M8 and M9
-widths are raised before anything else, since those layers took 1.5 points of the 1.0 budget.
+136.5 um, more than H = 131.76 um, so one rail would lose its fourth row (D3 counts each rail alone). In the
+derivative both rails share four rows 35 um apart, at y = 13.38 + 35 j, centred in the box, and within a row the
+pads alternate 14.72 and 22.72 um apart in x, so no two footprints overlap and each rail keeps 37.44 by 35 um. The
+two lower rows lie in the south arm and hold five pads a rail. The two upper rows lie in the north arm, where a pad
+must end west of the notch, and hold three pads a rail. Each rail then has 16 pads, 6 of them (37.5%) in the north
+arm, whose share of the L's core is 38%. integration.rst lists the pads, and the drop is analysed at exactly those,
+three feed points on the strap under each as in 1.0, by the flow's final report and by sign-off.
 
 Clock trunk
 ~~~~~~~~~~~
 
 The trunk keeps 1.0's form: a root buffer at the inner corner, one arm buffer for each arm placed where its gates
 are equally far by wire, a tap buffer beside each gate, and the lane branch from the corner that splits once per
-notch edge and once per lane. The taps move with the regions. Through global placement each chain's gate stands at
-the middle of its region's logic east of its delay pair, and the common gate between its memories, and after it
-each gate moves to the centroid of what it clocks. The arms are shorter than in 1.0 (the box is 10 um narrower and
-7 um lower), and every gate lies within about 75 um of the corner, so the gate spread is expected to fall from
-1.0's 14.8 ps. Every clock target of 1.0 applies, and the clock check measures the gate arrivals, the spread and
-the lane window on the routed layout.
+notch edge and once per lane. Each gate stands at the centroid of what it clocks. The arms are shorter than in 1.0,
+and the gate arrivals at SS spread over 3.6 ps against 1.0's 14.8 ps, since each arm now carries gates at alike
+distances (chains 0 and 1 north, chains 2, 3 and the shared unit south).
+
+After the tree, each region's branch is delayed to the slowest region by pad buffers after its gate. The shared
+unit's gate stands between its memories in rows that are full, and there a pad buffer inserted at the gate was
+legalized 17 um away after the branch had been measured, so the shared region came out 33 ps later than the
+chains and the clock check read 112 ps of skew (80 allowed). The derivative legalizes each pad buffer before it
+measures the branch, and the skew fell to 76.5 ps at SS.
+
+Routed repair
+~~~~~~~~~~~~~
+
+The flow's repair before routing reads estimated wires, and it holds scan enable low after the tree, as sign-off's
+functional mode does, so it sees the scan-enable tree as constant. Extracted, the first routed layouts read up to
+0.52 ns of slew at SS (0.32 ns allowed) on 178 pins, on the shared unit's long nets to the chains and on the
+scan-enable tree. The derivative's route stage therefore ends with an ECO on the routed database: the wires are
+extracted, scan enable is freed, repair_design mends the slew on the extracted parasitics, a weak inverter or buffer
+that drives a pin over the limit is upsized to three times its drive, and only the nets that changed are routed
+again. Rounds repeat while misses are left. In run signoff-7 it took 218 pins to none in three rounds, with 33 cells
+added and 55 sized.
 
 Checks
 ~~~~~~
 
 signoff/pbg_compact.toml includes the specification's limits and the common part, with its own design
-description (the twelve bench runs of 1.1), its layout files, its bump pads and its die-area goal. The own
-checks on the derivative's layout are the floorplan check with 60%, each region's density and each chain's share,
-the pad count per rail and arm and the spare spacing, the scan shift through every chain with the spare flops
-listed, the four-state reset check, SLVT over the functional cells, the clock targets, the LEF check and the views
-comparison.
+description (the twelve bench runs of 1.1), its layout files, its bump pads and its die-area goal. The own checks
+on the derivative's layout are the floorplan check with 60%, each region's density and each chain's share, the
+pad count per rail and arm and the spare reach, the scan shift through every chain with the spare flops listed,
+the four-state reset check, SLVT over the functional cells, the clock targets, the LEF check against the
+derivative's pin table and the views comparison.
+
+Changes from the reviewed plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan that was reviewed before the first layout (commit e8c279a) differed in these points, each changed on the
+evidence named:
+
+- Outline: the plan's 185.22 x 132.30 um came from 26 islands and an earlier spare kit. With 32 islands of 16 cells
+  the first floorplan gave 184.464 x 131.76 um, which was then frozen.
+- Regions: the plan drew inclusive regions for all five units, tiling the core at 59.5%. An inclusive region lets
+  other cells in, so its density is not its own, and a tiling leaves the shared unit and the top level no room.
+  The chains got exclusive regions, sized by the solver to at most 60%, and the shared unit none.
+- Spares: 26 islands on a 21.8 and 22.9 um grid left 21.5 um on the first layout, after islands moved off macros.
+  Six and ten columns, and the choice of free edge above, brought it to 19.58 um.
+- Clock pads and the routed repair were added after the first routed layouts, for the reasons given above.

@@ -17,3 +17,8 @@ eco-2,2026-12-21,69ce00d,ECO sign-off groups (work tree),4,30.6,0,5.5,0,0,43054,
 eco-3,2026-12-21,8fd625e,sign-off (work tree),4,30.6,0,5.5,0,0,43033,6971.9,55.53,SIGNOFF PASS: 31 passed; recorded; first whole run failed the power workload name
 signoff-6,2026-12-21,2825c71,sign-off of 1.0 and 1.1 (clean checkout),4,30.6,0,5.5,0,0,43033,6971.9,55.53,SIGNOFF PASS for pbg (30) and pbg_parity_inject (32); every own check passed on both; make signoff 75 min; 1.0 figures as signoff-5
 release-2,2026-12-21,2825c71,release (--release) of 1.0 and 1.1,4,30.6,0,5.5,0,0,43033,6971.9,55.53,SIGNOFF PASS on both configurations with every fault planted (17 and 6); release 1.1
+compact-1,2026-12-22,07e6cac,compact detailed placement (work tree),4,,,,116,,39963,6034.7,59.64,first floorplan 184.464 x 131.76 um frozen; regions at 59.87/59.94/59.96/55.55% at the start; spare reach 21.01 um failed and was fixed by the choice of free edge (19.07 um planned); overflow is the first global route's
+compact-2,2026-12-22,07e6cac,compact power grid and pads (work tree),4,,,,,,,,,mirrored M9 pattern; 16 pads a rail with 6 north; flow drop VDD 1.82% and VSS 1.90% (1.0: 1.75% and 3.00%); sign-off 1.76% and 1.26% in signoff-7
+compact-3,2026-12-22,07e6cac,compact clock tree to GDS (work tree),4,33.8,0,7.3,,,,,,clock check failed at SS (insertion 357.4 ps and skew 112.4 ps) with the shared pad buffer legalized 17 um away; pads legalized before measuring: 305.8 ps and 76.5 ps
+compact-4,2026-12-22,07e6cac,compact routed repair (work tree),4,47.2,0,4.7,9,0,,,,sign-off electrical failed on 114 to 178 pins (slew up to 0.52 ns); routed repair on extracted wires with weak drivers upsized: 218 misses to none in three rounds; flow figures
+signoff-7,2026-12-22,07e6cac,sign-off of 1.2 (work tree),4,52.4,0,5.0,9,0,45575,7207.3,63.40,SIGNOFF PASS for pbg_compact (30 checks; 5 faults); recorded; every own check passed; first whole run failed only for want of a record

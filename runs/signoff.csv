@@ -13,6 +13,20 @@ pbg,setup_slack_ns,0.030595
 pbg,synth_cells,38502
 pbg,timed_endpoints,35279
 pbg,wire_length_um,271977
+pbg_compact,bench_lane_gbps,128
+pbg_compact,cell_area_um2,7207.29
+pbg_compact,core_area_um2,23626.6
+pbg_compact,die_area_um2,24305
+pbg_compact,excepted_endpoints,406
+pbg_compact,exceptions,21
+pbg_compact,hold_slack_ns,0.005028
+pbg_compact,max_delays_ns,1
+pbg_compact,period_ns,1
+pbg_compact,power_mw,96.7165
+pbg_compact,setup_slack_ns,0.052362
+pbg_compact,synth_cells,39963
+pbg_compact,timed_endpoints,35311
+pbg_compact,wire_length_um,413276
 pbg_parity_inject,bench_lane_gbps,128
 pbg_parity_inject,cell_area_um2,6971.91
 pbg_parity_inject,core_area_um2,26456.5

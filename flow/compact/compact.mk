@@ -67,3 +67,12 @@ compact-views compact-views-commit compact-views-compare compact-lef-check compa
 .PHONY: compact-defs compact-synth compact-floorplan compact-global_place compact-place compact-cts compact-route compact-final
 
 include flow/compact/checks.mk
+
+# ROUTED PICTURE
+# Signal wires of the routed derivative, without the supply mesh, for runs/
+compact-route-image: compact-final
+	FLOW_WIRES=1 FLOW_IMAGE_WIDTH=600 FLOW_DEF=$(COMPACT_RESULTS)/6_final.def FLOW_IMAGE=$(PROJECT_DIR)/runs/pbg_compact_routed.png \
+	FLOW_LEFS="$(FLOW_HOME)/platforms/asap7/lef" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit -threads 4 $(FLOW_DIR)/image.tcl > $(COMPACT_BUILD)/routed_image.log 2>&1
+
+.PHONY: compact-route-image

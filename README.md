@@ -5,43 +5,47 @@ envelope, 17-bit phase) from the digital front end and sends one 32-bit pulse wo
 lanes to the serializer, 128 Gb/s in all. Each chain delays its samples by a coarse, fractional and fine amount,
 runs the envelope through a 2x interpolating FIR and a two-phase second-order delta-sigma modulator, and gates a
 locally synthesized carrier with the modulator bits. The block is one flat ASAP7 level at 1.0 GHz with 17 SRAM
-macros, in an L-shaped outline whose notch holds the PLL and serializer.
+macros, in an L-shaped outline whose notch holds the PLL and serializer. Release 1.2 is a compact derivative with
+the function of 1.1 in an L sized for a starting utilization of 60%, 10.6% smaller than that of 1.0 and 1.1.
 
 ![Routed layout of release 1.1 (run signoff-6)](runs/pbg_routed.png)
 
 ## Targets and results
 
 Release 1.1 is release 1.0 with one functional ECO, a software-controlled parity error injection (ERROR_INJECT,
-doc/interface.rst), made on 1.0's routed database (doc/plan.rst, Release 1.1). Figures of 1.1 come from the ECO
-layout that `make signoff` rebuilt from a clean checkout in run signoff-6 and that the release run release-2
-signed off; those of 1.0 from runs signoff-5 and release-1 (runs/). Both columns are measured by the same checks
-with the same limits.
+doc/interface.rst), made on 1.0's routed database (doc/plan.rst, Release 1.1). Release 1.2 is 1.1's function,
+synthesized with its units kept as modules and laid out anew in flow variant compact, with a region per chain,
+spare cells and a pad grid that is alike for both rails (doc/plan.rst, Release 1.2). Figures of 1.1 come from the
+ECO layout that `make signoff` rebuilt from a clean checkout in run signoff-6 and that the release run release-2
+signed off, those of 1.0 from runs signoff-5 and release-1, and those of 1.2 from run signoff-7 (runs/). All three
+columns are measured by the same checks with the same limits.
 
-| target | limit | 1.0 | 1.1 | run |
-|---|---|---|---|---|
-| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +30.6 ps | +30.6 ps | sign-off |
-| hold at SS / FF, 8 ps uncertainty | >= 0 | +24.8 / +5.5 ps | +24.8 / +5.5 ps | sign-off |
-| shift mode setup at SS / hold at FF | >= 0 | +738.8 / +5.5 ps | +724.3 / +5.5 ps | sign-off |
-| lane throughput, from the lane words that matched | >= 128 Gb/s | 128.0 Gb/s | 128.0 Gb/s | bench workload |
-| latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | 16 (17) cycles + delay | `make probe`, `make eco-probe` |
-| radio-state apply after its strobe | <= 12 cycles | 12 | 12 | bench `test=strobes` |
-| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | 295.0 / 66.6, 176.9 / 38.9 ps | own script |
-| clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 160.0 / 27.7, 95.1 / 16.9 ps | own script |
-| clk_tx arrivals at the five regional gates | within 20 ps | 14.8 ps | 14.8 ps | own script |
-| clk_tx flops behind the gates | >= 95% | 97.9% | 97.9% | own script |
-| lane register arrivals | within 25 ps | 2.5 ps | 2.5 ps | own script |
-| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +321 / +199 ps | +236 / +200 ps | own script |
-| starting utilization over the L core | 53% | 53.0% | 53.0% (unchanged floorplan) | floorplan check |
-| die area, bounding box of the L | <= 27,175 um2 | 27,174 um2 | 27,174 um2 | sign-off |
-| SLVT share of cells | <= 28% | 7.8% | 7.9% | own script |
-| static IR drop at the workload, bump feeds | <= 3% | 2.57% at 95.9 mW | 2.57% at 96.0 mW | sign-off |
-| synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 38,502 | 38,677 | sign-off |
-| ECO size: cells added / removed / resized / moved | <= 372 / 741 / 0 / 0 | | 303 / 220 / 0 / 0 | sign-off |
-| ECO size: nets rerouted | <= 1,360 | | 1,120 | sign-off |
+| target | limit | 1.0 | 1.1 | 1.2 | run |
+|---|---|---|---|---|---|
+| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +30.6 ps | +30.6 ps | +52.4 ps | sign-off |
+| hold at SS / FF, 8 ps uncertainty | >= 0 | +24.8 / +5.5 ps | +24.8 / +5.5 ps | +23.6 / +5.0 ps | sign-off |
+| shift mode setup at SS / hold at FF | >= 0 | +738.8 / +5.5 ps | +724.3 / +5.5 ps | +599.5 / +5.0 ps | sign-off |
+| lane throughput, from the lane words that matched | >= 128 Gb/s | 128.0 Gb/s | 128.0 Gb/s | 128.0 Gb/s | bench workload |
+| latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | 16 (17) cycles + delay | as 1.1 (same RTL) | `make probe`, `make eco-probe` |
+| radio-state apply after its strobe | <= 12 cycles | 12 | 12 | 12 | bench `test=strobes` |
+| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | 295.0 / 66.6, 176.9 / 38.9 ps | 305.8 / 76.5, 182.7 / 47.6 ps | own script |
+| clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 183.1 / 35.9, 110.0 / 23.8 ps | own script |
+| clk_tx arrivals at the five regional gates | within 20 ps | 14.8 ps | 14.8 ps | 3.6 ps | own script |
+| clk_tx flops behind the gates | >= 95% | 97.9% | 97.9% | 97.9% | own script |
+| lane register arrivals | within 25 ps | 2.5 ps | 2.5 ps | 5.1 ps | own script |
+| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +321 / +199 ps | +236 / +200 ps | +240 / +155 ps | own script |
+| starting utilization over the L core | 53%; 60% for 1.2, its own target | 53.0% | 53.0% (unchanged floorplan) | 59.64% | floorplan check |
+| die area, bounding box of the L | <= 27,175 um2; 1.2 <= 24,305 um2 | 27,174 um2 | 27,174 um2 | 24,305 um2 (2,869 um2, 10.6% saved) | sign-off |
+| SLVT share of cells | <= 28% | 7.8% | 7.9% | 11.0%, spares apart | own script |
+| static IR drop at the workload, bump feeds | <= 3% | 2.57% at 95.9 mW | 2.57% at 96.0 mW | VDD 1.76%, VSS 1.26%, 16 pads each, at 96.7 mW | sign-off |
+| synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 38,502 | 38,677 | 39,963, and 512 spare cells | sign-off |
+| ECO size: cells added / removed / resized / moved | <= 372 / 741 / 0 / 0 | | 303 / 220 / 0 / 0 | | sign-off |
+| ECO size: nets rerouted | <= 1,360 | | 1,120 | | sign-off |
 
 Insertion delay and skew are defined in doc/clock_trunk.rst, which also gives the trunk report's mean figures. The
 ECO's bounds are derived in doc/plan.rst, and its layout with the added cells and rerouted nets marked is
-runs/pbg_parity_inject_eco.png.
+runs/pbg_parity_inject_eco.png. The derivative's placement with its regions and spare islands is
+runs/pbg_compact_placement.png, and its routed layout runs/pbg_compact_routed.png.
 
 ## Status
 
@@ -52,6 +56,9 @@ then found every view current, and `signoff run --release` gave SIGNOFF PASS on 
 fault planted (run release-2). Release 1.0's layout is rebuilt bit for bit and still signs off. Commits after
 2825c71 add the ECO's unit bench, its faults and the probe build of the patched copy to CI and `make signoff`,
 and the records; they change no flow input and no RTL (doc/verification.rst, runs/).
+
+Release 1.2 gives SIGNOFF PASS for signoff/pbg_compact.toml (30 checks, its five faults planted) with every own
+check passing on its layout, in run signoff-7 on the working tree of commit 07e6cac.
 
 Open and weak items, none of which sign-off counts against the block:
 
@@ -71,22 +78,43 @@ Open and weak items, none of which sign-off counts against the block:
 - A real parity error still cannot be made at the ports, and collisions of an access with a check at one edge
   cannot be seen there (doc/verification.rst, Release 1.1). UNDERFLOW_COUNT saturation and the order-free
   collisions of 1.0 are not exercised.
-- The hand-off timing models carry no derates and cover the functional mode only; the kit's technology LEF has no
-  OVERLAP layer, so a top must add one to honour the L (doc/integration.rst).
+- The hand-off timing models carry no derates, and those of 1.0 and 1.1 cover the functional mode only (1.2 has
+  shift-mode models too); the kit's technology LEF has no OVERLAP layer, so a top must add one to honour the L
+  (doc/integration.rst).
+
+Release 1.2 in particular (doc/design_review.rst, Release 1.2):
+
+- It starts at 59.64% over the L core, its own target of 60%, where the requirements give 53%, and it holds 512
+  spare cells that serve no function until an ECO uses them. Both depart from the requirements and wait for the
+  customer's confirmation.
+- The clk_tx skew at SS is 76.5 ps of the 80 ps allowed, since the shared unit's branch ends 8 to 15 ps after the
+  chains once routed (runs/ compact-3). Hold at FF has 5.0 ps.
+- Only chain 1's region takes part of the south arm beside the inner corner. Chain 0 would need a corridor past
+  chain 1's lane pins, so it takes north-arm area instead (finding D1). Chain 2's region is two parts that meet at
+  one corner.
+- A cell whose loads lie in several regions is joined to one of them. One scan-enable inverter was dragged 82 um,
+  and the routed repair stage mends such slews on the extracted wires (218 pins over the limit before it, none
+  after).
+- Pads of opposite rails in one row stand 0.72 um apart edge to edge, and the requirements give no bump spacing.
+- The first review pass's notes (C1 to C9) survive only as summaries.
 
 ## Use
 
 ```
-make ci          # what CI runs: lock, design, bench, coverage and mutants of both releases; the probe
-                 # build; synthesis; placement; equivalence of the placed netlist; early sign-off; floorplan check
+make ci          # what CI runs: lock, design, bench, coverage and mutants of 1.0 and 1.1; the probe
+                 # build; synthesis, placement, equivalence of the placed netlist, early sign-off and floorplan
+                 # check of 1.0 and of the derivative
 make bench       # the eleven testbench runs of 1.0 in the simulator
 make eco-bench   # the twelve runs of 1.1 on the patched copy
 make eco-layout  # the ECO on the 1.0 database (after make final)
-make signoff     # rebuild 1.0 to GDS, run the ECO, sign off both layouts, then every own check on both
+make signoff     # rebuild 1.0 to GDS, run the ECO, build the derivative, sign off all three, then every own check
 make check       # floorplan, scan shift, four-state reset and SLVT checks
 make probe       # the bench runs with the latency and clock-gate probe bound inside the block
 make views       # hand-off views of 1.1 in build/views: GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, plain SDC
 make views-commit  # copy the LEF and Liberty models into views/
+make compact-final     # release 1.2: hierarchical synthesis and the compact flow to GDS
+make compact-checks    # the own checks on the derivative's layout
+make compact-views     # its views in build/compact/views, with shift-mode models; compact-views-commit copies them
 ```
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`.
@@ -97,6 +125,8 @@ The test command is `.ci/run`, which installs what it uses and runs `make ci`.
 |---|---|---|
 | routed layout of 1.1 (GDS), netlist without fill and taps, SPEF | build/views/ | `make views` |
 | abstract LEF, Liberty at SS, TT and FF | views/ (committed), build/views/ | `make views`, copied by `make views-commit` |
+| 1.2: GDS, netlist, SPEF, plain SDC | build/compact/views/ | `make compact-views` |
+| 1.2: abstract LEF, Liberty functional and shift at SS, TT and FF | views/compact/ (committed) | `make compact-views`, copied by `make compact-views-commit` |
 | constraints read by sign-off, functional and shift | constraints/ | committed |
 | plain constraints for an integrator's timer, both modes | build/views/pbg_*_plain.sdc | `make views` |
 | trunk plan with measured gate arrivals | doc/clock_trunk.rst | committed, figures of signoff-5 |
@@ -106,7 +136,7 @@ The test command is `.ci/run`, which installs what it uses and runs `make ci`.
 ## Required tools
 
 - `signoff`, the sign-off command of the machine, which judges the block (`signoff run signoff/pbg.toml` for 1.0,
-  `signoff run signoff/pbg_parity_inject.toml` for 1.1).
+  `signoff run signoff/pbg_parity_inject.toml` for 1.1, `signoff run signoff/pbg_compact.toml` for 1.2).
 - The synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with OpenROAD-flow-scripts
   in `$FLOW_HOME` and its ASAP7 platform.
 - OpenROAD, Verilator, Yosys and Python 3 for the own checks and the reference model.
@@ -121,10 +151,10 @@ The test command is `.ci/run`, which installs what it uses and runs `make ci`.
 | tb/ | the self-checking bench `pbg_tb`, its probe, the scan shift bench and the four-state reset bench |
 | eco/ | the ECO of release 1.1: patches of the RTL and model, its design description, faults, make include |
 | constraints/ | SDC of the functional and shift modes |
-| flow/ | floorplan, pins, macros, power grid, scan, placement, clock trunk and trees, routing, views |
+| flow/ | floorplan, pins, macros, power grid, scan, placement, clock trunk and trees, routing, views; flow/compact holds the derivative's variant |
 | tools/ | everything that names the tools: make include, synthesis script, equivalence job |
 | scripts/ | own checks: floorplan and scan targets, scan shift, SLVT share, clock targets, LEF, plain SDC |
-| views/ | committed hand-off abstracts: LEF and Liberty at SS, TT and FF (generated by make views) |
-| signoff/ | sign-off configurations of 1.0 and 1.1, their shared part and the locked limits |
+| views/ | committed hand-off abstracts: LEF and Liberty at SS, TT and FF (generated by make views); views/compact for 1.2 |
+| signoff/ | sign-off configurations of 1.0, 1.1 and 1.2, their shared part, bump feeds and the locked limits |
 | doc/ | specification (interface.rst), plan, design review, verification, clock trunk, pin order, integration notes |
 | runs/ | the run table and a record of each run that decided something |
