@@ -255,6 +255,49 @@ Not covered for 1.1:
 - The bench does no scan shift, so scan clearing ERROR_INJECT is not covered by a run; the scan shift check moves
   data through the new flops.
 
+Release 1.2
+-----------
+
+The compact derivative has the RTL, bench and vectors of 1.1. Its design description (design_compact.json) names
+the same patched copy and the same twelve runs, so its bench, coverage and mutants in sign-off are those of the
+patched copy, run again on the derivative's own synthesized and final netlists (run signoff-7):
+
+- twelve bench runs on the RTL, and each of them on the synthesized and the final netlist from four starting
+  states (gatesim), all passing
+- line and branch coverage 100% (524 lines, 220 branches)
+- 29 of 30 mutants caught over all modules and 17 of 20 in control logic, with the survivors of 1.1's draw (the
+  two gate enables that the probe build catches, the loader slot choice and the FIFO read address)
+- the final netlist equal to the synthesized one in sign-off, and the placed netlist proved equal to the patched
+  RTL by the equivalence checker (``make compact-equivalence``, also in CI)
+
+The own checks that are special to the derivative were each seen to fail once on a planted bad input, as
+sign-off faults of signoff/pbg_compact.toml:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - what it plants
+     - what fails
+   * - compact_region_dense
+     - chain 0's region boxes halved in height
+     - the floorplan check's density of region chain0 (100.88% at the start)
+   * - compact_chain_cell_outside
+     - one chain 0 inverter moved onto a chain 1 cell's place
+     - the floorplan check's share of chain 0 cells inside their region
+   * - compact_pad_missing
+     - one north-arm VSS pad left out of the pad table
+     - the floorplan check's pad count per rail and arm, and its match with the sign-off's sources
+   * - compact_island_moved
+     - the northwest spare island moved 30 um south
+     - the floorplan check's spare reach (27.5 um)
+   * - compact_slvt_spares
+     - the spare cells renamed so that they no longer read as spares
+     - the SLVT script's spare count
+
+``make compact-bumps-check`` was seen to fail once by hand on a committed feed point moved by 10 nm. The routed
+repair stage is no check, and its report gives the slew misses before and after each round.
+
 Known weaknesses
 ----------------
 
