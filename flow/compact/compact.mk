@@ -64,6 +64,12 @@ compact-views compact-views-commit compact-views-compare compact-lef-check compa
 	  $(if $(filter compact-lef-check,$@),'LEF_CHECK_SECTION=Release 1.2: compact derivative')
 
 .PHONY: compact-views compact-views-commit compact-views-compare compact-lef-check compact-worst-paths compact-place-picture
+
+# make views writes the derivative's views too, into their own folder. The variant's own call of views
+# takes the variant's settings and does not come back here.
+ifeq ($(FLOW_VARIANT),base)
+views: compact-views
+endif
 .PHONY: compact-defs compact-synth compact-floorplan compact-global_place compact-place compact-cts compact-route compact-final
 
 include flow/compact/checks.mk

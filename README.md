@@ -110,11 +110,12 @@ make eco-layout  # the ECO on the 1.0 database (after make final)
 make signoff     # rebuild 1.0 to GDS, run the ECO, build the derivative, sign off all three, then every own check
 make check       # floorplan, scan shift, four-state reset and SLVT checks
 make probe       # the bench runs with the latency and clock-gate probe bound inside the block
-make views       # hand-off views of 1.1 in build/views: GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, plain SDC
+make views       # hand-off views of 1.1 in build/views (GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, plain
+                 # SDC), and those of 1.2 in build/compact/views
 make views-commit  # copy the LEF and Liberty models into views/
 make compact-final     # release 1.2: hierarchical synthesis and the compact flow to GDS
 make compact-checks    # the own checks on the derivative's layout
-make compact-views     # its views in build/compact/views, with shift-mode models; compact-views-commit copies them
+make compact-views     # the derivative's views alone, with shift-mode models; compact-views-commit copies them
 ```
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`.
