@@ -126,8 +126,8 @@ The test command is `.ci/run`, which installs what it uses and runs `make ci`.
 |---|---|---|
 | routed layout of 1.1 (GDS), netlist without fill and taps, SPEF | build/views/ | `make views` |
 | abstract LEF, Liberty at SS, TT and FF | views/ (committed), build/views/ | `make views`, copied by `make views-commit` |
-| 1.2: GDS, netlist, SPEF, plain SDC | build/compact/views/ | `make compact-views` |
-| 1.2: abstract LEF, Liberty functional and shift at SS, TT and FF | views/compact/ (committed) | `make compact-views`, copied by `make compact-views-commit` |
+| 1.2: GDS, netlist, SPEF, plain SDC | build/compact/views/ | `make views` or `make compact-views` |
+| 1.2: abstract LEF, Liberty functional and shift at SS, TT and FF | views/compact/ (committed), build/compact/views/ | `make views` or `make compact-views`, copied by `make compact-views-commit` |
 | constraints read by sign-off, functional and shift | constraints/ | committed |
 | plain constraints for an integrator's timer, both modes | build/views/pbg_*_plain.sdc | `make views` |
 | trunk plan with measured gate arrivals | doc/clock_trunk.rst | committed, figures of signoff-5 |
