@@ -162,7 +162,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) floorplan-check
-	$(MAKE) compact-place
+	$(MAKE) compact-place-defs
 	$(MAKE) compact-equivalence
 	$(MAKE) compact-early
 	$(MAKE) compact-floorplan-check

@@ -30,6 +30,10 @@ COMPACT_VIEWS = $(addprefix $(COMPACT_RESULTS)/,2_floorplan.def 3_place.def 3_pl
 compact-defs: compact-final
 	$(MAKE) --no-print-directory $(COMPACT_VIEWS) $(COMPACT_VARS)
 
+# The placed layout's DEFs alone, for CI's floorplan check
+compact-place-defs: compact-place
+	$(MAKE) --no-print-directory $(addprefix $(COMPACT_RESULTS)/,2_floorplan.def 3_place.def 3_place.v) $(COMPACT_VARS)
+
 # The flow's stages on the compact netlist: make compact-floorplan, compact-place, compact-final and so on
 compact-floorplan compact-global_place compact-place compact-cts compact-route compact-final: compact-synth
 	$(MAKE) --no-print-directory $(@:compact-%=%) $(COMPACT_VARS)
@@ -70,7 +74,7 @@ compact-views compact-views-commit compact-views-compare compact-lef-check compa
 ifeq ($(FLOW_VARIANT),base)
 views: compact-views
 endif
-.PHONY: compact-defs compact-synth compact-floorplan compact-global_place compact-place compact-cts compact-route compact-final
+.PHONY: compact-defs compact-place-defs compact-synth compact-floorplan compact-global_place compact-place compact-cts compact-route compact-final
 
 include flow/compact/checks.mk
 
