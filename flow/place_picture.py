@@ -137,7 +137,8 @@ y -= 6.0
 present = {words[0] for words in rows}
 entries = [entry for entry in CLASSES
            if entry[3] is not None and (entry[0] not in ("spare", "region") or entry[0] in present)]
-step = min(4.6, (y - notch.y - 6.0) / len(entries))
+# Entries stand 4.6 um apart, closer only where the notch is too low for them.
+step = 4.6 if y - 4.6 * len(entries) >= notch.y else (y - notch.y - 6.0) / len(entries)
 for name, fill, frame, text in entries:
     if name == "wire":
         add_box(name, x, y - WIRE_WIDTH / 2, x + 2.8, y + WIRE_WIDTH / 2)
