@@ -11,7 +11,7 @@ views-1,2026-12-21,d0c0eac,hand-off views (signoff-3 layout),4,19.8,0,5.1,,,,,,p
 trial-1,2026-12-21,e9731f5,sign-off groups without bench (work tree),4,30.6,0,5.5,0,0,42950,6962.9,,closure RTL: every layout and timing check passed; only the bench-fed goal was not measured
 signoff-4,2026-12-21,56f8db7,sign-off (clean checkout),4,30.6,0,5.5,0,0,42950,6962.9,,SIGNOFF FAIL: the floorplan fault found no floorplan DEF in its copy; views-compare missed by 0.015 ps; both fixed
 signoff-5,2026-12-21,044bbea,sign-off (clean checkout),4,30.6,0,5.5,0,0,42950,6962.9,54.76,SIGNOFF PASS: 31 passed; every own check passed; make signoff 39 min
-release-1,2026-12-21,044bbea,release (--release),4,30.6,0,5.5,0,0,42950,6962.9,54.76,SIGNOFF PASS: 31 passed, 17 faults planted; release 1.0
+release-1,2026-12-21,044bbea,release (--release),4,30.6,0,5.5,0,0,42950,6962.9,54.76,SIGNOFF PASS: 31 passed with 17 faults planted; release 1.0
 eco-1,2026-12-21,69ce00d,ECO layout (work tree),4,-470.2,,,0,0,,,,first ECO pass: copied cones unsized (flow report); repair of the changed paths added
 eco-2,2026-12-21,69ce00d,ECO sign-off groups (work tree),4,30.6,0,5.5,0,0,43054,,,equivalence failed on 16 registers (nets reused by name) and 29 nets lacked parasitics (unescaped names); both fixed
 eco-3,2026-12-21,8fd625e,sign-off (work tree),4,30.6,0,5.5,0,0,43033,6971.9,55.53,SIGNOFF PASS: 31 passed; recorded; first whole run failed the power workload name
@@ -22,3 +22,5 @@ compact-2,2026-12-22,07e6cac,compact power grid and pads (work tree),4,,,,,,,,,m
 compact-3,2026-12-22,07e6cac,compact clock tree to GDS (work tree),4,33.8,0,7.3,,,,,,clock check failed at SS (insertion 357.4 ps and skew 112.4 ps) with the shared pad buffer legalized 17 um away; pads legalized before measuring: 305.8 ps and 76.5 ps
 compact-4,2026-12-22,07e6cac,compact routed repair (work tree),4,47.2,0,4.7,9,0,,,,sign-off electrical failed on 114 to 178 pins (slew up to 0.52 ns); routed repair on extracted wires with weak drivers upsized: 218 misses to none in three rounds; flow figures
 signoff-7,2026-12-22,07e6cac,sign-off of 1.2 (work tree),4,52.4,0,5.0,9,0,45575,7207.3,63.40,SIGNOFF PASS for pbg_compact (30 checks; 5 faults); recorded; every own check passed; first whole run failed only for want of a record
+signoff-8,2026-12-22,bf56662,sign-off of 1.0 to 1.2 (clean clone),4,52.4,0,5.0,9,0,45575,7207.3,63.40,SIGNOFF PASS for pbg (29) and pbg_parity_inject (31) and pbg_compact (30); every own check passed on all three; make signoff 83 min; 1.0 and 1.1 figures as signoff-6; figures here of 1.2
+release-3,2026-12-22,48e1bb1,release (--release) of 1.0 to 1.2,4,52.4,0,5.0,9,0,45575,7207.3,63.40,SIGNOFF PASS on all three configurations with every fault planted (17 and 10 and 5); release 1.2

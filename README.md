@@ -49,16 +49,16 @@ runs/pbg_compact_placement.png, and its routed layout runs/pbg_compact_routed.pn
 
 ## Status
 
-Release 1.1 is signed off: `make signoff` from a clean checkout of commit 2825c71 with an empty build folder rebuilt
-1.0, ran the ECO on it, and gave SIGNOFF PASS for both configurations (30 checks for signoff/pbg.toml, 32 for
-signoff/pbg_parity_inject.toml) with every own check passing on both layouts (run signoff-6, 75 min). `make views`
-then found every view current, and `signoff run --release` gave SIGNOFF PASS on both configurations with every
-fault planted (run release-2). Release 1.0's layout is rebuilt bit for bit and still signs off. Commits after
-2825c71 add the ECO's unit bench, its faults and the probe build of the patched copy to CI and `make signoff`,
-and the records; they change no flow input and no RTL (doc/verification.rst, runs/).
-
-Release 1.2 gives SIGNOFF PASS for signoff/pbg_compact.toml (30 checks, its five faults planted) with every own
-check passing on its layout, in run signoff-7 on the working tree of commit 07e6cac.
+Releases 1.0, 1.1 and 1.2 are signed off. `make signoff` from a fresh clone of commit bf56662 with an empty build
+folder rebuilt 1.0, ran the ECO of 1.1 on it, built the derivative of 1.2, and gave SIGNOFF PASS for all three
+configurations (29 checks for signoff/pbg.toml, 31 for signoff/pbg_parity_inject.toml, 30 for
+signoff/pbg_compact.toml, the lock not applicable without the shared folder) with every own check passing on the
+three layouts (run signoff-8, 83 min). `make views` then found every view current, and `signoff run --release`
+gave SIGNOFF PASS on all three with every fault planted (run release-3, at commit 48e1bb1, whose changes after
+bf56662 touch no stage input). Releases 1.0 and 1.1 came out as in signoff-6, and 1.2 as in its first sign-off on
+the working tree (run signoff-7). Release 1.2's figures come from those runs. `.ci/run` passes from a fresh clone
+with an empty HOME in 12 minutes, the derivative's placement, equivalence, early sign-off and floorplan check
+included; no step of 1.0 left CI for time.
 
 Open and weak items, none of which sign-off counts against the block:
 
@@ -72,7 +72,7 @@ Open and weak items, none of which sign-off counts against the block:
   their gates on the trunk.
 - Power and IR drop are estimates: the memories have only their Liberty power and the specification's fixed
   figures.
-- Two gate-enable mutants survive sign-off's mutation check in both releases, because its bench may not look
+- Two gate-enable mutants survive sign-off's mutation check in all three releases, because its bench may not look
   inside the block; the probe build catches both. Two more survive that change nothing at the ports
   (doc/verification.rst). No mutant of the injection path survives.
 - A real parity error still cannot be made at the ports, and collisions of an access with a check at one edge
