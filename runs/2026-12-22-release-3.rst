@@ -1,8 +1,8 @@
 Runs signoff-8 and release-3: releases 1.0, 1.1 and 1.2 from a clean clone
 ==========================================================================
 
-``make signoff`` ran in a fresh clone of commit bf56662 with an empty build folder and no shared folder beside it
-(so the lock check was not applicable), at the default four sign-off cores. It synthesized and laid out release
+``make signoff`` ran in a fresh clone of commit bf56662 with an empty build folder, where the lock comparison is
+not applicable, at the default four sign-off cores. It synthesized and laid out release
 1.0, ran the ECO of 1.1 on its database, synthesized and laid out the derivative in flow variant compact, built
 the views of 1.1 and 1.2, and judged all three layouts with the sign-off command and the own checks (run
 signoff-8, 83 min).
@@ -56,4 +56,4 @@ CI (``.ci/run`` with an empty HOME) ran in another fresh clone of commit d4504e6
 derivative's placement, equivalence, early sign-off and floorplan check included. Its first run, on the commit
 before, stopped at the derivative's floorplan check, which found no floorplan DEF; d4504e6 builds it.
 
-Not run here: the lock comparison, which needs the shared folder that a clean clone does not have.
+Not run here: the lock comparison, which a clean clone cannot make. It passes in the working tree (signoff lock).

@@ -52,7 +52,7 @@ runs/pbg_compact_placement.png, and its routed layout runs/pbg_compact_routed.pn
 Releases 1.0, 1.1 and 1.2 are signed off. `make signoff` from a fresh clone of commit bf56662 with an empty build
 folder rebuilt 1.0, ran the ECO of 1.1 on it, built the derivative of 1.2, and gave SIGNOFF PASS for all three
 configurations (29 checks for signoff/pbg.toml, 31 for signoff/pbg_parity_inject.toml, 30 for
-signoff/pbg_compact.toml, the lock not applicable without the shared folder) with every own check passing on the
+signoff/pbg_compact.toml, the lock not applicable in a clean clone) with every own check passing on the
 three layouts (run signoff-8, 83 min). `make views` then found every view current, and `signoff run --release`
 gave SIGNOFF PASS on all three with every fault planted (run release-3, at commit 48e1bb1, whose changes after
 bf56662 touch no stage input). Releases 1.0 and 1.1 came out as in signoff-6, and 1.2 as in its first sign-off on
