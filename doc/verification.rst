@@ -238,8 +238,8 @@ the seed 2 draw catches 27 of 30 and 19 of 20:
      - the read pointer moves only at the decision edges, so every read edge sees the same address
    * - the clk_cfg reset not reaching the port flops (seed 3)
      - visible only with ``cfg_req`` held high into ``rst_cfg_n``, which would raise ``cfg_ack`` in reset; the
-       bench lowers ``cfg_req`` with the reset, and catching it needs a bench change, which this release does not
-       make (listed as a miss)
+       bench lowers ``cfg_req`` with the reset, and catching it needs a bench change. The bench is locked, so it
+       stays a listed miss in 1.1 and 1.2
 
 Not covered for 1.1:
 
