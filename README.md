@@ -75,8 +75,8 @@ Open and weak items, none of which sign-off counts against the block:
 - Two gate-enable mutants survive sign-off's mutation check in all three releases, because its bench may not look
   inside the block; the probe build catches both. Two more survive that change nothing at the ports
   (doc/verification.rst). No mutant of the injection path survives.
-- A mutant of a review draw (``--seed 3``: the clk_cfg reset not reaching the register port's flops) shows only
-  with ``cfg_req`` held high into ``rst_cfg_n``, which the bench never does. Catching it needs a bench change, and
+- A mutant of a review draw (`--seed 3`: the clk_cfg reset not reaching the register port's flops) shows only
+  with `cfg_req` held high into `rst_cfg_n`, which the bench never does. Catching it needs a bench change, and
   the bench is locked, so it stays a listed miss (doc/verification.rst).
 - A real parity error still cannot be made at the ports, and collisions of an access with a check at one edge
   cannot be seen there (doc/verification.rst, Release 1.1). UNDERFLOW_COUNT saturation and the order-free
