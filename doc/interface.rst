@@ -175,8 +175,9 @@ edge at or before t - 2. It delays the carrier decisions, before the envelope ga
 - lane(t)[k] = W(t)[k] and m_0(t) for k = 0 to 15, and W(t)[k] and m_1(t) for k = 16 to 31.
 
 The lane word registered at edge t is lane(t) when the chain's enable was applied high at an edge before t and t
-is not in a restart's zero interval. Otherwise it is zero. A disabled chain therefore sends zero words from the
-edge after its enable is applied low.
+is not in a restart's zero interval, and, in release 1.3, when chain c's mute was applied low at the latest apply
+edge before t. Otherwise it is zero. A disabled chain therefore sends zero words from the edge after its enable is
+applied low, and a muted chain from the edge after its mute is applied high (see Transmit mute).
 
 Radio states
 ------------
@@ -269,7 +270,8 @@ Accesses use a four-phase handshake on clk_cfg:
 
 Addresses are byte addresses, and bits 1:0 are ignored. A read of an unmapped address returns zero, a write to one
 is dropped, and both are acknowledged. Fields not listed read as zero. Release 1.1 adds ERROR_INJECT at 0x0040,
-which is unmapped in release 1.0. STATUS.parity differs in one case. In 1.1 an error found by the last check before a
+which is unmapped in release 1.0, and release 1.3 adds MUTE at 0x0044, which is unmapped before it. STATUS.parity
+differs in one case. In 1.1 an error found by the last check before a
 chain's clock stops counts once, so writing 1 clears the bit while the chain is disabled, where 1.0 set it again at
 every edge until the chain was enabled. Every other register is the same in both releases.
 
@@ -310,7 +312,8 @@ every edge until the chain was enabled. Every other register is the same in both
      - APPLIED
      - RO
      - 0
-     - [3:0] applied enables, [9:4] applied radio-state index, [10] a load is outstanding
+     - [3:0] applied enables, [9:4] applied radio-state index, [10] a load is outstanding, [14:11] applied mute
+       of chains 0 to 3 (1.3)
    * - 0x0024
      - FREQ_APPLIED
      - RO
@@ -338,6 +341,11 @@ every edge until the chain was enabled. Every other register is the same in both
      - 0
      - [3:0] parity error injection of chains 0 to 3: writing 1 requests one, and the bit reads 1 while the
        request waits
+   * - 0x0044
+     - MUTE (1.3)
+     - RW
+     - 0
+     - [3:0] pending mute of chains 0 to 3
    * - ``0x1000 + 0x100*c + 4*i``
      - STATEc[i]
      - RW
@@ -425,6 +433,50 @@ in progress, so there is no request to set and no beat to take one. The register
 only at the edge after one that the chain's clock gave, so a flag that stays high while chain c's clock is stopped
 is counted once, and writing 1 to STATUS.parity[c] clears the bit.
 
+Transmit mute (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+MUTE blanks a chain's lane while the chain keeps running, for guard periods and uplink slots. MUTE holds the
+pending mute of each chain, and a load applies it at its apply edge A together with the pending enables, so the
+strobe and not the register write places the blanking. APPLIED[14:11] reads the applied mute. While chain c's
+applied mute is 1, lane c sends zero words and nothing else in the chain changes: its regional clock, FIFO reads,
+history, FIR, modulator, carrier, parity checks and ERROR_INJECT go on as they would unmuted. The lane word
+registered at edge A + 1 is the first zero word of a mute applied at A, and the lane word registered at A + 1 is
+the first word of an unmute applied at A. That word equals the word that the chain would have sent at A + 1
+without the mute, so the carrier phase and the modulator state run on through the mute. The offset of one edge
+is the same for every chain, and the same as that of an enable applied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - mute and enable change at one load
+     - both are applied at A. A chain is sent as lane(t) only when it is enabled and not muted, so a disabled
+       chain sends zero whatever its mute
+   * - chain enabled while muted
+     - it restarts its history as Enables says and sends zero words until it is unmuted; once unmuted it sends
+       lane(t), or zero while the restart's zero interval lasts
+   * - muted chain disabled and enabled again
+     - the restart follows Enables, and the mute stays applied until a load applies a 0
+   * - superseded load
+     - it applies no mute; the mute applied before it stays
+   * - queued loads
+     - each applies the pending mute as it is at its own apply edge
+   * - write to MUTE and a strobe
+     - order is free, as for ENABLE: the load applies the value if the write has reached clk_tx by the apply edge
+   * - ``rst_tx_n``
+     - MUTE and the applied mute take 0, as ENABLE and the applied enables do
+   * - ``rst_bb_n`` or ``rst_cfg_n``
+     - MUTE and the applied mute keep their values; an enabled chain restarts after ``rst_bb_n`` and stays
+       muted if its mute is applied
+   * - access to MUTE at the first edge after a reset ends
+     - as for every register: after ``rst_tx_n`` a request raised during the reset is performed once after it,
+       and after ``rst_cfg_n`` a request raised at the first clk_cfg edge is performed once; a read returns the
+       pending mute and a write sets it
+   * - scan shift
+     - MUTE and the applied mute change like every other register, and the reset after the test clears them
+
 Resets
 ------
 
@@ -500,7 +552,7 @@ Scan
 
 In shift mode ``scan_en`` is 1, every clock gate is open, each clock runs at 100 MHz and the resets are held
 inactive. Every memory is held idle while ``scan_en`` is 1, with no read or write, so a scan test leaves the
-state tables and the coefficient memory as they were. Each domain must be reset after a scan test, which also clears ERROR_INJECT (release 1.1). Scan chain n shifts from ``scan_in[n]`` to ``scan_out[n]``. Each chain holds flip-flops of one clock only,
+state tables and the coefficient memory as they were. Each domain must be reset after a scan test, which also clears ERROR_INJECT (release 1.1) and MUTE (release 1.3). Scan chain n shifts from ``scan_in[n]`` to ``scan_out[n]``. Each chain holds flip-flops of one clock only,
 at most 400 of them. The scan flip-flops have an inverting output, so a chain with an odd number of flip-flops
 delivers the complement of what was shifted in. In functional mode ``scan_out`` carries the last flip-flop of each
 chain, and its value is not specified.
