@@ -30,15 +30,21 @@ EQUIV_LIBS := $(sort $(wildcard $(foreach vt,LVT RVT SLVT,$(LIBERTY)/asap7sc7p5t
 
 include eco/eco.mk
 include flow/compact/compact.mk
+include eco/mute.mk
 
 # STAGES
 # A stage runs again only when the content of its inputs or its command differs from the last run's,
 # whose hash is kept beside the outputs. Arguments: stamp, inputs, outputs, command.
+# make -n runs every line that calls make, such as an ECO's layout stage, so a dry run only names the stage.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 define stage
 @mkdir -p $(dir $(1))
 @hash=$$( { printf '%s\n' '$(subst ','"'"',$(4))'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
 if [[ -f $(1) && "$$(cat $(1))" == "$$hash" ]] && ls $(3) > /dev/null 2>&1; then \
 	echo "$(1): inputs unchanged"; \
+elif [[ -n "$(DRY_RUN)" ]]; then \
+	echo "$(1): would run"; \
 else \
 	rm -f $(1); \
 	echo "$(1): running"; \
@@ -119,11 +125,30 @@ probe:
 check: floorplan-check scan-shift xcheck slvt
 
 # SIGN-OFF
-# Release 1.0 is rebuilt from the sources, the ECO of release 1.1 is run on its database, and the derivative
-# of release 1.2 is synthesized and laid out in flow variant compact. Each layout is then judged by the
-# sign-off command and by the own scripts. Every step runs, and the target fails if any
-# of them failed. The views are built first, since sign-off compares the committed abstracts with them, and so
-# are the DEFs of the floorplan check, which sign-off's faults copy.
+# Release 1.0 is rebuilt from the sources, the ECO of release 1.1 is run on its database, the derivative of
+# release 1.2 is synthesized and laid out in flow variant compact, and the ECO of release 1.3 is run on the
+# derivative's database. Each configuration is then judged by the sign-off command and by its own scripts.
+# Every step runs, and the target fails if any of them failed.
+#
+# The configurations go side by side, each in makes of its own, with the thread counts of a single run, so
+# that the layouts come out the same. One make builds a configuration's layout targets in the order given,
+# since several of them call the same flow stages again. The views are built before the sign-off run, which
+# compares the committed abstracts with them, and so are the DEFs of the floorplan check, which sign-off's
+# faults copy. Release 1.3 joins once eco/mute.mk names its layout and views targets.
+SIGNOFF_CONFIGS = $(strip pbg pbg_parity_inject pbg_compact $(if $(strip $(MUTE_SIGNOFF_DEPS)),pbg_compact_mute))
+SIGNOFF_STEPS := build/signoff/steps
+
+# Two chains of configurations, each with at most a layout, a sign-off run and a configuration's checks at once
+SIGNOFF_JOBS := 6
+
+# LAYOUT TARGETS
+SIGNOFF_LAYOUT_pbg = synth final equivalence $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
+SIGNOFF_LAYOUT_pbg_parity_inject = eco-layout views
+SIGNOFF_LAYOUT_pbg_compact = compact-defs compact-equivalence compact-views
+SIGNOFF_LAYOUT_pbg_compact_mute = $(MUTE_SIGNOFF_DEPS)
+
+# OWN CHECKS
+# Each configuration's steps, and the prefix that names them in the verdict
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_CHECKS = floorplan-check \
 	"scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" \
@@ -131,23 +156,57 @@ FINAL_CHECKS = floorplan-check \
 	"slvt SLVT_NETLIST=$(FINAL_NETLIST)" \
 	"clock-targets CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef"
 
-signoff: synth final equivalence $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def eco-layout views \
-		compact-defs compact-equivalence compact-views
+SIGNOFF_CHECKS_pbg = $(FINAL_CHECKS)
+SIGNOFF_CHECKS_pbg_parity_inject = $(ECO_CHECKS)
+SIGNOFF_CHECKS_pbg_compact = $(COMPACT_CHECKS)
+SIGNOFF_CHECKS_pbg_compact_mute = $(MUTE_CHECKS)
+SIGNOFF_PREFIX_pbg_parity_inject := eco:
+SIGNOFF_PREFIX_pbg_compact := compact:
+SIGNOFF_PREFIX_pbg_compact_mute := mute:
+
+# ORDER
+# Each ECO starts from the final database of the release before it, and is judged after that release too.
+# A sign-off run at -j 4 takes up to 17 GB, so no more than two go at once in 48 GB.
+signoff-layout-pbg_parity_inject: signoff-layout-pbg
+signoff-run-pbg_parity_inject: signoff-run-pbg
+signoff-layout-pbg_compact_mute: signoff-layout-pbg_compact
+signoff-run-pbg_compact_mute: signoff-run-pbg_compact
+
+# Inputs that several configurations read are made once, before they start.
+signoff-shared: eco-source $(CHECKS_CELLS)
+
+$(SIGNOFF_CONFIGS:%=signoff-layout-%): signoff-layout-%: signoff-shared
+	$(MAKE) --no-print-directory -j 1 SIGNOFF_CONFIG=$* $(SIGNOFF_LAYOUT_$*)
+
+# The sign-off command runs make in its own copies of the project, which must not join this make's jobs.
+$(SIGNOFF_CONFIGS:%=signoff-run-%): signoff-run-%: signoff-layout-%
 	@failed=""; \
-	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:pbg"; \
-	for step in $(FINAL_CHECKS); do \
-		eval $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+	env -u MAKEFLAGS -u MFLAGS signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=" signoff:$*"; \
+	echo "$$failed" > $(SIGNOFF_STEPS)/$*.run
+
+# A configuration's own checks follow its sign-off run, since views-compare reads the run's parasitics.
+$(SIGNOFF_CONFIGS:%=signoff-checks-%): signoff-checks-%: signoff-run-%
+	@failed=""; \
+	for step in $(SIGNOFF_CHECKS_$*); do \
+		eval $(MAKE) --no-print-directory SIGNOFF_CONFIG=$* $$step || failed="$$failed $(SIGNOFF_PREFIX_$*)$${step%% *}"; \
 	done; \
-	signoff run signoff/pbg_parity_inject.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:pbg_parity_inject"; \
-	for step in $(ECO_CHECKS); do \
-		eval $(MAKE) --no-print-directory $$step || failed="$$failed eco:$${step%% *}"; \
-	done; \
-	signoff run signoff/pbg_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:pbg_compact"; \
-	for step in $(COMPACT_CHECKS); do \
-		eval $(MAKE) --no-print-directory $$step || failed="$$failed compact:$${step%% *}"; \
+	echo "$$failed" > $(if $(DRY_RUN),/dev/null,$(SIGNOFF_STEPS)/$*.checks)
+
+# A configuration whose layout failed, or that the failure stopped, has no verdict and is named as not judged.
+signoff:
+	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
+	-$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_CONFIGS:%=signoff-checks-%)
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		for part in run checks; do \
+			if [[ ! -f $(SIGNOFF_STEPS)/$$config.$$part ]]; then failed="$$failed unjudged:$$config"; break; fi; \
+			failed="$$failed$$(cat $(SIGNOFF_STEPS)/$$config.$$part)"; \
+		done; \
 	done; \
 	if [[ -n "$$failed" ]]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
-	echo "make signoff: PASS"
+	echo "make signoff: PASS ($(SIGNOFF_CONFIGS))"
+
+.PHONY: signoff signoff-shared $(foreach part,layout run checks,$(SIGNOFF_CONFIGS:%=signoff-$(part)-%))
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -169,7 +228,7 @@ ci:
 
 help:
 	@echo "Targets: synth, floorplan, place, cts, route, final, views, views-commit, views-compare, worst-paths,"
-	@echo "  place-picture, lef-check, equivalence, early, bench, probe, check, signoff, ci"
+	@echo "  place-picture, place-picture-commit, lef-check, equivalence, early, bench, probe, check, signoff, ci"
 	@echo "A trial synthesis: make synth FIR_TAPS=3"
 
 .PHONY: synth equivalence early bench check signoff ci help

@@ -110,15 +110,18 @@ make ci          # what CI runs: lock, design, bench, coverage and mutants of 1.
 make bench       # the eleven testbench runs of 1.0 in the simulator
 make eco-bench   # the twelve runs of 1.1 on the patched copy
 make eco-layout  # the ECO on the 1.0 database (after make final)
-make signoff     # rebuild 1.0 to GDS, run the ECO, build the derivative, sign off all three, then every own check
+make signoff     # rebuild 1.0 to GDS, run the ECO, build the derivative, then sign off each configuration and run
+                 # its own checks; two configurations go side by side
 make check       # floorplan, scan shift, four-state reset and SLVT checks
 make probe       # the bench runs with the latency and clock-gate probe bound inside the block
 make views       # hand-off views of 1.1 in build/views (GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, plain
                  # SDC), and those of 1.2 in build/compact/views
 make views-commit  # copy the LEF and Liberty models into views/
+make place-picture-commit  # copy the placement picture of 1.1 from build/views into runs/
 make compact-final     # release 1.2: hierarchical synthesis and the compact flow to GDS
 make compact-checks    # the own checks on the derivative's layout
 make compact-views     # the derivative's views alone, with shift-mode models; compact-views-commit copies them
+make compact-place-picture-commit  # the derivative's placement picture into runs/
 ```
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`.
