@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+"""Own check of release 1.3's metal-only ECO, from release 1.2's final DEF and the ECO's final DEF.
+
+Fails when a cell was added, removed, resized or moved; when a used spare cell has a signal net whose nearest
+other cell is beyond the reach (so that the spare is not the one nearest the pins that it joins); when a used
+spare flop is missing from the scan chain file; or when a chain passes 400 flops. Every line that it cannot
+read is a failure.
+"""
+import argparse
+import re
+import sys
+
+SPARE = re.compile(r"^spare(\d\d)_(\d\d)_([a-z0-9]+)$")
+SPARE_TIE = re.compile(r"^spare\d\d_tie")
+SPARE_FLOP_KIND = "sdfhx1"
+OUTPUT_PINS = {"Y", "QN"}
+MAX_CHAIN_LENGTH = 400
+
+
+class Failure(Exception):
+    pass
+
+
+def section(text, name, path):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+    if not match:
+        raise Failure(f"{path} has no {name} section")
+    return match.group(1)
+
+
+def statements(body):
+    for statement in body.split(";"):
+        statement = " ".join(statement.split())
+        if statement:
+            yield statement
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    with open(path) as reader:
+        text = reader.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise Failure(f"{path} has no units")
+    units = int(units.group(1))
+    cells = {}
+    for statement in statements(section(text, "COMPONENTS", path)):
+        match = re.match(r"- (\S+) (\S+)(.*)$", statement)
+        if not match:
+            raise Failure(f"{path}: unread component: {statement[:80]}")
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if not place:
+            raise Failure(f"{path}: component {name} has no place")
+        cells[unescape(name)] = (master, int(place.group(2)), int(place.group(3)), place.group(4))
+    nets = {}
+    for statement in statements(section(text, "NETS", path)):
+        match = re.match(r"- (\S+)(.*)$", statement)
+        if not match:
+            raise Failure(f"{path}: unread net: {statement[:80]}")
+        name, rest = match.groups()
+        rest = rest.split(" + ")[0]
+        pins = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", rest)]
+        nets[unescape(name)] = pins
+    return units, cells, nets
+
+
+def read_chains(path):
+    chains = []
+    with open(path) as reader:
+        for number, line in enumerate(reader, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            if line.startswith("chain "):
+                fields = line.split()
+                if len(fields) != 7:
+                    raise Failure(f"{path}:{number}: unread chain line")
+                chains.append((fields[1], int(fields[6]), []))
+            elif line.startswith("  ") and chains:
+                chains[-1][2].append(unescape(line.strip()))
+            else:
+                raise Failure(f"{path}:{number}: unread line")
+    if not chains:
+        raise Failure(f"{path} has no chains")
+    return chains
+
+
+def check(args):
+    failures = []
+    lines = []
+    units, start, _ = read_def(args.start)
+    final_units, final, nets = read_def(args.final)
+    if final_units != units:
+        raise Failure("the two DEFs have different units")
+
+    # CELLS
+    added = sorted(set(final) - set(start))
+    removed = sorted(set(start) - set(final))
+    resized = sorted(name for name in set(start) & set(final) if start[name][0] != final[name][0])
+    moved = sorted(name for name in set(start) & set(final) if start[name][1:] != final[name][1:])
+    lines.append(f"cells: start {len(start)}, final {len(final)}, added {len(added)}, removed {len(removed)}, "
+                 f"resized {len(resized)}, moved {len(moved)}")
+    for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+        if names:
+            failures.append(f"FAIL cells {label}: {' '.join(names[:10])}")
+
+    # USED SPARES AND THEIR REACH
+    cell_nets = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            cell_nets.setdefault(inst, []).append((net, pin))
+    used = []
+    for name in sorted(final):
+        match = SPARE.match(name)
+        if not match or SPARE_TIE.match(name):
+            continue
+        outputs = [net for net, pin in cell_nets.get(name, []) if pin in OUTPUT_PINS and len(nets[net]) > 1]
+        if outputs:
+            used.append((name, match.group(3)))
+    reach = args.reach * units
+    lines.append(f"spares used: {len(used)}")
+    for name, kind in used:
+        _, x, y, _ = final[name]
+        worst = 0
+        for net, pin in cell_nets[name]:
+            others = [inst for inst, _ in nets[net] if inst != name and inst in final and not SPARE_TIE.match(inst)]
+            if not others:
+                continue
+            nearest = min(abs(final[inst][1] - x) + abs(final[inst][2] - y) for inst in others)
+            worst = max(worst, nearest)
+            if nearest > reach:
+                failures.append(f"FAIL reach: {name} pin {pin} net {net}, nearest cell at "
+                                f"{nearest / units:.1f} um, over {args.reach:.0f} um")
+        lines.append(f"  {name} {kind}: farthest nearest cell {worst / units:.1f} um")
+
+    # SCAN
+    chains = read_chains(args.chains)
+    scanned = set()
+    for index, length, flops in chains:
+        if length != len(flops):
+            failures.append(f"FAIL chain {index}: header says {length}, lists {len(flops)}")
+        if len(flops) > MAX_CHAIN_LENGTH:
+            failures.append(f"FAIL chain {index}: {len(flops)} flops, over {MAX_CHAIN_LENGTH}")
+        scanned.update(flops)
+    for name, kind in used:
+        if kind == SPARE_FLOP_KIND and name not in scanned:
+            failures.append(f"FAIL unscanned used flop {name}")
+    lines.append(f"scan chains: {len(chains)}, longest {max(len(flops) for _, _, flops in chains)}")
+    return lines, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--final", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--reach", type=float, required=True, help="um")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+    try:
+        lines, failures = check(args)
+    except (Failure, OSError) as error:
+        print(f"mute eco check: FAIL, {error}")
+        return 1
+    with open(args.report, "w") as writer:
+        writer.write("\n".join(lines + failures) + "\n")
+    for line in lines[:3] + failures:
+        print(line)
+    if failures:
+        print("mute eco check: FAIL")
+        return 1
+    print("mute eco check: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
