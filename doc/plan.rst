@@ -616,3 +616,112 @@ evidence named:
 - Spares: 26 islands on a 21.8 and 22.9 um grid left 21.5 um on the first layout, after islands moved off macros.
   Six and ten columns, and the choice of free edge above, brought it to 19.58 um.
 - Clock pads and the routed repair were added after the first routed layouts, for the reasons given above.
+
+Release 1.3: transmit mute as a metal-only ECO
+----------------------------------------------
+
+Release 1.3 adds MUTE at 0x0044 and APPLIED[14:11] (interface specification, Transmit mute) to release 1.2's
+routed database, in the metal layers alone, with 1.2's spare cells. The RTL, model and bench changes are
+patches in eco/tx_mute applied on top of eco/parity_inject to a copy in the build folder. The patched RTL is
+synthesized as 1.2 was (``make mute-synth``), but that netlist is only the reference of the equivalence check:
+the layout change is written by flow/mute/eco.tcl as edits at named points of the 1.2 netlist
+(``make mute-layout``).
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - named point of the 1.2 netlist
+     - spare cells
+   * - lane blanking: each chain's lane register clear condition gains ``& !applied_mute``
+     - ``u_chainN._01932_``, the AND4 output whose one load (an inverter) drives the tree that clears the 32
+       lane registers; the spare gate is inserted between the two
+     - one AO22 as AND2 per chain, in the island nearest the driver and load
+   * - MUTE decode: address 0x0044 in register space
+     - ``_1787_``, ``_1788_`` (high address bits zero), ``_1440_``, ``_0330_`` (bits 6 and 7), ``_2986_``
+       (word 1)
+     - NAND2, NOR2, AOI21 and two INVx2
+   * - pending mute: written by a performed write to MUTE, cleared by the clk_tx reset
+     - ``_1790_`` (write performed), ``net3717`` (synchronous reset), ``_0161_`` to ``_0164_`` (write data,
+       inverted)
+     - one SDFH per chain with that island's OAI21 as next state; shared NAND2, NOR2, INVx2 and BUFx2 for
+       the write and reset terms; per chain a NOR2 and a NAND2
+   * - applied mute: loaded with the pending mute at the apply strobe, cleared by the reset
+     - ``net1962`` (apply strobe, low)
+     - one SDFH per chain, one AO22 (hold or load) and one NOR2 (reset) per chain, two INVx2 for the strobe
+   * - MUTE read-back, bits 3:0
+     - the AO32 gates that read ERROR_INJECT (``_3000_``, ``_3029_``, ``_3041_``, ``_3053_``): their inject
+       space and inject bit pins take (inject space and inject bit) or (MUTE space and pending mute), so the
+       gate's register read qualifier covers MUTE too
+     - per bit a NOR2 and an AO22 (or an AOI21 with an INVx2); one BUFx2 tap of the inject space
+   * - APPLIED read-back, bits 14:11
+     - the value terms ``_3140_``, ``_3150_``, ``_3160_``, ``_3170_`` ahead of their AO221 loads, which AND
+       them with the register read qualifier; ``_3024_`` (word 8, low)
+     - per bit an AO22 as OR (or an XOR2, since the old value term is zero at word 8) next to the load, and
+       a NOR2 beside the applied flop; one BUFx2 tap of the word 8 decode
+
+Every spare is the free one of its kind in the island nearest the pins that it joins. The late gates (the
+read-back OR gates next to the read-data multiplexer) are taken first, then the new flops, then the rest.
+A two-input function may use a NAND2, NOR2, AOI21 or OAI21 with its other input on the island's tie cell,
+whichever is nearest. Ties are disconnected from every used input. No cell is added, removed, moved or
+resized; tie cells, taps and fill stay.
+
+Spare map
+~~~~~~~~~
+
+The register file stands at the east end of the south arm, about 168 um east and 12 um north of the origin.
+The islands nearest it are 21 (174, 17), 20 (153, 17), 31 (174, 49), 30 (155, 49) and 19 (136, 6); they hold
+the flops, the decode and the read-back. The lane blanking gates stand in the islands beside each chain's
+lane (5, 11, 17, 28). The run record lists each used spare (island, kind, instance, function), the spares left
+by kind, and the reach of what remains (``build/eco/tx_mute/records``).
+
+Long nets
+~~~~~~~~~
+
+Each applied flop's output reaches its chain's blanking gate through spare BUFx2 relays: the first beside the
+flop, each next one in the island with a free buffer, within 60 um of the one before, nearest the gate, so no
+relayed segment passes 60 um. The flop's own net (next-state gate, scan successor, first relay) stays local,
+and the APPLIED read term takes the first relay's output. The decoded spaces that feed several islands are
+driven by INVx2 or BUFx2 taps, so that the x1 spares drive short nets. Timing, slew and capacitance of the
+changed nets are repaired by the choice and order of spares only, since no cell may be added or resized.
+
+Clocks
+~~~~~~
+
+Each used flop takes a leaf net of ``u_cg_common``'s tree whose sinks all arrive at least 10 ps inside the
+earliest and latest clk_tx sink at SS (release 1.2: 268.9 to 305.7 ps on its extracted wires), by a stub to
+the nearest sink of that leaf. 15 leaves qualify. The new sinks add a few femtofarads to leaves that already
+drive 8 to 18 sinks, so the clk_tx skew at SS must be measured before and after by the clock targets script.
+
+Scan stitching
+~~~~~~~~~~~~~~
+
+Each used flop is stitched after the nearest flop of a chain of ``u_cg_common`` that has fewer than 400 flops:
+its SI takes that flop's output, its SE that flop's scan enable, and the old successor takes the new flop's
+output. The stage writes the chain file that follows (``build/eco/tx_mute/scan_chains.txt``), which the scan
+shift check reads.
+
+Routing and the nets_rerouted bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the nets whose pins change lose their wires and are routed again, by incremental global routing and
+detailed routing on M1 to M7; the power grid, pads and every other net stay. The nets that the change
+touches are at most 150: one output net for each of at most 90 used spares (the functions above take about 70,
+the relays up to 20), and at most 60 existing nets that gain or lose a pin (4 lane blanking nets, 12 address
+and decode terms, the write, reset, apply and 4 data nets, 8 read terms, 8 clock leaves, 8 scan nets and the
+tie nets of the used islands). The detailed router may move one neighbour for each net that it routes while it
+clears its own violations, so the bound is twice that, plus 10%: nets_rerouted at most 330.
+
+Checks
+~~~~~~
+
+signoff/pbg_compact_mute.toml freezes the base layers, placement, ports, pins, pin order and outline against
+1.2's routed DEF, with cells added, removed, resized and moved at most 0, nets rerouted at most 330 and the die
+area at most 24,305 um2. Its equivalence reference is the resynthesized netlist of both patches. ``make
+mute-eco-check`` checks the same cell figures from the two DEFs, that each used spare's nets reach their
+nearest other cell within 60 um, and that every used spare flop is in the chain file with no chain over 400;
+its faults add a cell, move a used spare and drop a used flop from the chain file. The clock targets script
+runs on 1.2's and 1.3's layouts for the skew before and after.
