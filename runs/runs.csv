@@ -24,3 +24,4 @@ compact-4,2026-12-22,07e6cac,compact routed repair (work tree),4,47.2,0,4.7,9,0,
 signoff-7,2026-12-22,07e6cac,sign-off of 1.2 (work tree),4,52.4,0,5.0,9,0,45575,7207.3,63.40,SIGNOFF PASS for pbg_compact (30 checks; 5 faults); recorded; every own check passed; first whole run failed only for want of a record
 signoff-8,2026-12-22,bf56662,sign-off of 1.0 to 1.2 (clean clone),4,52.4,0,5.0,9,0,45575,7207.3,63.40,SIGNOFF PASS for pbg (29) and pbg_parity_inject (31) and pbg_compact (30); every own check passed on all three; make signoff 83 min; 1.0 and 1.1 figures as signoff-6; figures here of 1.2
 release-3,2026-12-22,48e1bb1,release (--release) of 1.0 to 1.2,4,52.4,0,5.0,9,0,45575,7207.3,63.40,SIGNOFF PASS on all three configurations with every fault planted (17 and 10 and 5); release 1.2
+mute-1,2026-12-22,8bacd39,sign-off of 1.3 ECO layout (work tree),4,50.8,0,5.0,,0,,7207.3,,SIGNOFF FAIL pbg_compact_mute: equiv and rtl on read_data_q[14:11] (APPLIED read-back); drc/lvs not run (GDS rebuilt under the run); own ECO check fails on 4 nets of 61.6 to 71.1 um; 0 cells added/removed/resized/moved; 270 nets rerouted; 79 spares used
