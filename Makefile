@@ -213,6 +213,9 @@ ci:
 	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-source
 	signoff run signoff/pbg_parity_inject.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+	$(MAKE) mute-source
+	signoff run signoff/pbg_compact_mute.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/pbg_compact_mute_ci
 	$(MAKE) eco-unit
 	$(MAKE) eco-probe
 	$(MAKE) probe

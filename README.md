@@ -60,6 +60,18 @@ the working tree (run signoff-7). Release 1.2's figures come from those runs. `.
 with an empty HOME in 12 minutes, the derivative's placement, equivalence, early sign-off and floorplan check
 included; no step of 1.0 left CI for time.
 
+Release 1.3 (transmit mute, MUTE at 0x0044 and APPLIED[14:11], made as a metal-only ECO on 1.2's routed
+database with its spare cells, doc/plan.rst, Release 1.3) is not signed off. Its specification, model, bench
+patch and faults are in eco/tx_mute, and the patched bench passes every run with full line and branch
+coverage. The ECO stage (`make mute-layout`) and its sign-off configuration signoff/pbg_compact_mute.toml are in
+place. The first sign-off run (mute-1, runs/) gave SIGNOFF FAIL: no cell added, removed, resized or moved, 270
+nets rerouted of the 330 allowed, setup +50.8 ps at SS and hold +5.0 ps at FF, electrical, clocks and IR drop
+passing, but the APPLIED read-back (read-data bits 14:11) is not equivalent to the patched RTL, DRC and LVS did
+not run, and the own ECO check (`make mute-eco-check`) fails on four new nets of 61.6 to 71.1 um without a
+relay. `make signoff` therefore judges four configurations and fails on release 1.3 until these are closed. Its
+fourth column in the table above waits for a signed-off run. CI runs the configuration's lock, design, bench,
+coverage and mutants groups; that CI step was not yet run through `.ci/run`.
+
 Open and weak items, none of which sign-off counts against the block:
 
 - Hold at FF has 5.5 ps of slack, the margin that the flow repairs to, and the gate arrival spread is 14.8 ps of
