@@ -337,6 +337,7 @@ set address_bit_six     u_common._1440_   ;# address bit 6
 set address_bit_seven_n u_common._0330_   ;# address bit 7 low
 set word_one            u_common._2986_   ;# address bits 5:2 equal 1
 set word_eight_n        u_common._3024_   ;# address bits 5:2 not 8
+set read_register       u_common._3018_   ;# register space read, the qualifier of every register value term
 set inject_space        u_common._1975_   ;# ERROR_INJECT addressed
 set write_performed     u_common._1790_   ;# write performed
 set reset               net3717           ;# clk_tx reset
@@ -561,15 +562,18 @@ foreach chain {0 1 2 3} {
 }
 
 # READ-BACK OF THE APPLIED MUTE
-# The term of each bit is the applied mute at word 8, from early address bits, formed beside the applied
-# flop from the output of its first lane relay, so that the flop's own net stays short. The word 8 decode reaches the four terms through one spare buffer, so that its present loads keep
+# The term of each bit is the applied mute at word 8 in register space, formed beside the applied flop from
+# the output of its first lane relay, so that the flop's own net stays short. The register read qualifier
+# and the word 8 decode each reach the shared select through one spare cell, so their present loads keep
 # their slew.
 set applied_flops [lmap chain {0 1 2 3} {set flops(applied,$chain)}]
-set word_eight_tap [gate read_word_eight_n bufx2 [list A $word_eight_n] {} $applied_flops]
+set register_tap [gate read_register_tap bufx2 [list A $read_register] {} $applied_flops]
+set word_eight [gate read_word_eight invx2 [list A $word_eight_n] {} $applied_flops]
+set applied_select_n [logic read_applied_select_n nand [list $register_tap $word_eight] {} $applied_flops]
 foreach {bit value} $read_values {
   lassign $read_gates($bit) kind inst value load
   set chain [expr {$bit - 11}]
-  set term [logic read_term$bit nor [list $word_eight_tap $lane_tap($chain)] {} [list $flops(applied,$chain)]]
+  set term [logic read_term$bit nor [list $applied_select_n $lane_tap($chain)] {} [list $flops(applied,$chain)]]
   if {$kind eq "xor2x1"} {
     wire_gate read_value$bit $inst [list A $value B $term] [list $load]
   } else {
