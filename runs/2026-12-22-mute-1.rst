@@ -54,3 +54,14 @@ Frozen, goals, electrical, slack, clocks, IR, bench (17 runs), coverage and muta
 Own checks run by hand: ``make mute-eco-check`` FAIL (above), ``make mute-lef-equal`` PASS. The scan shift,
 xcheck, SLVT, floorplan and clock targets checks of 1.3 were not run, so the clk_tx skew at SS after the ECO is
 not measured yet (76.5 ps before, in signoff-7).
+
+After the run
+~~~~~~~~~~~~~
+
+The cause of the equivalence failure was found in the 1.2 netlist: each value term is itself qualified by the
+register read qualifier (``_3170_`` is a NOR of ``_3058_``, its inverse), while the new term used only address
+bits 5:2, so it also fired at memory addresses whose word field is 8. The stage now forms the term from the
+qualifier ``_3018_`` (through a spare BUFx2), the word 8 decode and the applied mute. ``signoff run --only
+equiv`` on that layout passed (6 of 6). Its setup at SS fell to -36.3 ps in the flow's report, since the shared
+select (an x1 NAND2) drives five loads at 275 ps slew and one term stands 65 um from its read gate. That layout
+has had no whole sign-off run.
