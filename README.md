@@ -69,7 +69,7 @@ nets rerouted of the 330 allowed, setup +50.8 ps at SS and hold +5.0 ps at FF, e
 passing, but the APPLIED read-back (read-data bits 14:11) was not equivalent to the patched RTL, and DRC and LVS did
 not run. The read-back is now qualified as the other register values are and equivalence passes on its own
 (`signoff run --only equiv`), but that layout misses setup at SS by 36.3 ps in the flow's report on
-read_data_q[14]. Further, and the own ECO check (`make mute-eco-check`) fails on four new nets of 61.6 to 71.1 um without a
+read_data_q[14]. The own ECO check (`make mute-eco-check`) also fails on four new nets of 61.6 to 71.1 um without a
 relay. `make signoff` therefore judges four configurations and fails on release 1.3 until these are closed. Its
 fourth column in the table above waits for a signed-off run. CI runs the configuration's lock, design, bench,
 coverage and mutants groups; that CI step was not yet run through `.ci/run`.
