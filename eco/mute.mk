@@ -60,14 +60,16 @@ MUTE_LOGS = $(FLOW_BUILD)/logs/asap7/pbg/$(MUTE_VARIANT)
 MUTE_CHAINS := $(MUTE_BUILD)/scan_chains.txt
 MUTE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(PROJECT_DIR)/flow/compact/config.mk FLOW_VARIANT=$(MUTE_VARIANT) NUM_CORES=8
 MUTE_LAYOUT_INPUTS = $(addprefix $(COMPACT_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef) \
-	$(FLOW_BUILD)/compact/scan_chains.txt flow/mute/eco.tcl flow/config.mk flow/compact/config.mk \
+	$(FLOW_BUILD)/compact/scan_chains.txt flow/mute/eco.tcl flow/mute/net_report.tcl flow/config.mk flow/compact/config.mk \
 	$(addprefix flow/,plan.tcl scan.tcl clock.tcl final_setup.tcl final_report.tcl bumps.tcl write_views.tcl) \
 	$(addprefix flow/compact/,final_report.tcl bumps.tcl)
 MUTE_FINAL = $(MUTE_RESULTS)/6_final
 MUTE_OUTPUTS = $(addprefix $(MUTE_FINAL).,gds def v odb spef)
+MUTE_NET_REPORT = $(MUTE_BUILD)/records/nets_report.txt
 
 mute-layout: $(MUTE_OUTPUTS)
 	@grep '^MUTE:' $(MUTE_LOGS)/5_mute.log
+	@grep '^MUTE REPORT:' $(MUTE_LOGS)/6_mute_nets.log
 
 $(MUTE_OUTPUTS) &: compact-final $(filter flow/%,$(MUTE_LAYOUT_INPUTS))
 	$(call stage,$(MUTE_BUILD)/layout.hash,$(MUTE_LAYOUT_INPUTS),$(MUTE_OUTPUTS),\
@@ -81,7 +83,10 @@ $(MUTE_OUTPUTS) &: compact-final $(filter flow/%,$(MUTE_LAYOUT_INPUTS))
 	grep -q '^MUTE: done' $(MUTE_LOGS)/5_mute.log && \
 	$(MUTE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	FLOW_ODB=$(MUTE_FINAL).odb FLOW_DEF=$(MUTE_FINAL).def FLOW_VERILOG=$(MUTE_FINAL).v \
-	$(OPENROAD_EXE) -exit -no_init -threads 4 $(FLOW_DIR)/write_views.tcl > $(MUTE_LOGS)/6_final_views.log 2>&1)
+	$(OPENROAD_EXE) -exit -no_init -threads 4 $(FLOW_DIR)/write_views.tcl > $(MUTE_LOGS)/6_final_views.log 2>&1 && \
+	MUTE_NETS=$(abspath $(MUTE_BUILD)/records/nets_changed.txt) MUTE_NET_REPORT=$(abspath $(MUTE_NET_REPORT)) \
+	$(MUTE_FLOW) RUN_SCRIPT=$(PROJECT_DIR)/flow/mute/net_report.tcl RUN_LOG_NAME_STEM=6_mute_nets run && \
+	grep -q '^MUTE REPORT: ' $(MUTE_LOGS)/6_mute_nets.log)
 
 .PHONY: mute-layout
 
@@ -128,6 +133,25 @@ mute-eco-check:
 	  --chains $(MUTE_CHECK_CHAINS) --reach 60 --report $(MUTE_BUILD)/eco_check.txt
 
 .PHONY: mute-eco-check
+
+# ECO PICTURE
+# The ECO layout with the spares that it used, the spares left and the wires of the nets that it routed again
+MUTE_PICTURE ?= runs/pbg_compact_mute_eco.png
+
+mute-picture: $(MUTE_PICTURE)
+
+$(MUTE_PICTURE): $(MUTE_OUTPUTS) flow/eco_picture.tcl flow/eco_picture.py flow/plan.tcl
+	awk '{ print $$3 }' $(MUTE_BUILD)/records/spares_used.txt > $(MUTE_BUILD)/picture_used.txt
+	PICTURE_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef PICTURE_DEF=$(MUTE_FINAL).def PICTURE_DATA=$(MUTE_BUILD)/picture.tsv \
+	PICTURE_ADDED=$(MUTE_BUILD)/picture_used.txt PICTURE_REROUTED=$(MUTE_BUILD)/records/nets_changed.txt \
+	PICTURE_SPARES='^spare[0-9]+_[0-9]+_' \
+	openroad -no_init -no_splash -exit -threads 1 flow/eco_picture.tcl > $(MUTE_BUILD)/picture.log 2>&1 || \
+	  { tail -20 $(MUTE_BUILD)/picture.log; exit 1; }
+	@grep '^Picture:' $(MUTE_BUILD)/picture.log
+	$(or $(PYTHON_EXE),python3) flow/eco_picture.py $(MUTE_BUILD)/picture.tsv $@ "PBG 1.3: transmit mute, metal-only ECO" \
+	  "cells of release 1.2" "spare cells used by the ECO"
+
+.PHONY: mute-picture
 
 # CHECKS OF THE ECO LAYOUT
 # The project's own checks on release 1.3's final layout, as make signoff runs them. The clock targets run on

@@ -8,6 +8,7 @@ import klayout.lay as lay
 CLASSES = [
     ("cell", 0xdcdcdc, 0xdcdcdc, "cells of release 1.0"),
     ("macro", 0xf4f1e8, 0x303030, "memories"),
+    ("spare", 0x9ecae1, 0x9ecae1, "spare cells left"),
     ("wire", 0xff7f0e, 0xff7f0e, "wires of the rerouted nets"),
     ("added", 0xd62728, 0xd62728, "cells added by the ECO"),
     ("die", None, 0x000000, None),
@@ -18,6 +19,9 @@ ADDED_GROW = 0.3
 WIDTH = 1200
 
 data_path, image_path, title = sys.argv[1:4]
+# Optional legend texts for the cells and the added (or used) cells
+LEGEND = {"cell": sys.argv[4] if len(sys.argv) > 4 else None, "added": sys.argv[5] if len(sys.argv) > 5 else None}
+CLASSES = [(name, fill, frame, LEGEND.get(name) or text) for name, fill, frame, text in CLASSES]
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -50,9 +54,11 @@ outline = db.DPolygon(die).bbox()
 corners = [p for p in die if outline.left < p.x < outline.right and outline.bottom < p.y < outline.top]
 notch = corners[0] if corners else db.DPoint(outline.right, outline.top)
 
+present = set()
 for words in rows:
     if words[0] == "die":
         continue
+    present.add(words[0])
     x0, y0, x1, y1 = (float(value) for value in words[2:6])
     if words[0] == "wire":
         # Segments are drawn wider than they are, so that single nets read at this scale.
@@ -60,6 +66,8 @@ for words in rows:
         add_box("wire", min(x0, x1) - grow, min(y0, y1) - grow, max(x0, x1) + grow, max(y0, y1) + grow)
     elif words[0] == "added":
         add_box("added", x0 - ADDED_GROW, y0 - ADDED_GROW, x1 + ADDED_GROW, y1 + ADDED_GROW)
+        present.add("added")
+        continue
     elif words[0] in layers:
         add_box(words[0], x0, y0, x1, y1)
 top.shapes(layers["die"]).insert(db.DPolygon(die))
@@ -70,7 +78,8 @@ y = outline.top - 5.0
 add_text(title, x, y, 3.0)
 y -= 6.0
 for name, fill, frame, text in CLASSES:
-    if text is None:
+    # A class gets a legend line only where the picture has it.
+    if text is None or name not in present:
         continue
     add_box(name, x, y - 1.4, x + 2.8, y + 1.4)
     add_text(text, x + 4.6, y, 2.4)

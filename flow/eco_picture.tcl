@@ -46,6 +46,8 @@ foreach inst [$block getInsts] {
   } elseif {[dict exists $added [$inst getName]]} {
     puts $out [box_line added $inst]
     incr count
+  } elseif {[info exists ::env(PICTURE_SPARES)] && [regexp $::env(PICTURE_SPARES) [$inst getName]]} {
+    puts $out [box_line spare $inst]
   } else {
     puts $out [box_line cell $inst]
   }

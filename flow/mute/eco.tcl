@@ -126,16 +126,38 @@ puts "MUTE: [dict size $island_points] spare islands"
 
 set used {}
 
-# The free spare of a kind in the island nearest a point, the lowest slot first
-proc take_spare {kind point function} {
+# How far an island lies from the pins that a cell joins: the farthest pin first, then the sum over all
+proc island_cost {island points} {
+  global island_points
+  set far 0
+  set sum 0
+  foreach point $points {
+    set distance [manhattan $point [dict get $island_points $island]]
+    set far [expr {max($far, $distance)}]
+    incr sum $distance
+  }
+  return [expr {$far * 1000.0 + $sum}]
+}
+
+# A list of points from one point or a list of them
+proc point_list {points} {
+  if {[llength [lindex $points 0]] == 1} {
+    return [list $points]
+  }
+  return $points
+}
+
+# The free spare of a kind in the island nearest the points (the pins that it joins), the lowest slot first
+proc take_spare {kind points function} {
   global spares island_points used
+  set points [point_list $points]
   set best ""
   foreach spare [lsort -integer -index 1 [lsort -integer -index 0 [dict get $spares $kind]]] {
     lassign $spare island slot inst
-    set distance [manhattan $point [dict get $island_points $island]]
-    if {$best eq "" || $distance < $best_distance} {
+    set cost [island_cost $island $points]
+    if {$best eq "" || $cost < $best_cost} {
       set best $spare
-      set best_distance $distance
+      set best_cost $cost
     }
   }
   if {$best eq ""} {
@@ -144,6 +166,7 @@ proc take_spare {kind point function} {
   lassign $best island slot inst
   dict set spares $kind [lsearch -all -inline -not -exact [dict get $spares $kind] $best]
   lappend used [list $island $kind $inst $function]
+  puts "MUTE: take [$inst getName] at [microns [dict get $island_points $island]] for $function"
   $inst setDoNotTouch 0
   return $inst
 }
@@ -185,7 +208,7 @@ proc gate {function kind inputs {loads {}} {near {}}} {
   foreach inst [concat [lmap load $loads {lindex $load 0}] $near] {
     lappend points [inst_point $inst]
   }
-  return [wire_gate $function [take_spare $kind [centre $points] $function] $inputs $loads]
+  return [wire_gate $function [take_spare $kind $points $function] $inputs $loads]
 }
 
 # Joins a spare taken before its inputs existed
@@ -213,7 +236,6 @@ set logic_forms {
 }
 
 proc logic {function op inputs {loads {}} {near {}}} {
-  global logic_forms spares island_points
   set points {}
   foreach reference $inputs {
     set driver [driver_of [as_net $reference]]
@@ -224,13 +246,19 @@ proc logic {function op inputs {loads {}} {near {}}} {
   foreach inst [concat [lmap load $loads {lindex $load 0}] $near] {
     lappend points [inst_point $inst]
   }
-  set point [centre $points]
+  return [wire_logic $function [reserve_logic $function $op $points] $inputs $loads]
+}
+
+# The cell of the island nearest the points that can serve a function, taken before its inputs exist
+proc reserve_logic {function op points} {
+  global logic_forms spares
+  set points [point_list $points]
   set best ""
   foreach {kind pins} [dict get $logic_forms $op] {
     foreach spare [dict get $spares $kind] {
-      set distance [manhattan $point [dict get $island_points [lindex $spare 0]]]
-      if {$best eq "" || $distance < [lindex $best 2]} {
-        set best [list $kind $pins $distance]
+      set cost [island_cost [lindex $spare 0] $points]
+      if {$best eq "" || $cost < [lindex $best 2]} {
+        set best [list $kind $pins $cost]
       }
     }
   }
@@ -238,7 +266,11 @@ proc logic {function op inputs {loads {}} {near {}}} {
     error "MUTE: no free cell for $function"
   }
   lassign $best kind pins
-  set inst [take_spare $kind $point $function]
+  return [list [take_spare $kind $points $function] $pins]
+}
+
+proc wire_logic {function reserved inputs {loads {}}} {
+  lassign $reserved inst pins
   set connections {}
   foreach group $pins reference $inputs {
     foreach pin $group {
@@ -327,6 +359,39 @@ proc nearest_kind {point kinds} {
   return [lindex $best 0]
 }
 
+# Spare buffers that carry a net from a source cell to a far cell: each in the island with a free BUFx2,
+# within 55 um of the cell before, that lies nearest the far cell, until the far cell is within 55 um.
+# Returns the net that reaches the far cell.
+proc relay_chain {net source target function} {
+  global spares island_points dbu
+  set reach [expr {55 * $dbu}]
+  set point [inst_point $source]
+  set goal [inst_point $target]
+  set relay 0
+  while {[manhattan $point $goal] > $reach} {
+    set best ""
+    foreach spare [dict get $spares bufx2] {
+      set island_point [dict get $island_points [lindex $spare 0]]
+      if {[manhattan $point $island_point] > $reach || [manhattan $island_point $goal] >= [manhattan $point $goal]} {
+        continue
+      }
+      set distance [manhattan $island_point $goal]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $island_point $distance]
+      }
+    }
+    if {$best eq ""} {
+      error "MUTE: no spare buffer within reach on the way for $function"
+    }
+    set point [lindex $best 0]
+    set buffer [take_spare bufx2 $point "$function.[incr relay]"]
+    join_pin $buffer A $net
+    set net [new_net $function.$relay]
+    [output_term $buffer] connect $net
+  }
+  return $net
+}
+
 # EXISTING NETS
 # Address decode and read terms of the register file, its reset, and the apply strobe. The write strobe
 # and the read value terms are late (perform follows the loader, and the register multiplexer is deep), so
@@ -338,6 +403,7 @@ set address_bit_seven_n u_common._0330_   ;# address bit 7 low
 set word_one            u_common._2986_   ;# address bits 5:2 equal 1
 set word_eight_n        u_common._3024_   ;# address bits 5:2 not 8
 set read_register       u_common._3018_   ;# register space read, the qualifier of every register value term
+set read_register_n     u_common._3058_   ;# the same, inverted (an INVx2 of it)
 set inject_space        u_common._1975_   ;# ERROR_INJECT addressed
 set write_performed     u_common._1790_   ;# write performed
 set reset               net3717           ;# clk_tx reset
@@ -368,50 +434,71 @@ foreach chain {0 1 2 3} {
 }
 
 # LATE READ GATES
-# APPLIED bits 14:11 join the value terms through an AO22 as OR, or an XOR2, whichever is free nearer the
-# load. The load, an AO221, ANDs the value with the register read qualifier, and each value term is zero
-# whenever its new term (the applied bit at word 8) is one, since those bits of APPLIED were zero, so XOR
-# serves as OR there. These gates are taken before the new flops, so that they get the islands nearest
-# their loads.
+# APPLIED bits 14:11 join the value terms at their loads, AO221 cells: each load's input takes
+# value | (register read qualifier & word 8 & applied). An AO22 does this in one stage after the qualified
+# select, as the qualified value term itself has one (a NOR after the inverted qualifier). Where an XOR2 is free
+# nearer the load than any AO22, it joins the value term and NOR2(select low, applied low) as OR, since the
+# value term is zero at word 8. These gates are taken first, so that they get the islands nearest their loads.
+# The bit whose load has the least setup slack at SS in release 1.2 takes its gate first.
+set by_slack {}
 foreach {bit value} $read_values {
-  set value [find_net $value]
+  set net [find_net $value]
+  set load [lindex [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+  set slack [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slack_max]
+  if {![string is double -strict $slack]} {
+    error "MUTE: no setup slack at the load of $value"
+  }
+  lappend by_slack [list $bit $slack]
+}
+foreach entry [lsort -real -index 1 $by_slack] {
+  set bit [lindex $entry 0]
+  set value [find_net [dict get $read_values $bit]]
   set load [lindex [lmap term [$value getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
   set load [list [$load getInst] [[$load getMTerm] getName]]
-  set kind [nearest_kind [inst_point [lindex $load 0]] {ao22x1 xor2x1}]
-  set read_gates($bit) [list $kind [take_spare $kind [inst_point [lindex $load 0]] read_value$bit] $value $load]
+  puts [format "MUTE: read-data bit %d, slack at its value term's load %.1f ps" $bit [lindex $entry 1]]
+  set point [inst_point [lindex $load 0]]
+  set kind [nearest_kind $point {ao22x1 xor2x1}]
+  set gate [take_spare $kind $point read_value$bit]
+  set read_gates($bit) [list $gate $value $load $kind]
+  if {$kind eq "xor2x1"} {
+    set term_gate($bit) [reserve_logic read_term$bit nor [inst_point $gate]]
+  }
 }
 
-# MUTE joins read-data bits 3:0 at the inject gates' AND part (see READ-BACK OF MUTE). Its OR gate (an AO22,
-# or an AOI21 with an INVx2) and its NOR stand in the islands nearest the inject gate, taken here too.
-foreach {bit term_net pins} $inject_terms {
-  set point [inst_point [driver_of [find_net $term_net]]]
-  set best ""
-  foreach kind {ao22x1 aoi21x1} {
-    foreach spare [dict get $spares $kind] {
-      set island [lindex $spare 0]
-      if {$kind eq "aoi21x1" && [lsearch -index 0 [dict get $spares invx2] $island] < 0} {
-        continue
-      }
-      set distance [manhattan $point [dict get $island_points $island]]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $kind $distance [dict get $island_points $island]]
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "MUTE: no OR gate for read-data bit $bit"
-  }
-  lassign $best kind distance island_point
-  set either_gates($bit) [list $kind [take_spare $kind $island_point read_either$bit]]
-  if {$kind eq "aoi21x1"} {
-    lappend either_gates($bit) [take_spare invx2 $island_point read_either_inv$bit]
-  }
-  set mute_terms($bit) [take_spare nor2x1 $point read_mute$bit]
+# The shared first factor of their second products, late after the register read qualifier, stands next to the
+# inverted qualifier's driver and the four gates.
+set select_points [list [inst_point [driver_of [find_net $read_register_n]]]]
+foreach {bit value} $read_values {
+  lappend select_points [inst_point [lindex $read_gates($bit) 0]]
 }
+set read_select_gate [reserve_logic read_select nor $select_points]
+if {[array names term_gate] ne ""} {
+  set read_select_n_gate [take_spare invx2 $select_points read_select_n]
+}
+
+# DECODE OF MUTE AT 0x0044
+# Next to the address flops, taken after the read gates since the address decode is late too. The decoded
+# space has loads all over the register file, so it is driven from two INVx2 cells.
+set upper_zero_n [logic decode_upper nand [list $address_high_zero $address_mid_zero]]
+set bit_six_n    [logic decode_six nand [list $address_bit_six $address_bit_seven_n]]
+set upper        [logic decode_page nor [list $upper_zero_n $bit_six_n]]
+set space_n      [logic decode_space_n nand [list $upper $word_one]]
+set space        [gate decode_space invx2 [list A $space_n]]
+set space_far_n  [gate decode_space_far_n invx2 [list A $space]]
+
+# The pending mute's write terms are late too, since the write strobe follows the loader: they stand next to
+# the strobe's driver.
+set write_point [inst_point [driver_of [find_net $write_performed]]]
+set write_n_gate [reserve_logic pending_write_n nand $write_point]
+set write_load_gate [reserve_logic pending_write_load nor $write_point]
+set write_load_n_gate [take_spare invx2 $write_point pending_write_load_n]
+set write_reset_gate(0) [reserve_logic pending_write_reset0 nand $write_point]
+set write_reset_gate(1) [reserve_logic pending_write_reset1 nand $write_point]
 
 # NEW FLOPS
-# Pending and applied mute stand in the islands nearest the register file. Each pending flop takes an
-# island of its own together with that island's OAI21, which gives its next state after the late write.
+# Pending and applied mute stand in the islands nearest the register file, near a leaf of the shared gate's
+# tree. Each pending flop takes an island of its own, whose XOR2 gives its next state from two NOR2 terms
+# (or, with no such island left, the nearest free flop and XOR2).
 set register_points {}
 foreach inst [$block getInsts] {
   if {[string match "u_common.u_regs.*" [$inst getName]]} {
@@ -425,7 +512,7 @@ foreach chain {0 1 2 3} {
   set best ""
   foreach spare [dict get $spares sdfhx1] {
     set island [lindex $spare 0]
-    if {[lsearch -index 0 [dict get $spares oai21x1] $island] < 0 || ![near_leaf $island]} {
+    if {[lsearch -index 0 [dict get $spares xor2x1] $island] < 0 || ![near_leaf $island]} {
       continue
     }
     set distance [manhattan $register_file [dict get $island_points $island]]
@@ -435,11 +522,15 @@ foreach chain {0 1 2 3} {
     }
   }
   if {$best eq ""} {
-    error "MUTE: no island for pending_mute\[$chain\]"
+    set flops(pending,$chain) [take_flop $register_file "pending_mute\[$chain\]"]
+  } else {
+    set flops(pending,$chain) [take_spare sdfhx1 [dict get $island_points $best] "pending_mute\[$chain\]"]
   }
-  set point [dict get $island_points $best]
-  set flops(pending,$chain) [take_spare sdfhx1 $point "pending_mute\[$chain\]"]
-  set next_gate($chain) [take_spare oai21x1 $point pending_next$chain]
+  set point [inst_point $flops(pending,$chain)]
+  set next_gate($chain) [take_spare xor2x1 $point pending_next$chain]
+  set load_gate($chain) [reserve_logic pending_load$chain nor \
+    [list $point [inst_point [driver_of [find_net [lindex $data_n $chain]]]]]]
+  set hold_gate($chain) [reserve_logic pending_hold$chain nor $point]
 }
 foreach chain {0 1 2 3} {
   set flops(applied,$chain) [take_flop $register_file "applied_mute\[$chain\]"]
@@ -450,50 +541,92 @@ foreach key [array names flops] {
   [$flops($key) findITerm QN] connect $outputs($kind,$chain)
 }
 
-# DECODE OF MUTE AT 0x0044
-# Next to the address flops. The decoded space has loads all over the register file, so it is driven
-# from two INVx2 cells.
-set upper_zero_n [logic decode_upper nand [list $address_high_zero $address_mid_zero]]
-set bit_six_n    [logic decode_six nand [list $address_bit_six $address_bit_seven_n]]
-set upper        [logic decode_page nor [list $upper_zero_n $bit_six_n]]
-set space_n      [logic decode_space_n nand [list $upper $word_one]]
-set space        [gate decode_space invx2 [list A $space_n]]
-set space_far_n  [gate decode_space_far_n invx2 [list A $space]]
+# GATES THAT READ MUTE
+# One OAI21 per read-data bit 3:0, next to the gate that reads ERROR_INJECT (see READ-BACK OF MUTE)
+foreach {bit term_net pins} $inject_terms {
+  set point [inst_point [driver_of [find_net $term_net]]]
+  set either_gate($bit) [take_spare oai21x1 $point read_either$bit]
+  set inject_gate($bit) [reserve_logic read_inject_n$bit nand [list $point [inst_point $either_gate($bit)]]]
+}
+
+# Each applied flop's select is an AO22 within 55 um of the flop, given to the flop with the fewest such
+# AO22 first. A flop left without one gets a select of NOR2 and XOR2 cells (see APPLIED MUTE).
+set options {}
+foreach chain {0 1 2 3} {
+  set near {}
+  foreach spare [dict get $spares ao22x1] {
+    if {[manhattan [inst_point $flops(applied,$chain)] [dict get $island_points [lindex $spare 0]]] <= 55 * $dbu} {
+      lappend near [lindex $spare 2]
+    }
+  }
+  lappend options [list $chain $near]
+}
+while {$options ne ""} {
+  set options [lsort -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $options]
+  lassign [lindex $options 0] chain near
+  set options [lrange $options 1 end]
+  if {$near eq ""} {
+    continue
+  }
+  set flop_point [inst_point $flops(applied,$chain)]
+  set inst [lindex [lsort -command [list apply {{point a b} {
+    expr {[manhattan $point [inst_point $a]] - [manhattan $point [inst_point $b]]}}} $flop_point] $near] 0]
+  set island [scan [lindex [split [$inst getName] _] 0] spare%d]
+  set select_gate($chain) [take_spare ao22x1 [dict get $island_points $island] applied_select_n$chain]
+  set options [lmap option $options {list [lindex $option 0] [lsearch -all -inline -not -exact [lindex $option 1] $inst]}]
+}
 
 # PENDING MUTE
-# next = reset ? 0 : write ? data : pending, with write = write_performed & space, as
-#   !((write | reset | !pending) & !(write & space & !reset & data))
-set reset_tap     [gate reset_tap bufx2 [list A $reset]]
-set reset_n_tap   [logic reset_n_tap inv [list $reset_tap]]
-set write_n       [logic pending_write_n nand [list $write_performed $space]]
-set write         [gate pending_write invx2 [list A $write_n]]
-set hold          [logic pending_hold nor [list $write $reset_tap]]
-set write_reset   [gate pending_write_reset invx2 [list A $hold]]
-set space_reset_n [logic pending_space_n nand [list $space $reset_n_tap]]
+# next = reset ? 0 : write ? data : pending, with write = write_performed & space. The two cases exclude each
+# other, so an XOR2 joins them as OR:
+#   load = write & !reset & data    = NOR(INV(NOR(write low, reset)), data low)
+#   hold = !write & !reset & pending = NOR(NAND(write low, reset low), pending low)
+set reset_tap   [gate reset_tap bufx2 [list A $reset]]
+set reset_n_tap [logic reset_n_tap inv [list $reset_tap]]
+set write_n      [wire_logic pending_write_n $write_n_gate [list $write_performed $space]]
+set write_load   [wire_logic pending_write_load $write_load_gate [list $write_n $reset_tap]]
+set write_load_n [wire_gate pending_write_load_n $write_load_n_gate [list A $write_load]]
+# write | reset drives the hold terms of two chains from each of two NAND2.
+foreach half {0 1} {
+  set write_reset($half) [wire_logic pending_write_reset$half $write_reset_gate($half) [list $write_n $reset_n_tap]]
+}
 foreach chain {0 1 2 3} {
   set flop $flops(pending,$chain)
-  set data [logic pending_data$chain nor [list $space_reset_n [lindex $data_n $chain]] {} [list $flop]]
-  set load_n [logic pending_load_n$chain nand [list $write $data] {} [list $flop]]
-  wire_gate pending_next$chain $next_gate($chain) [list A1 $write_reset A2 $outputs(pending,$chain) B $load_n] \
-    [list [list $flop D]]
+  set load [wire_logic pending_load$chain $load_gate($chain) [list $write_load_n [lindex $data_n $chain]]]
+  set hold [wire_logic pending_hold$chain $hold_gate($chain) [list $write_reset([expr {$chain / 2}]) $outputs(pending,$chain)]]
+  wire_gate pending_next$chain $next_gate($chain) [list A $load B $hold] [list [list $flop D]]
 }
 
 # APPLIED MUTE
-# next = reset ? 0 : apply ? pending : applied
+# next = reset ? 0 : apply ? pending : applied. Where the flop has an AO22 within 55 um, it selects and a NOR2
+# adds the reset. Elsewhere two NOR2 form (apply & !reset & pending) and (!apply & !reset & applied) from
+# the flops' inverted outputs and two shared NAND2 terms, and an XOR2 joins them as OR, since they exclude
+# each other.
 set apply_tap   [logic apply_tap inv [list $apply_n]]
 set apply_n_tap [logic apply_n_tap inv [list $apply_tap]]
 foreach chain {0 1 2 3} {
   set flop $flops(applied,$chain)
-  set select_n [gate applied_select_n$chain ao22x1 \
-    [list A1 $apply_tap A2 $outputs(pending,$chain) B1 $apply_n_tap B2 $outputs(applied,$chain)] {} [list $flop]]
-  logic applied_next$chain nor [list $select_n $reset_tap] [list [list $flop D]]
+  if {[info exists select_gate($chain)]} {
+    set select_n [wire_gate applied_select_n$chain $select_gate($chain) \
+      [list A1 $apply_tap A2 $outputs(pending,$chain) B1 $apply_n_tap B2 $outputs(applied,$chain)]]
+    logic applied_next$chain nor [list $select_n $reset_tap] [list [list $flop D]]
+    continue
+  }
+  if {![info exists load_reset_n]} {
+    set load_reset_n [logic applied_load_reset_n nand [list $apply_tap $reset_n_tap] {} [list $flop]]
+    set hold_reset_n [logic applied_hold_reset_n nand [list $apply_n_tap $reset_n_tap] {} [list $flop]]
+  }
+  set load [logic applied_load$chain nor [list $load_reset_n $outputs(pending,$chain)] {} [list $flop]]
+  set hold [logic applied_hold$chain nor [list $hold_reset_n $outputs(applied,$chain)] {} [list $flop]]
+  gate applied_next$chain xor2x1 [list A $load B $hold] [list [list $flop D]]
 }
 
 # READ-BACK OF MUTE
-# Read-data bits 3:0 read ERROR_INJECT through an AO32 whose AND part holds the register read qualifier, the
-# inject space and the inject bit. Both of those two inputs take (inject space & inject bit) | (MUTE space &
-# pending mute), so the qualifier covers MUTE too. The inject space reaches the four OR gates through one
-# spare buffer, so that its present loads keep their slew.
+# Read-data bits 3:0 read ERROR_INJECT through an AO32 whose AND part holds a read qualifier, the inject space
+# and the inject bit. Both of those two inputs take (inject space & inject bit) | (MUTE space & pending mute),
+# so the qualifier covers MUTE too:
+#   OAI21(MUTE space low, pending low, NAND2(inject space, inject bit))
+# The inject space reaches the four NAND2 through one spare buffer, so that its present loads keep their slew.
 set inject_gates {}
 foreach {bit term_net pins} $inject_terms {
   lappend inject_gates [driver_of [find_net $term_net]]
@@ -506,54 +639,17 @@ foreach {bit term_net pins} $inject_terms {
     error "MUTE: [$inst getName]/[lindex $pins 0] is not on the inject space"
   }
   set inject_loads [list [list $inst [lindex $pins 0]] [list $inst [lindex $pins 1]]]
-  set mute_term [wire_gate read_mute$bit $mute_terms($bit) [list A $space_far_n B $outputs(pending,$bit)]]
-  lassign $either_gates($bit) kind either inverter
-  if {$kind eq "ao22x1"} {
-    wire_gate read_either$bit $either [list A1 $inject_tap A2 $inject_bit B1 $mute_term B2 $mute_term] $inject_loads
-  } else {
-    set either_n [wire_gate read_either_n$bit $either [list A1 $inject_tap A2 $inject_bit B $mute_term]]
-    wire_gate read_either$bit $inverter [list A $either_n] $inject_loads
-  }
+  set inject_n [wire_logic read_inject_n$bit $inject_gate($bit) [list $inject_tap $inject_bit]]
+  wire_gate read_either$bit $either_gate($bit) [list A1 $space_far_n A2 $outputs(pending,$bit) B $inject_n] \
+    $inject_loads
 }
 
 # LANE BLANKING
-# The applied flop's output reaches each chain's blanking gate through spare buffers, the first beside the
-# flop, so that the flop's own net stays short, and one more for every 60 um.
-set relay_reach [expr {60 * $dbu}]
+# The applied flop's output reaches each chain's blanking gate through spare buffers, each in the island with
+# a free BUFx2, within 55 um of the cell before, that lies nearest the blanking gate.
 foreach chain {0 1 2 3} {
   set blank $blanks($chain)
-  set target [inst_point $blank]
-  set source [inst_point $flops(applied,$chain)]
-  set net $outputs(applied,$chain)
-  set point $source
-  set relay 0
-  # The first relay stands beside the flop; each next one in the island with a free BUFx2, within 60 um of
-  # the one before, that lies nearest the blanking gate.
-  while {$relay == 0 || [manhattan $point $target] > $relay_reach} {
-    set best ""
-    foreach spare [dict get $spares bufx2] {
-      set island_point [dict get $island_points [lindex $spare 0]]
-      if {$relay > 0 && ([manhattan $point $island_point] > $relay_reach ||
-          [manhattan $island_point $target] >= [manhattan $point $target])} {
-        continue
-      }
-      set distance [expr {$relay == 0 ? [manhattan $point $island_point] : [manhattan $island_point $target]}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $island_point $distance]
-      }
-    }
-    if {$best eq ""} {
-      error "MUTE: no spare buffer within reach on the way to lane_blank$chain"
-    }
-    set point [lindex $best 0]
-    set buffer [take_spare bufx2 $point "lane_relay$chain.[incr relay]"]
-    join_pin $buffer A $net
-    set net [new_net lane_relay$chain.$relay]
-    [output_term $buffer] connect $net
-    if {$relay == 1} {
-      set lane_tap($chain) $net
-    }
-  }
+  set net [relay_chain $outputs(applied,$chain) $flops(applied,$chain) $blank lane_relay$chain]
   join_pin $blank A1 $blank_enable($chain)
   join_pin $blank A2 $net
   set output [new_net lane_enable$chain]
@@ -562,22 +658,70 @@ foreach chain {0 1 2 3} {
 }
 
 # READ-BACK OF THE APPLIED MUTE
-# The term of each bit is the applied mute at word 8 in register space, formed beside the applied flop from
-# the output of its first lane relay, so that the flop's own net stays short. The register read qualifier
-# and the word 8 decode each reach the shared select through one spare cell, so their present loads keep
-# their slew.
-set applied_flops [lmap chain {0 1 2 3} {set flops(applied,$chain)}]
-set register_tap [gate read_register_tap bufx2 [list A $read_register] {} $applied_flops]
-set word_eight [gate read_word_eight invx2 [list A $word_eight_n] {} $applied_flops]
-set applied_select_n [logic read_applied_select_n nand [list $register_tap $word_eight] {} $applied_flops]
+# Each read gate's second product is (register read qualifier & word 8) & applied. The first factor is one
+# NOR2 of the inverted qualifier and word 8 low, shared by the four bits; the second an INVx2 of the applied
+# flop's output.
+set merge_gates [lmap {bit value} $read_values {lindex $read_gates($bit) 0}]
+set read_select [wire_logic read_select $read_select_gate [list $read_register_n $word_eight_n]]
+if {[info exists read_select_n_gate]} {
+  set read_select_n [wire_gate read_select_n $read_select_n_gate [list A $read_select]]
+}
 foreach {bit value} $read_values {
-  lassign $read_gates($bit) kind inst value load
+  lassign $read_gates($bit) inst value load kind
   set chain [expr {$bit - 11}]
-  set term [logic read_term$bit nor [list $applied_select_n $lane_tap($chain)] {} [list $flops(applied,$chain)]]
   if {$kind eq "xor2x1"} {
+    set term [wire_logic read_term$bit $term_gate($bit) [list $read_select_n $outputs(applied,$chain)]]
     wire_gate read_value$bit $inst [list A $value B $term] [list $load]
-  } else {
-    wire_gate read_value$bit $inst [list A1 $value A2 $value B1 $term B2 $term] [list $load]
+    continue
+  }
+  set applied [gate read_applied$bit invx2 [list A $outputs(applied,$chain)] {} [list $inst]]
+  wire_gate read_value$bit $inst [list A1 $value A2 $value B1 $read_select B2 $applied] [list $load]
+}
+
+# RELAYS
+# A pin of a used spare whose net has no other cell within 55 um gets spare BUFx2 relays from the one to the
+# other. The islands' tie cells do not count.
+set relay_limit [expr {55 * $dbu}]
+set relay_count 0
+foreach use $used {
+  lassign $use island kind inst function
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [[$term getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set nearest ""
+    foreach other_term [$net getITerms] {
+      set other [$other_term getInst]
+      if {$other eq $inst || [string match "spare*_tie*" [$other getName]]} {
+        continue
+      }
+      set distance [manhattan [inst_point $other] [inst_point $inst]]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $other $distance]
+      }
+    }
+    if {$nearest eq "" || [lindex $nearest 1] <= $relay_limit} {
+      continue
+    }
+    set other [lindex $nearest 0]
+    set name relay[incr relay_count]
+    if {[$term isInputSignal]} {
+      # A load far from its net: the chain starts at the nearest other cell of the net.
+      set output [relay_chain $net $other $inst $name]
+      $term disconnect
+      $term connect $output
+    } else {
+      # A driver far from its loads: the chain carries its output to them.
+      set loads [lmap load [$net getITerms] {expr {[$load getInst] eq $inst ? [continue] : $load}}]
+      set output [relay_chain $net $inst $other $name]
+      foreach load $loads {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    puts [format "MUTE: %s for %s/%s, %.1f um to the nearest other cell" $name \
+      [$inst getName] [[$term getMTerm] getName] [expr {double([lindex $nearest 1]) / $dbu}]]
   }
 }
 
