@@ -846,6 +846,66 @@ foreach chain [lsort -dictionary [dict keys $chains]] {
 }
 close $file
 
+# SLEW REPAIR
+# With wires estimated from the placement, each net driven by a used spare whose slew at a load passes 250 ps
+# (the limit is 320 ps) gets a spare BUFx2 near its driver and the nearest of its far loads, which takes over
+# the loads farther than 15 um from the driver.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] $property]
+      if {![string is double -strict $value]} {
+        error "MUTE: no $property at [[$term getInst] getName]/[[$term getMTerm] getName]"
+      }
+      set worst [expr {max($worst, $value)}]
+    }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+set repairs 0
+foreach use $used {
+  lassign $use island kind inst function
+  set net [[output_term $inst] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set slew [worst_load_slew $net]
+  if {$slew <= 250.0} {
+    continue
+  }
+  set far {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [manhattan [inst_point [$term getInst]] [inst_point $inst]] > 15 * $dbu} {
+      lappend far $term
+    }
+  }
+  if {$far eq ""} {
+    continue
+  }
+  set name slew[incr repairs]
+  set nearest [lindex [lsort -command [list apply {{point a b} {
+    expr {[manhattan $point [inst_point [$a getInst]]] - [manhattan $point [inst_point [$b getInst]]]}}} \
+    [inst_point $inst]] $far] 0]
+  set buffer [take_spare bufx2 [list [inst_point $inst] [inst_point $inst] [inst_point [$nearest getInst]]] \
+    "$name.$function"]
+  join_pin $buffer A $net
+  set output [new_net $name]
+  [output_term $buffer] connect $output
+  foreach term $far {
+    $term disconnect
+    $term connect $output
+  }
+  puts [format "MUTE: %s at %s for %s, %d loads, %.0f ps at a load before" [$buffer getName] \
+    [microns [inst_point $buffer]] [$net getName] [llength $far] $slew]
+}
+estimate_parasitics -placement
+
 # CHANGED NETS
 proc changed_nets {} {
   global block start_pins
