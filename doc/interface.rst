@@ -520,7 +520,8 @@ or not:
        two edges after that one. A captured access is performed once, with the direction, address and data that
        came with its request, and the handshake is closed internally. One not captured by then is dropped. The
        access is never performed with other values. A request raised at the first clk_cfg edge after the reset
-       ends is performed once, after that. Registers and everything on clk_tx and clk_bb keep running.
+       ends is performed once, after that; a request held high through the reset counts as raised at that edge.
+       Registers and everything on clk_tx and clk_bb keep running.
 
 Requests that meet
 ------------------

@@ -148,7 +148,7 @@ $(MUTE_PICTURE): $(MUTE_OUTPUTS) flow/eco_picture.tcl flow/eco_picture.py flow/p
 	openroad -no_init -no_splash -exit -threads 1 flow/eco_picture.tcl > $(MUTE_BUILD)/picture.log 2>&1 || \
 	  { tail -20 $(MUTE_BUILD)/picture.log; exit 1; }
 	@grep '^Picture:' $(MUTE_BUILD)/picture.log
-	$(or $(PYTHON_EXE),python3) flow/eco_picture.py $(MUTE_BUILD)/picture.tsv $@ "PBG 1.3: transmit mute, metal-only ECO" \
+	$(or $(PYTHON_EXE),python3) flow/eco_picture.py $(MUTE_BUILD)/picture.tsv $@ "PBG 1.3: mute ECO" \
 	  "cells of release 1.2" "spare cells used by the ECO"
 
 .PHONY: mute-picture
