@@ -725,3 +725,104 @@ mute-eco-check`` checks the same cell figures from the two DEFs, that each used 
 nearest other cell within 60 um, and that every used spare flop is in the chain file with no chain over 400;
 its faults add a cell, move a used spare and drop a used flop from the chain file. The clock targets script
 runs on 1.2's and 1.3's layouts for the skew before and after.
+
+Revision after the trial layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part above is the plan as it was reviewed (findings T1 to T10, doc/design_review.rst). Trial layouts of the
+stage showed that the register file's corner cannot hold that logic: every cell that joins a net of the register
+file must stand within about 55 um of it, which only islands 21, 20, 19 and 31 do (island 30 lies 55 to 60 um from
+the read multiplexer), and the plan's forms needed more NAND2, NOR2 and AO22 cells there than those four islands
+have. The stage as built (flow/mute/eco.tcl, run mute-2) differs from the plan as follows.
+
+Polarity (T1). ``u_chainN._01932_`` is the lane enable: its one load, an inverter, drives the tree that clears
+the lane registers. The blanking gate ANDs it with the applied flop's inverted output, so that an applied mute
+clears the lanes.
+
+Logic forms. Each keeps the function of the plan's table; the equivalence check proves them against the patched
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - as built
+   * - pending mute
+     - next = XOR2(load, hold), two terms that exclude each other: load = NOR2(write low or reset, data low)
+       with write low or reset from an INVx2 of NOR2(write low, reset); hold = NOR2(write or reset, pending low)
+       with write or reset from two NAND2 (two chains each). The plan's OAI21 went to the MUTE read.
+   * - MUTE read, bits 3:0
+     - per bit OAI21(MUTE space low, pending low, NAND2(inject space, inject bit)) into both pins of the inject
+       AO32, in place of a NOR2 and an AO22 (or AOI21 and INVx2)
+   * - APPLIED read, bits 14:11
+     - per bit an AO22 next to the AO221 load: value or (select and applied), with select = NOR2(``_3058_``,
+       ``_3024_``), the inverted read qualifier and word 8 low, shared by the four bits, and applied from an
+       INVx2 of the applied flop's output; where an XOR2 is nearer the load than any free AO22, XOR2(value,
+       NOR2(select low, applied low)), since the value term is zero at word 8. The term must carry the read
+       qualifier (run mute-1 failed equivalence without it).
+   * - applied mute
+     - an AO22 select within 55 um of the flop and a NOR2 for the reset, given to the flop with the fewest such
+       AO22 first; a flop left without one gets two NOR2 and an XOR2 (load and hold terms from two shared NAND2)
+
+Spare choice. A spare is the free one of its kind in the island whose farthest pin of the cell is nearest (then
+the sum of the distances), so that no pin of a cell is sacrificed to the mean. The order follows the timing:
+the four read gates by their slack in release 1.2 (bit 14 first, +199 ps), the shared select, the address decode,
+the write terms (the write strobe arrives at 782 ps at SS), then the flops with their next-state gates, the MUTE
+read gates, the applied selects, and the rest. Pending flops take an island each, with its XOR2.
+
+Long nets and slew. Every pin of a used spare whose net has no other cell within 55 um gets a chain of spare
+BUFx2 relays, each within 55 um of the cell before, toward the far cell; the lane relays are such chains from the
+applied flop to the blanking gate. After scan stitching, each net driven by a used spare whose estimated slew at a
+load passes 250 ps (the limit is 320 ps) gets a spare BUFx2 near the driver and its nearest far load, which takes
+over the loads farther than 15 um from the driver. In mute-2 that took five buffers, on the four pending flops'
+outputs and one applied flop's output, which reach their select, MUTE read gate and scan successor.
+
+Spare demand and supply (T10). Run mute-2 used 80 of the 448 spare gates and flops (512 with the 64 tie
+cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - used
+     - left
+   * - INVx2
+     - 9
+     - 55
+   * - BUFx2
+     - 16
+     - 48
+   * - NAND2
+     - 8
+     - 56
+   * - NOR2
+     - 12
+     - 52
+   * - XOR2
+     - 6
+     - 26
+   * - AO22
+     - 10
+     - 22
+   * - AOI21
+     - 6
+     - 26
+   * - OAI21
+     - 5
+     - 27
+   * - SDFH
+     - 8
+     - 56
+
+By island: 14 each in 21, 20 and 19, 11 in 31, 8 in 18, 7 in 30, 3 each in 28 and 29, 2 each in 5 and 17, one each
+in 11 and 27. Islands 21, 20 and 19 have none of their fourteen gates and flops left and island 31 three, so a
+later change next to the register file has almost no spares there; islands 30, 29 and 18 lie beyond the reach of
+most of its nets.
+
+Nets touched and the bound (T4). The stage changed 145 nets (its record ``nets_changed.txt``): the 80 output
+nets of the used spares, the 4 lane blanking nets, 4 clock leaves, 23 tie nets whose used inputs were taken off,
+and 34 existing nets that gained or lost a pin (address, decode, write, reset, apply, data, inject and word 8
+nets, the inverted read qualifier, the four value terms, and the scan and scan-enable nets of the stitching).
+Sign-off counts the nets whose wires differ from release 1.2's, which adds the neighbours that the detailed router
+moves while it clears its violations (run mute-2, see its record). The bound of 330 was assumed at twice 150 nets
+plus 10%; from the measured 145 the same rule gives 320. The configuration keeps 330, which mute-2 meets.
