@@ -383,7 +383,7 @@ Cases M1 to M3 came with the plan of release 1.3. The plan's part on release 1.3
 8bacd39) was then read once by a reviewer who had only the requirements and that part. Its findings are T1 to T10.
 That reading came after the first ECO layouts of the stage, not before them: trial layouts had been run to find
 which spares the register file's corner can give. Runs named here are in runs/; mute-1 is the first sign-off
-run of the ECO layout.
+run of the ECO layout and mute-2 the one that passed.
 
 .. list-table::
    :header-rows: 1
@@ -400,27 +400,30 @@ run of the ECO layout.
        remove cells.
      - Edits at named points of the 1.2 netlist: a spare gate between each chain's lane blanking driver and its
        load, read-back terms at the read-data multiplexer, the resynthesized netlist as reference only.
-     - mute-1: frozen and goals pass (0 cells added, removed, resized, moved, 270 nets rerouted). Equivalence
-       fails on read_data_q[14:11] (APPLIED read-back), so M1 is not closed.
+     - mute-2: frozen and goals pass (0 cells added, removed, resized, moved, 262 nets rerouted) and equivalence
+       and rtl pass (mute-1 had failed on the APPLIED read-back, whose term lacked the read qualifier).
    * - M2
      - serious
      - Applied flops at the lanes need three long nets per chain from x1 spares, which fail the slew limit.
      - Pending and applied flops beside the register file, one relayed net per chain to its lane, BUFx2 relays
        within 60 um, taps on the decoded spaces.
-     - mute-1: electrical 13 of 13 and slack 39 of 39 pass (setup +50.8 ps at SS, hold +5.0 ps at FF). The
-       own ECO check finds four nets of 61.6 to 71.1 um without a relay, so M2 is open.
+     - mute-2: electrical 13 of 13 and slack 39 of 39 pass (setup +52.1 ps at SS, hold +5.0 ps at FF), and the
+       own ECO check passes (every used spare's pins within 60 um of another cell, relay chains of BUFx2 at
+       55 um, slew repair with BUFx2). Four BUFx2 outputs reach loads 62 to 87 um away (run record).
    * - M3
      - minor
      - Any leaf meets "arrival within the present spread", which does not protect the 3.5 ps of skew margin.
      - Leaves whose sinks arrive at least 10 ps inside the clk_tx arrivals at SS (15 qualify), stubs to the
        nearest sink.
-     - mute-1: clocks 22 of 22 pass. The own clock targets script before and after was not run yet.
+     - mute-2: clocks 22 of 22 pass; the own clock targets script gives the clk_tx skew at SS as 76.5 ps
+       before and 76.7 ps after.
    * - T1
      - serious
      - The plan writes the lane condition as "& !applied_mute" without the polarity of the named net.
      - The plan must state that the named net is the lane enable (not the clear), so the AND with the inverted
        mute clears the lanes.
-     - Bench mute run passes on the patched RTL; the layout's lane registers pass equivalence in mute-1.
+     - Stated in doc/plan.rst (Revision after the trial layouts). Bench mute runs pass on the patched RTL; the
+       lane registers pass equivalence in mute-1 and mute-2.
    * - T2
      - serious
      - Flops on the shared gate's leaves miss a MUTE write while that gate is closed.
@@ -431,34 +434,37 @@ run of the ECO layout.
      - serious
      - The inserted AO22 and the relays lengthen the lane blanking path with no budget given.
      - Budget the path in the plan from 1.2's slack.
-     - mute-1 slack passes; the worst lane path had -19.7 ps in a trial layout before the flop's own net was
-       kept local. The budget is not yet written in the plan.
+     - mute-2 slack passes. The budget is not written in the plan; the least slack through a changed net is
+       +41.5 ps in the flow's report (the stage's net report).
    * - T4
      - serious
      - The nets_rerouted bound of 330 is assumed, not derived from a list of touched nets.
      - The stage writes the list (142 nets changed in the last layout); the bound should come from that list
        and the router's measured spill.
-     - mute-1: 270 nets rerouted. Open: the bound's derivation is not yet redone.
+     - doc/plan.rst derives it from the measured list of 145 changed nets (320 by the same rule); the
+       configuration keeps 330. mute-2: 262 nets rerouted.
    * - T5
      - serious
      - Rerouted clock leaves may lose their routing rules and move other sinks' arrivals, hold at FF included.
      - Compare every sink's arrival and hold slack at SS and FF before and after.
-     - mute-1: clocks and hold at FF pass (+5.0 ps). The per-sink comparison was not run.
+     - mute-1 and mute-2: clocks and hold at FF pass (+5.0 ps); the clock targets before and after agree
+       within 0.4 ps. The per-sink comparison was not run, so T5 is open.
    * - T6
      - minor
      - Short pending-to-applied and scan paths between leaves may fail hold at FF.
      - Keep each pair on one leaf where possible.
-     - mute-1: hold at FF +5.0 ps in both modes.
+     - mute-1 and mute-2: hold at FF +5.0 ps in both modes.
    * - T7
      - minor
      - The chain file is not traced against the DEF's SI connections.
      - Run the scan shift check on the ECO netlist with the new chain file.
-     - Not run yet (make signoff's own checks of 1.3).
+     - mute-2's own checks: scan shift passes on the ECO netlist with the stage's chain file (32 chains).
    * - T8
      - minor
      - The reach rule (nearest other cell within 60 um) passes a net with one near and one far load.
      - Check each load's distance, and add faults for a skipped relay and a used input on its tie.
-     - Open. The own check and its three faults stand as written.
+     - Open. The own check still judges the nearest other cell; the stage's net report lists each net's
+       farthest load (seven over 60 um in mute-2, none from an x1 spare). No new fault was added.
    * - T9
      - minor
      - Named points are synthesis names that a rebuild may renumber.
@@ -469,4 +475,5 @@ run of the ECO layout.
      - minor
      - No table of spare demand against supply near the register file, and no fallback relay.
      - Give the table in the plan.
-     - Open. The last layout used 79 spares and left the register file's five islands nearly empty.
+     - doc/plan.rst gives the table as built (80 used, 368 left, by kind and island). The stage has relay
+       chains; it stops when no buffer is within reach.

@@ -279,3 +279,46 @@ The derivative's Liberty comes in two sets, one corner a session each:
 Both sets name the cell ``pbg``, so a top reads one set per mode. It times functional paths with the functional
 models, holding ``scan_en`` at 0, and its scan paths with the shift models. Like 1.1's, the models carry no
 derates.
+
+Release 1.3: transmit mute
+--------------------------
+
+Release 1.3 is release 1.2 with a per-chain transmit mute, made in the metal layers of 1.2's routed database
+with its spare cells (doc/plan.rst, Release 1.3). Its outline, base layers, placement, ports, pins and pin order
+are 1.2's, which sign-off's frozen check compares (run mute-2). A top built around 1.2 takes 1.3 without a new
+floorplan or bump map: the LEF is 1.2's (``make mute-lef-equal`` checks that the abstract of the ECO layout
+equals views/compact/pbg.lef), and only the timing models change.
+
+Registers
+~~~~~~~~~
+
+- MUTE at 0x0044, read and write, reset 0. Bits 3:0 are the pending mute of chains 0 to 3; bits 31:4 read zero and
+  ignore writes. The address was unmapped before, so software can tell 1.3 from 1.2 by writing 1 to a bit and
+  reading it back: 1.2 reads zero.
+- APPLIED[14:11] read the applied mute of chains 0 to 3. Those bits read zero in 1.2.
+- A load applies the pending mute together with the pending enables, at its apply edge. While chain c's applied
+  mute is 1, lane c's words are zero and everything else in the chain runs on, so the first word after an unmute
+  is the one that the chain would have sent. The fixed delay from the apply edge to the first zero word and to the
+  first unmuted word, and the outcome of each reset and of an access right after a reset, are in the interface
+  specification (Transmit mute (release 1.3)).
+
+Muting a chain:
+
+1. Write MUTE with the chains to mute set.
+2. Load the radio state as for an enable change; the mute applies at that load's apply edge.
+3. Read APPLIED to see bits 14:11 follow.
+
+Pins, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+No pin is added, removed or moved. The eight new flops stand on leaves of the shared unit's clock gate and are
+stitched into its scan chains, which stay within 400 flops; the chain file of 1.3 is written by the ECO stage
+(``build/eco/tx_mute/scan_chains.txt``) and differs from 1.2's only in those eight entries. The clk_tx insertion
+and skew at SS are 306.2 and 76.7 ps (1.2: 305.8 and 76.5 ps), the limit being 80 ps.
+
+Views
+~~~~~
+
+``make mute-views`` builds the GDS, netlist, SPEF, SDC and Liberty of 1.3 into build/eco/tx_mute/views; the
+functional and shift Liberty at SS, TT and FF are committed in views/compact_mute, with the cell and library
+names of 1.2's models. A top swaps the models and the netlist; the LEF stays.

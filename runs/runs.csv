@@ -25,3 +25,4 @@ signoff-7,2026-12-22,07e6cac,sign-off of 1.2 (work tree),4,52.4,0,5.0,9,0,45575,
 signoff-8,2026-12-22,bf56662,sign-off of 1.0 to 1.2 (clean clone),4,52.4,0,5.0,9,0,45575,7207.3,63.40,SIGNOFF PASS for pbg (29) and pbg_parity_inject (31) and pbg_compact (30); every own check passed on all three; make signoff 83 min; 1.0 and 1.1 figures as signoff-6; figures here of 1.2
 release-3,2026-12-22,48e1bb1,release (--release) of 1.0 to 1.2,4,52.4,0,5.0,9,0,45575,7207.3,63.40,SIGNOFF PASS on all three configurations with every fault planted (17 and 10 and 5); release 1.2
 mute-1,2026-12-22,8bacd39,sign-off of 1.3 ECO layout (work tree),4,50.8,0,5.0,,0,,7207.3,,SIGNOFF FAIL pbg_compact_mute: equiv and rtl on read_data_q[14:11] (APPLIED read-back); drc/lvs not run (GDS rebuilt under the run); own ECO check fails on 4 nets of 61.6 to 71.1 um; 0 cells added/removed/resized/moved; 270 nets rerouted; 79 spares used
+mute-2,2026-12-22,5627a82,sign-off of 1.3 ECO layout (work tree),4,52.1,0,5.0,,0,,7207.3,63.40,SIGNOFF PASS pbg_compact_mute (31); 0 cells added/removed/resized/moved; 262 nets rerouted (bound 330); 80 spares used 368 left; clk_tx skew at SS 76.5 -> 76.7 ps; every own check of 1.3 passed (after the views rule fix of 96381a8)

@@ -17,35 +17,40 @@ doc/interface.rst), made on 1.0's routed database (doc/plan.rst, Release 1.1). R
 synthesized with its units kept as modules and laid out anew in flow variant compact, with a region per chain,
 spare cells and a pad grid that is alike for both rails (doc/plan.rst, Release 1.2). Figures of 1.1 come from the
 ECO layout that `make signoff` rebuilt from a clean checkout in run signoff-6 and that the release run release-2
-signed off, those of 1.0 from runs signoff-5 and release-1, and those of 1.2 from run signoff-7 (runs/). All three
+signed off, those of 1.0 from runs signoff-5 and release-1, and those of 1.2 from run signoff-7 (runs/). Release
+1.3 is 1.2 with a transmit mute (MUTE at 0x0044, APPLIED[14:11]) made in the metal layers of 1.2's routed database
+with its spare cells (doc/plan.rst, Release 1.3); its figures come from run mute-2 and its own checks. All four
 columns are measured by the same checks with the same limits.
 
-| target | limit | 1.0 | 1.1 | 1.2 | run |
-|---|---|---|---|---|---|
-| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +30.6 ps | +30.6 ps | +52.4 ps | sign-off |
-| hold at SS / FF, 8 ps uncertainty | >= 0 | +24.8 / +5.5 ps | +24.8 / +5.5 ps | +23.6 / +5.0 ps | sign-off |
-| shift mode setup at SS / hold at FF | >= 0 | +738.8 / +5.5 ps | +724.3 / +5.5 ps | +599.5 / +5.0 ps | sign-off |
-| lane throughput, from the lane words that matched | >= 128 Gb/s | 128.0 Gb/s | 128.0 Gb/s | 128.0 Gb/s | bench workload |
-| latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | 16 (17) cycles + delay | as 1.1 (same RTL) | `make probe`, `make eco-probe` |
-| radio-state apply after its strobe | <= 12 cycles | 12 | 12 | 12 | bench `test=strobes` |
-| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | 295.0 / 66.6, 176.9 / 38.9 ps | 305.8 / 76.5, 182.7 / 47.6 ps | own script |
-| clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 183.1 / 35.9, 110.0 / 23.8 ps | own script |
-| clk_tx arrivals at the five regional gates | within 20 ps | 14.8 ps | 14.8 ps | 3.6 ps | own script |
-| clk_tx flops behind the gates | >= 95% | 97.9% | 97.9% | 97.9% | own script |
-| lane register arrivals | within 25 ps | 2.5 ps | 2.5 ps | 5.1 ps | own script |
-| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +321 / +199 ps | +236 / +200 ps | +240 / +155 ps | own script |
-| starting utilization over the L core | 53%; 60% for 1.2, its own target | 53.0% | 53.0% (unchanged floorplan) | 59.64% | floorplan check |
-| die area, bounding box of the L | <= 27,175 um2; 1.2 <= 24,305 um2 | 27,174 um2 | 27,174 um2 | 24,305 um2 (2,869 um2, 10.6% saved) | sign-off |
-| SLVT share of cells | <= 28% | 7.8% | 7.9% | 11.0%, spares apart | own script |
-| static IR drop at the workload, bump feeds | <= 3% | 2.57% at 95.9 mW | 2.57% at 96.0 mW | VDD 1.76%, VSS 1.26%, 16 pads each, at 96.7 mW | sign-off |
-| synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 38,502 | 38,677 | 39,963, and 512 spare cells | sign-off |
-| ECO size: cells added / removed / resized / moved | <= 372 / 741 / 0 / 0 | | 303 / 220 / 0 / 0 | | sign-off |
-| ECO size: nets rerouted | <= 1,360 | | 1,120 | | sign-off |
+| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | run |
+|---|---|---|---|---|---|---|
+| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +30.6 ps | +30.6 ps | +52.4 ps | +52.1 ps | sign-off |
+| hold at SS / FF, 8 ps uncertainty | >= 0 | +24.8 / +5.5 ps | +24.8 / +5.5 ps | +23.6 / +5.0 ps | +23.6 / +5.0 ps | sign-off |
+| shift mode setup at SS / hold at FF | >= 0 | +738.8 / +5.5 ps | +724.3 / +5.5 ps | +599.5 / +5.0 ps | +599.3 / +5.0 ps | sign-off |
+| lane throughput, from the lane words that matched | >= 128 Gb/s | 128.0 Gb/s | 128.0 Gb/s | 128.0 Gb/s | 128.0 Gb/s | bench workload |
+| latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | 16 (17) cycles + delay | as 1.1 (same RTL) | not measured (no probe build of 1.3) | `make probe`, `make eco-probe` |
+| radio-state apply after its strobe | <= 12 cycles | 12 | 12 | 12 | 12, on the patched copy | bench `test=strobes` |
+| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | 295.0 / 66.6, 176.9 / 38.9 ps | 305.8 / 76.5, 182.7 / 47.6 ps | 306.2 / 76.7, 182.7 / 47.6 ps | own script |
+| clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 183.1 / 35.9, 110.0 / 23.8 ps | 183.1 / 35.9, 110.0 / 23.8 ps | own script |
+| clk_tx arrivals at the five regional gates | within 20 ps | 14.8 ps | 14.8 ps | 3.6 ps | 3.7 ps | own script |
+| clk_tx flops behind the gates | >= 95% | 97.9% | 97.9% | 97.9% | 97.9% | own script |
+| lane register arrivals | within 25 ps | 2.5 ps | 2.5 ps | 5.1 ps | 5.2 ps | own script |
+| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +321 / +199 ps | +236 / +200 ps | +240 / +155 ps | +226 / +155 ps | own script |
+| starting utilization over the L core | 53%; 60% for 1.2, its own target | 53.0% | 53.0% (unchanged floorplan) | 59.64% | 59.64% (1.2's floorplan) | floorplan check |
+| die area, bounding box of the L | <= 27,175 um2; 1.2 <= 24,305 um2 | 27,174 um2 | 27,174 um2 | 24,305 um2 (2,869 um2, 10.6% saved) | 24,305 um2 | sign-off |
+| SLVT share of cells | <= 28% | 7.8% | 7.9% | 11.0%, spares apart | 11.0%, spares apart | own script |
+| static IR drop at the workload, bump feeds | <= 3% | 2.57% at 95.9 mW | 2.57% at 96.0 mW | VDD 1.76%, VSS 1.26%, 16 pads each, at 96.7 mW | 1.76% at 96.7 mW | sign-off |
+| synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 38,502 | 38,677 | 39,963, and 512 spare cells | 1.2's netlist; 80 of its spares used | sign-off |
+| ECO size: cells added / removed / resized / moved | <= 372 / 741 / 0 / 0; 1.3 0 / 0 / 0 / 0 | | 303 / 220 / 0 / 0 | | 0 / 0 / 0 / 0 | sign-off |
+| ECO size: nets rerouted | <= 1,360; 1.3 <= 330 | | 1,120 | | 262 | sign-off |
+| ECO size: spares used / left (gates and flops) | | | | 0 / 448 | 80 / 368 | ECO stage record |
 
 Insertion delay and skew are defined in doc/clock_trunk.rst, which also gives the trunk report's mean figures. The
 ECO's bounds are derived in doc/plan.rst, and its layout with the added cells and rerouted nets marked is
 runs/pbg_parity_inject_eco.png. The derivative's placement with its regions and spare islands is
-runs/pbg_compact_placement.png, and its routed layout runs/pbg_compact_routed.png.
+runs/pbg_compact_placement.png, and its routed layout runs/pbg_compact_routed.png. Release 1.3's ECO layout with
+the spares that it used, the spares left and the rerouted nets marked is runs/pbg_compact_mute_eco.png (run
+mute-2).
 
 ## Status
 
@@ -61,18 +66,31 @@ with an empty HOME in 12 minutes, the derivative's placement, equivalence, early
 included; no step of 1.0 left CI for time.
 
 Release 1.3 (transmit mute, MUTE at 0x0044 and APPLIED[14:11], made as a metal-only ECO on 1.2's routed
-database with its spare cells, doc/plan.rst, Release 1.3) is not signed off. Its specification, model, bench
-patch and faults are in eco/tx_mute, and the patched bench passes every run with full line and branch
-coverage. The ECO stage (`make mute-layout`) and its sign-off configuration signoff/pbg_compact_mute.toml are in
-place. The first sign-off run (mute-1, runs/) gave SIGNOFF FAIL: no cell added, removed, resized or moved, 270
-nets rerouted of the 330 allowed, setup +50.8 ps at SS and hold +5.0 ps at FF, electrical, clocks and IR drop
-passing, but the APPLIED read-back (read-data bits 14:11) was not equivalent to the patched RTL, and DRC and LVS did
-not run. The read-back is now qualified as the other register values are and equivalence passes on its own
-(`signoff run --only equiv`), but that layout misses setup at SS by 36.3 ps in the flow's report on
-read_data_q[14]. The own ECO check (`make mute-eco-check`) also fails on four new nets of 61.6 to 71.1 um without a
-relay. `make signoff` therefore judges four configurations and fails on release 1.3 until these are closed. Its
-fourth column in the table above waits for a signed-off run. CI runs the configuration's lock, design, bench,
-coverage and mutants groups; that CI step was not yet run through `.ci/run`.
+database with its spare cells, doc/plan.rst, Release 1.3) gave SIGNOFF PASS on the working tree (run mute-2,
+31 checks): no cell added, removed, resized or moved, 262 nets rerouted of the 330 allowed, 80 of the 448 spare
+gates and flops used, setup +52.1 ps at SS and hold +5.0 ps at FF, equivalence with the patched RTL, DRC and LVS
+as the command runs them. Every own check of 1.3 passes: the ECO check (cells, reach of every used spare within
+60 um, scanned flops), the floorplan check on its final DEF, scan shift with its chain file, xcheck, SLVT, the
+clock targets before and after (clk_tx skew at SS 76.5 ps before, 76.7 ps after, of 80 ps), the LEF equal to
+1.2's and the views compare. Its specification, model, bench patch and faults are in eco/tx_mute, and the
+patched bench passes every run with full line and branch coverage. `.ci/run` from a fresh clone with an empty
+HOME passes with 1.3's lock, design, bench, coverage and mutants groups in 12 minutes. The release run (`make
+signoff` from a fresh clone, then `signoff run --release` on all four configurations) is recorded in runs/ when
+done; until then 1.3 is signed off on the working tree only.
+
+Release 1.3 in particular (doc/design_review.rst, Release 1.3):
+
+- The plan's part was reviewed after the first trial layouts, not before them, and the stage as built departs
+  from the plan's logic forms (doc/plan.rst, Revision after the trial layouts).
+- Islands 21, 20 and 19 next to the register file have no spare left, and island 31 three; a later change there
+  has almost no spares within reach.
+- Seven changed nets have a load more than 60 um from their driver: three inject-bit nets of 1.2 that gained a
+  load next to another of their cells, and four outputs of the slew repair's BUFx2 (up to 87 um, 206 ps). No x1
+  spare drives a load farther than 55 um.
+- Two new flops reach their clock leaf by stubs of 31 and 33 um; the other six by 4 to 11 um.
+- The 1.3 latency was not measured by a probe build; the lane path gains one AO22 ahead of the lane enable
+  inverter, and the bench's word-by-word checks pass.
+- The review's per-sink arrival comparison (T5) and the own check's per-load reach (T8) are not done.
 
 Open and weak items, none of which sign-off counts against the block:
 
@@ -118,7 +136,7 @@ Release 1.2 in particular (doc/design_review.rst, Release 1.2):
 ## Use
 
 ```
-make ci          # what CI runs: lock, design, bench, coverage and mutants of 1.0 and 1.1; the probe
+make ci          # what CI runs: lock, design, bench, coverage and mutants of 1.0, 1.1 and 1.3; the probe
                  # build; synthesis, placement, equivalence of the placed netlist, early sign-off and floorplan
                  # check of 1.0 and of the derivative
 make bench       # the eleven testbench runs of 1.0 in the simulator
@@ -136,6 +154,11 @@ make compact-final     # release 1.2: hierarchical synthesis and the compact flo
 make compact-checks    # the own checks on the derivative's layout
 make compact-views     # the derivative's views alone, with shift-mode models; compact-views-commit copies them
 make compact-place-picture-commit  # the derivative's placement picture into runs/
+make mute-bench        # release 1.3: the bench runs on the copy patched with eco/tx_mute
+make mute-layout       # release 1.3: the metal-only ECO on 1.2's routed database (after make compact-final)
+make mute-eco-check    # own check of the ECO: cells unchanged, reach of the used spares, scanned flops
+make mute-views        # views of 1.3 in build/eco/tx_mute/views; mute-views-commit copies the Liberty
+make mute-picture      # the ECO picture runs/pbg_compact_mute_eco.png
 ```
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`.
@@ -148,11 +171,13 @@ The test command is `.ci/run`, which installs what it uses and runs `make ci`.
 | abstract LEF, Liberty at SS, TT and FF | views/ (committed), build/views/ | `make views`, copied by `make views-commit` |
 | 1.2: GDS, netlist, SPEF, plain SDC | build/compact/views/ | `make views` or `make compact-views` |
 | 1.2: abstract LEF, Liberty functional and shift at SS, TT and FF | views/compact/ (committed), build/compact/views/ | `make views` or `make compact-views`, copied by `make compact-views-commit` |
+| 1.3: GDS, netlist, SPEF, plain SDC, LEF (equal to 1.2's) | build/eco/tx_mute/views/ | `make mute-views` |
+| 1.3: Liberty functional and shift at SS, TT and FF | views/compact_mute/ (committed), build/eco/tx_mute/views/ | `make mute-views`, copied by `make mute-views-commit` |
 | constraints read by sign-off, functional and shift | constraints/ | committed |
 | plain constraints for an integrator's timer, both modes | build/views/pbg_*_plain.sdc | `make views` |
 | trunk plan with measured gate arrivals | doc/clock_trunk.rst | committed, figures of signoff-5 |
 | serializer pin order | doc/pin_order.rst | committed |
-| integration notes (bumps, lanes, resets, scan, views) | doc/integration.rst | committed |
+| integration notes (bumps, lanes, resets, scan, views; MUTE and APPLIED of 1.3) | doc/integration.rst | committed |
 
 ## Required tools
 
@@ -170,12 +195,12 @@ The test command is `.ci/run`, which installs what it uses and runs `make ci`.
 | model/, tests/cases/ | bit-exact reference model and the bench vectors that it generates |
 | tests/faults/ | deliberate faults that sign-off plants to show each own check and bench case failing |
 | tb/ | the self-checking bench `pbg_tb`, its probe, the scan shift bench and the four-state reset bench |
-| eco/ | the ECO of release 1.1: patches of the RTL and model, its design description, faults, make include |
+| eco/ | the ECOs of release 1.1 (eco/parity_inject) and 1.3 (eco/tx_mute): patches of the RTL, model and bench, design description, faults, make includes |
 | constraints/ | SDC of the functional and shift modes |
-| flow/ | floorplan, pins, macros, power grid, scan, placement, clock trunk and trees, routing, views; flow/compact holds the derivative's variant |
+| flow/ | floorplan, pins, macros, power grid, scan, placement, clock trunk and trees, routing, views; flow/compact holds the derivative's variant, flow/mute the ECO stage of 1.3 |
 | tools/ | everything that names the tools: make include, synthesis script, equivalence job |
 | scripts/ | own checks: floorplan and scan targets, scan shift, SLVT share, clock targets, LEF, plain SDC |
-| views/ | committed hand-off abstracts: LEF and Liberty at SS, TT and FF (generated by make views); views/compact for 1.2 |
-| signoff/ | sign-off configurations of 1.0, 1.1 and 1.2, their shared part, bump feeds and the locked limits |
+| views/ | committed hand-off abstracts: LEF and Liberty at SS, TT and FF (generated by make views); views/compact for 1.2, views/compact_mute (Liberty) for 1.3 |
+| signoff/ | sign-off configurations of 1.0, 1.1, 1.2 and 1.3, their shared part, bump feeds and the locked limits |
 | doc/ | specification (interface.rst), plan, design review, verification, clock trunk, pin order, integration notes |
 | runs/ | the run table and a record of each run that decided something |
