@@ -26,3 +26,6 @@ signoff-8,2026-12-22,bf56662,sign-off of 1.0 to 1.2 (clean clone),4,52.4,0,5.0,9
 release-3,2026-12-22,48e1bb1,release (--release) of 1.0 to 1.2,4,52.4,0,5.0,9,0,45575,7207.3,63.40,SIGNOFF PASS on all three configurations with every fault planted (17 and 10 and 5); release 1.2
 mute-1,2026-12-22,8bacd39,sign-off of 1.3 ECO layout (work tree),4,50.8,0,5.0,,0,,7207.3,,SIGNOFF FAIL pbg_compact_mute: equiv and rtl on read_data_q[14:11] (APPLIED read-back); drc/lvs not run (GDS rebuilt under the run); own ECO check fails on 4 nets of 61.6 to 71.1 um; 0 cells added/removed/resized/moved; 270 nets rerouted; 79 spares used
 mute-2,2026-12-22,5627a82,sign-off of 1.3 ECO layout (work tree),4,52.1,0,5.0,,0,,7207.3,63.40,SIGNOFF PASS pbg_compact_mute (31); 0 cells added/removed/resized/moved; 262 nets rerouted (bound 330); 80 spares used 368 left; clk_tx skew at SS 76.5 -> 76.7 ps; every own check of 1.3 passed (after the views rule fix of 96381a8)
+signoff-9,2026-12-22,96381a8,sign-off of 1.0 to 1.3 (clean clone),4,52.1,0,5.0,,0,,7207.3,63.40,SIGNOFF PASS for pbg (29) pbg_parity_inject (31) pbg_compact (30) pbg_compact_mute (31); every own check passed on all four; make signoff 50 min; figures here of 1.3 (as mute-2)
+release-4,2026-12-22,a4b0d7f,release (--release) of 1.0 to 1.3,4,52.1,0,5.0,,0,,7207.3,63.40,SIGNOFF PASS on all four configurations with every fault planted (17 and 10 and 5 and 12); 41 min at 4 cores two at a time; release 1.3
+ci-1.3,2026-12-22,96381a8,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 11.5 min with an empty HOME; 1.3 lock/design/bench/coverage/mutants included

@@ -19,7 +19,8 @@ spare cells and a pad grid that is alike for both rails (doc/plan.rst, Release 1
 ECO layout that `make signoff` rebuilt from a clean checkout in run signoff-6 and that the release run release-2
 signed off, those of 1.0 from runs signoff-5 and release-1, and those of 1.2 from run signoff-7 (runs/). Release
 1.3 is 1.2 with a transmit mute (MUTE at 0x0044, APPLIED[14:11]) made in the metal layers of 1.2's routed database
-with its spare cells (doc/plan.rst, Release 1.3); its figures come from run mute-2 and its own checks. All four
+with its spare cells (doc/plan.rst, Release 1.3); its figures come from run mute-2 and its own checks, repeated
+from a clean clone in signoff-9 and signed off for release in release-4. All four
 columns are measured by the same checks with the same limits.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | run |
@@ -54,16 +55,16 @@ mute-2).
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off. `make signoff` from a fresh clone of commit bf56662 with an empty build
-folder rebuilt 1.0, ran the ECO of 1.1 on it, built the derivative of 1.2, and gave SIGNOFF PASS for all three
-configurations (29 checks for signoff/pbg.toml, 31 for signoff/pbg_parity_inject.toml, 30 for
-signoff/pbg_compact.toml, the lock not applicable in a clean clone) with every own check passing on the
-three layouts (run signoff-8, 83 min). `make views` then found every view current, and `signoff run --release`
-gave SIGNOFF PASS on all three with every fault planted (run release-3, at commit 48e1bb1, whose changes after
-bf56662 touch no stage input). Releases 1.0 and 1.1 came out as in signoff-6, and 1.2 as in its first sign-off on
-the working tree (run signoff-7). Release 1.2's figures come from those runs. `.ci/run` passes from a fresh clone
-with an empty HOME in 12 minutes, the derivative's placement, equivalence, early sign-off and floorplan check
-included; no step of 1.0 left CI for time.
+Releases 1.0, 1.1, 1.2 and 1.3 are signed off. `make signoff` from a fresh clone of commit 96381a8 with an empty
+build folder and an empty HOME rebuilt 1.0, ran the ECO of 1.1 on it, built the derivative of 1.2, ran the
+metal-only ECO of 1.3 on the derivative's database, and gave SIGNOFF PASS for all four configurations (29 checks
+for signoff/pbg.toml, 31 for signoff/pbg_parity_inject.toml, 30 for signoff/pbg_compact.toml, 31 for
+signoff/pbg_compact_mute.toml, the lock not applicable in a clean clone) with every own check passing on the four
+layouts (run signoff-9, 50 min). `signoff run --release` then gave SIGNOFF PASS on all four with every fault
+planted (run release-4, at commit a4b0d7f, whose changes after 96381a8 touch no stage input). Releases 1.0 to 1.2
+came out with their released figures, and 1.3 as in its sign-off on the working tree (run mute-2). `.ci/run`
+passes from a fresh clone with an empty HOME in 11.5 minutes, 1.3's groups included. The earlier releases'
+runs (signoff-8, release-3) are in runs/.
 
 Release 1.3 (transmit mute, MUTE at 0x0044 and APPLIED[14:11], made as a metal-only ECO on 1.2's routed
 database with its spare cells, doc/plan.rst, Release 1.3) gave SIGNOFF PASS on the working tree (run mute-2,
@@ -73,10 +74,8 @@ as the command runs them. Every own check of 1.3 passes: the ECO check (cells, r
 60 um, scanned flops), the floorplan check on its final DEF, scan shift with its chain file, xcheck, SLVT, the
 clock targets before and after (clk_tx skew at SS 76.5 ps before, 76.7 ps after, of 80 ps), the LEF equal to
 1.2's and the views compare. Its specification, model, bench patch and faults are in eco/tx_mute, and the
-patched bench passes every run with full line and branch coverage. `.ci/run` from a fresh clone with an empty
-HOME passes with 1.3's lock, design, bench, coverage and mutants groups in 12 minutes. The release run (`make
-signoff` from a fresh clone, then `signoff run --release` on all four configurations) is recorded in runs/ when
-done; until then 1.3 is signed off on the working tree only.
+patched bench passes every run with full line and branch coverage. The release runs signoff-9 and release-4
+above repeat these figures from a clean clone.
 
 Release 1.3 in particular (doc/design_review.rst, Release 1.3):
 
