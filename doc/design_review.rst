@@ -464,7 +464,11 @@ run of the ECO layout and mute-2 the one that passed.
      - The reach rule (nearest other cell within 60 um) passes a net with one near and one far load.
      - Check each load's distance, and add faults for a skipped relay and a used input on its tie.
      - Open. The own check still judges the nearest other cell; the stage's net report lists each net's
-       farthest load (seven over 60 um in mute-2, none from an x1 spare). No new fault was added.
+       farthest load (seven over 60 um in mute-2, none from an x1 spare). A trial of the per-load rule on
+       mute-2's final DEF (every cell of a net that holds a used spare joined to the others by steps of at most
+       60 um) finds four nets: three inject-bit nets of 1.2, whose own driver stands far from its loads, and
+       ``mute_slew4``, a slew-repair BUFx2 whose loads form two groups. Neither the rule nor its faults (a
+       skipped relay, a used input left on its tie) is in the check.
    * - T9
      - minor
      - Named points are synthesis names that a rebuild may renumber.
