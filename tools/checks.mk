@@ -77,6 +77,8 @@ CLOCK_WIRE_LAYER ?= M5
 CLOCK_SDC ?= constraints/pbg_func.sdc
 CLOCK_CORNERS ?= SS FF
 CLOCK_DIR ?= $(CHECKS_DIR)/clock
+# A folder for each corner's list of clk_tx sinks, when set (scripts/compare_sinks.py compares two)
+CLOCK_SINKS_DIR ?=
 
 clock-targets:
 	@mkdir -p $(CLOCK_DIR)
@@ -84,6 +86,7 @@ clock-targets:
 	for corner in $(CLOCK_CORNERS); do \
 		status=0; \
 		CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) CLOCK_CORNER=$$corner \
+		CLOCK_SINKS=$(if $(CLOCK_SINKS_DIR),$(abspath $(CLOCK_SINKS_DIR))/$$corner.txt) \
 		openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) scripts/clock_targets.tcl \
 			> $(CLOCK_DIR)/$$corner.log 2>&1 || status=$$?; \
 		grep -E '^(FIGURE|FAIL|NOTE|clock targets)' $(CLOCK_DIR)/$$corner.log || true; \
