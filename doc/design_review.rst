@@ -447,8 +447,10 @@ run of the ECO layout and mute-2 the one that passed.
      - serious
      - Rerouted clock leaves may lose their routing rules and move other sinks' arrivals, hold at FF included.
      - Compare every sink's arrival and hold slack at SS and FF before and after.
-     - mute-1 and mute-2: clocks and hold at FF pass (+5.0 ps); the clock targets before and after agree
-       within 0.4 ps. The per-sink comparison was not run, so T5 is open.
+     - ``make mute-clock-sinks`` on the layouts of mute-2 (run record mute-2): of 7,981 clk_tx sinks, the late
+       arrival moves by at most +9.4 ps at SS and +4.8 ps at FF; hold slack falls by more than 1 ps at 44 sinks
+       at SS and 25 at FF, the least of them 90.1 ps at SS and 38.6 ps at FF; the eight new flops have
+       44.6 ps of hold slack or more at FF. Sign-off's hold at FF is +5.0 ps before and after.
    * - T6
      - minor
      - Short pending-to-applied and scan paths between leaves may fail hold at FF.

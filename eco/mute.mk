@@ -169,3 +169,18 @@ MUTE_CHECKS = mute-eco-check \
 	  CLOCK_DIR=$(CHECKS_DIR)/mute_clock_before" \
 	"clock-targets CLOCK_DEF=$(MUTE_FINAL).def CLOCK_SPEF=$(MUTE_FINAL).spef CLOCK_DIR=$(CHECKS_DIR)/mute_clock" \
 	mute-lef-equal "mute-views-compare -j 4"
+
+# CLOCK SINKS BEFORE AND AFTER
+# Each clk_tx sink's arrival and hold slack at SS and FF on release 1.2's layout and on the ECO layout, compared
+# sink by sink (finding T5 of the review of release 1.3).
+mute-clock-sinks: mute-layout
+	$(MAKE) --no-print-directory clock-targets CLOCK_DEF=$(COMPACT_RESULTS)/6_final.def \
+	  CLOCK_SPEF=$(COMPACT_RESULTS)/6_final.spef CLOCK_DIR=$(CHECKS_DIR)/mute_sinks_before \
+	  CLOCK_SINKS_DIR=$(CHECKS_DIR)/mute_sinks_before
+	$(MAKE) --no-print-directory clock-targets CLOCK_DEF=$(MUTE_FINAL).def CLOCK_SPEF=$(MUTE_FINAL).spef \
+	  CLOCK_DIR=$(CHECKS_DIR)/mute_sinks_after CLOCK_SINKS_DIR=$(CHECKS_DIR)/mute_sinks_after
+	@failed=""; for corner in SS FF; do echo "== $$corner"; \
+	  python3 scripts/compare_sinks.py $(CHECKS_DIR)/mute_sinks_before/$$corner.txt \
+	    $(CHECKS_DIR)/mute_sinks_after/$$corner.txt || failed=1; done; [[ -z "$$failed" ]]
+
+.PHONY: mute-clock-sinks

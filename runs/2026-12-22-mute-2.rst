@@ -102,3 +102,30 @@ its AO221 cost bit 12 about 280 ps of its 288. The stage now takes the read gate
 select, the decode and the write terms, and gives the pending mute an XOR2 next state, which frees the OAI21 for the
 MUTE read. The last trials read -62.8, -50.6, -20.4 and then +41.7 ps; the slew repair then cleared the five
 pending and applied outputs over 250 ps, at +41.5 ps.
+
+Clock sinks before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mute-clock-sinks`` (added after the release runs, on the same layouts) writes each clk_tx sink's arrival
+and the hold slack at its data input at SS and FF, one corner a session, for release 1.2's layout and for the ECO
+layout, and compares them sink by sink (scripts/compare_sinks.py):
+
+.. code-block:: text
+
+   == SS
+   sinks: 7981 before, 7989 after, 7981 in both
+   largest change of late arrival: +9.4 ps at u_common.u_loader.coarse_q[12]$_SDFFE_PP0P_
+   sinks whose hold slack fell by more than 1.0 ps: 44 (least after: coarse_q[8], 103.4 -> 90.1 ps)
+   negative hold slack in both layouts, unchanged: 8 (common_en_q$_DFF_P_ u_common.state_q[0]$_DFF_P_ ...)
+   compare sinks: PASS
+   == FF
+   largest change of late arrival: +4.8 ps at u_common.u_loader.coarse_q[12]$_SDFFE_PP0P_
+   sinks whose hold slack fell by more than 1.0 ps: 25 (least after: coarse_q[8], 44.0 -> 38.6 ps)
+   new sinks: the eight spare flops, hold slack 44.6 ps or more
+   compare sinks: PASS
+
+The sinks that lose slack share the leaves that took the new flops. The eight registers with negative hold in
+both layouts are fed from the radio-state ports, whose input budgets come from sign-off's helper, which this
+session does not load; sign-off's hold is +5.0 ps at FF in both. The comparison was seen to fail on two bad
+inputs: a copy of the FF list without one sink ("1 sinks of the first layout are missing") and one with a sink's
+hold slack set to -3.0 ps ("1 sinks with negative hold slack that the first layout did not have").

@@ -337,6 +337,30 @@ if {[llength $lane_pins] != $lane_register_count} {
   }
 }
 
+# SINK LIST
+# With CLOCK_SINKS set, each clk_tx register's late and early clock arrival and the hold slack at its data
+# input are written there, one line each, for a comparison of two layouts (scripts/compare_sinks.py).
+if {$tree_built && [info exists env(CLOCK_SINKS)] && $env(CLOCK_SINKS) ne ""} {
+  set sink_file [open $env(CLOCK_SINKS) w]
+  puts $sink_file "# register late_ps early_ps hold_slack_ps, corner $corner"
+  foreach entry [register_pins clk_tx] {
+    lassign $entry pin edge
+    set inst [get_property $pin full_name]
+    set inst [string range $inst 0 [expr {[string last / $inst] - 1}]]
+    set data [get_pins -quiet "$inst/D"]
+    set hold NA
+    if {[llength $data] == 1} {
+      set value [get_property $data slack_min]
+      if {[string is double -strict $value]} {
+        set hold [format %.1f $value]
+      }
+    }
+    puts $sink_file [format "%s %.1f %.1f %s" $inst [arrival $pin $edge max] [arrival $pin $edge min] $hold]
+  }
+  close $sink_file
+  puts "NOTE sink list written to $env(CLOCK_SINKS)"
+}
+
 # GATE ENABLES
 # Each enable must be timed as a plain one-cycle check: no false path, no set_max_delay and no
 # multicycle. The cycle is recovered from the required time, less the capture clock delay and the

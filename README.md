@@ -89,7 +89,7 @@ Release 1.3 in particular (doc/design_review.rst, Release 1.3):
 - Two new flops reach their clock leaf by stubs of 31 and 33 um; the other six by 4 to 11 um.
 - The 1.3 latency was not measured by a probe build; the lane path gains one AO22 ahead of the lane enable
   inverter, and the bench's word-by-word checks pass.
-- The review's per-sink arrival comparison (T5) and the own check's per-load reach (T8) are not done. A trial of
+- The own check's per-load reach (T8) is not done. A trial of
   the per-load rule on the final layout finds one new net, a slew-repair buffer's output (``mute_slew4``), whose
   loads form two groups more than 60 um apart, besides three inject-bit nets of 1.2.
 
