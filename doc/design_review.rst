@@ -434,8 +434,8 @@ run of the ECO layout and mute-2 the one that passed.
      - serious
      - The inserted AO22 and the relays lengthen the lane blanking path with no budget given.
      - Budget the path in the plan from 1.2's slack.
-     - mute-2 slack passes. The budget is not written in the plan; the least slack through a changed net is
-       +41.5 ps in the flow's report (the stage's net report).
+     - doc/plan.rst gives the budget (up to 150 ps of 1.2's 212 to 426 ps at the clear tree's inverter).
+       mute-2: 142 to 271 ps there in the flow's report; sign-off's slack passes.
    * - T4
      - serious
      - The nets_rerouted bound of 330 is assumed, not derived from a list of touched nets.

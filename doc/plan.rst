@@ -764,6 +764,12 @@ RTL.
      - an AO22 select within 55 um of the flop and a NOR2 for the reset, given to the flop with the fewest such
        AO22 first; a flop left without one gets two NOR2 and an XOR2 (load and hold terms from two shared NAND2)
 
+Lane blanking budget (T3). The blanking gate and the relays sit on the lane enable path, from the AND4 that
+drives ``u_chainN._01932_`` to the inverter that drives the clear tree. Release 1.2 gives that inverter's input
+305, 426, 299 and 212 ps of setup slack at SS for chains 0 to 3 in the flow's report; the ECO may spend up to
+150 ps of it (an AO22 and a few tens of um of wire). In run mute-2 the same point has 146, 271, 224 and 142 ps,
+and hold 115 ps or more at SS; the applied mute's own path to the blanking gate has more slack than the enable's.
+
 Spare choice. A spare is the free one of its kind in the island whose farthest pin of the cell is nearest (then
 the sum of the distances), so that no pin of a cell is sacrificed to the mean. The order follows the timing:
 the four read gates by their slack in release 1.2 (bit 14 first, +199 ps), the shared select, the address decode,
