@@ -218,6 +218,7 @@ ci:
 	  --out build/signoff/pbg_compact_mute_ci
 	$(MAKE) eco-unit
 	$(MAKE) eco-probe
+	$(MAKE) mute-probe
 	$(MAKE) probe
 	$(MAKE) synth
 	$(MAKE) place

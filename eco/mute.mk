@@ -5,7 +5,7 @@
 MUTE_DIR     := eco/tx_mute
 MUTE_BUILD   := build/eco/tx_mute
 MUTE_SRC     := $(MUTE_BUILD)/src
-MUTE_PATCHES := $(addprefix $(MUTE_DIR)/,rtl.patch model.patch tb.patch)
+MUTE_PATCHES := $(addprefix $(MUTE_DIR)/,rtl.patch model.patch tb.patch probe.patch)
 
 mute_design = $(shell python3 -c 'import json; value = json.load(open("$(MUTE_DIR)/design.json"))$(1); print(value if isinstance(value, str) else " ".join(value))')
 MUTE_RTL := $(call mute_design,["files"])
@@ -37,7 +37,14 @@ mute-bench: mute-source
 	done; \
 	[[ -z "$$failed" ]]
 
-.PHONY: mute-source mute-bench
+# PROBE BUILD OF THE PATCHED COPY
+# The twelve runs of the patched bench with the patched copy's probe bound inside the block. That probe takes
+# the applied enables from the model's lines, since a muted chain reads its FIFO while it sends nothing.
+mute-probe: mute-source
+	$(MAKE) --no-print-directory probe RTL="$(MUTE_RTL)" BENCH="$(MUTE_BENCH)" PROBE=$(MUTE_SRC)/tb/pbg_probe.sv \
+	  BENCH_RUNS="$(MUTE_BENCH_RUNS)" PROBE_DIR=$(MUTE_BUILD)/probe
+
+.PHONY: mute-source mute-bench mute-probe
 
 # SYNTHESIS OF THE PATCHED RTL
 # The equivalence reference of the ECO layout, synthesized with the units kept as modules as release 1.2 was.

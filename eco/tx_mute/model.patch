@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-22 07:13:45.676810398 +0000
-+++ b/model/gen_cases.py	2026-12-22 07:13:45.681905682 +0000
+--- a/model/gen_cases.py	2026-12-22 22:27:55.708203583 +0000
++++ b/model/gen_cases.py	2026-12-22 22:28:08.678370331 +0000
 @@ -3,12 +3,12 @@
  import os
  import random
@@ -135,18 +135,28 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      def stop_tx(self, width, address, data, beats):
          """Stop clk_tx, assert its reset in the stop and raise a write there; a stream ends at the
          current planned edge.
-@@ -499,8 +575,8 @@
+@@ -499,13 +575,16 @@
          commands = header + "".join(command.hex() + "\n" for command in self.commands)
          beats = header + "".join("%02x%062x\n" % (gap, beat) for gap, beat in (self.beats or [(0, 0)]))
          lanes = header
 -        for line in self.lines or []:
 -            value = line.underflows << 152 | line.consumed << 136 | line.enabled << 128
 +        for number, line in enumerate(self.lines or []):
-+            value = line.underflows << 152 | line.consumed << 136 | (number in self.marks) << 132 | line.sending << 128
++            # Bits 131:128 are the chains that send, which a mute clears while the chain goes on reading its
++            # FIFO. The applied enables therefore go in bits 171:168, above the underflow count.
++            value = (line.enabled << 168 | line.underflows << 152 | line.consumed << 136 | (number in self.marks) << 132
++                     | line.sending << 128)
              for chain in range(CHAINS):
                  value |= line.lanes[chain] << (32 * chain)
-             lanes += "%042x\n" % value
-@@ -1341,8 +1417,183 @@
+-            lanes += "%042x\n" % value
++            lanes += "%043x\n" % value
+         if not self.lines:
+-            lanes += "%042x\n" % 0
++            lanes += "%043x\n" % 0
+         return {self.name + ".cmd.hex": commands, self.name + ".beats.hex": beats, self.name + ".lanes.hex": lanes}
+ 
+ 
+@@ -1341,8 +1420,183 @@
      s.segment.slots.extend([None] * max(0, needed - len(s.segment.slots)))
  
  
@@ -332,8 +342,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  def main():
 diff -ruN a/model/pbg_model.py b/model/pbg_model.py
---- a/model/pbg_model.py	2026-12-22 07:13:45.677521241 +0000
-+++ b/model/pbg_model.py	2026-12-22 07:13:45.682015288 +0000
+--- a/model/pbg_model.py	2026-12-22 22:27:55.708898334 +0000
++++ b/model/pbg_model.py	2026-12-22 22:28:08.678008063 +0000
 @@ -2,7 +2,7 @@
  import argparse
  import bisect
@@ -425,12 +435,12 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
          if any(not l.superseded and l.apply is None for l in self.loads):
              raise ValueError("a load is still outstanding at the start of a stream")
          self.history = [folded]
-@@ -349,18 +360,19 @@
+@@ -349,18 +360,20 @@
  @dataclass
  class Line:
      lanes: list
--    enabled: int
 +    sending: int
+     enabled: int
      consumed: int
      underflows: int
  
@@ -447,7 +457,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
      """
      variant = variant or {}
      delay_lead = variant.get("delay_lead", APPLY_BEFORE_DELAY_READ)
-@@ -369,6 +381,8 @@
+@@ -369,6 +382,8 @@
      coef_lead = variant.get("coef_lead", COEF_LEAD)
      limit = variant.get("limit", (-16384, 16383))
      gate_first = variant.get("gate_first", False)
@@ -456,7 +466,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
      timeline = Timeline(history)
      slot_count = (length + 1) // 2 + 1
      if len(slots) < slot_count:
-@@ -378,12 +392,13 @@
+@@ -378,12 +393,13 @@
      restarts = [[0] for _ in range(CHAINS)]
      zero_from = [[(1, LANE_LATENCY)] for _ in range(CHAINS)]
      previous = timeline.at_or_before(-1)
@@ -472,7 +482,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
              if now and not was:
                  slot = item.edge // 2 + 1
                  restarts[chain].append(slot)
-@@ -393,6 +408,11 @@
+@@ -393,6 +409,11 @@
      def enabled(chain, edge):
          return (timeline.at_or_before(edge - 1).enables >> chain) & 1
  
@@ -484,7 +494,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
      def zeroed(chain, edge):
          if edge < LANE_LATENCY:
              return True
-@@ -477,7 +497,7 @@
+@@ -477,7 +498,7 @@
              carrier_prev = carrier
              if not gate_first:
                  window &= gate
@@ -493,16 +503,19 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
                  words[chain][edge] = window
  
      # COUNTS
-@@ -489,7 +509,7 @@
+@@ -489,8 +510,9 @@
                  underflows += 1
              else:
                  consumed += 1
 -        mask = sum(enabled(chain, edge) << chain for chain in range(CHAINS))
-+        mask = sum(sending(chain, edge) << chain for chain in range(CHAINS))
-         lines.append(Line([words[chain][edge] for chain in range(CHAINS)], mask, consumed, underflows))
+-        lines.append(Line([words[chain][edge] for chain in range(CHAINS)], mask, consumed, underflows))
++        sends = sum(sending(chain, edge) << chain for chain in range(CHAINS))
++        enables = sum(enabled(chain, edge) << chain for chain in range(CHAINS))
++        lines.append(Line([words[chain][edge] for chain in range(CHAINS)], sends, enables, consumed, underflows))
      return lines
  
-@@ -630,7 +650,7 @@
+ 
+@@ -630,7 +652,7 @@
      registers.write(coef_address(9, 1), 0x22222222)
      check("COEF_HI writes the staged word", registers.read(coef_address(9, 0)) == 0x11111111
            and registers.read(coef_address(9, 1)) == 0x22222222 and registers.coef[3] is None)
@@ -511,7 +524,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
  
      # parity error injection: write 1 to set, read back while waiting, cleared by the error and by reset
      registers = Registers()
-@@ -646,6 +666,35 @@
+@@ -646,6 +668,36 @@
      registers.reset_tx()
      check("clk_tx reset drops the request", registers.read(ADDR_ERROR_INJECT) == 0 and registers.read(ADDR_STATUS) == 0)
  
@@ -539,7 +552,8 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
 +    plain = run_stream(history, slots, 300, muted=False)
 +    check("mute zeroes lanes 0 and 2 from the edge after it applies",
 +          all(line.lanes[0] == line.lanes[2] == 0 for line in lines[102:151]) and lines[101].lanes == plain[101].lanes
-+          and lines[102].lanes[1] == plain[102].lanes[1] and lines[102].sending == 0xA)
++          and lines[102].lanes[1] == plain[102].lanes[1] and lines[102].sending == 0xA
++          and lines[102].enabled == 0xF)
 +    check("unmute resumes the unmuted stream at once", lines[151:] == plain[151:] and plain[151].lanes[0] != 0)
 +    other = run_stream(history, slots, 300, variant={"mute_restarts": True})
 +    check("a restart at the unmute differs", other[151].lanes[0] == 0 and other[151].lanes[1] == lines[151].lanes[1])

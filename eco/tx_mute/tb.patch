@@ -1,6 +1,6 @@
 diff -ruN a/tb/pbg_tb.sv b/tb/pbg_tb.sv
---- a/tb/pbg_tb.sv	2026-12-22 07:13:45.678207708 +0000
-+++ b/tb/pbg_tb.sv	2026-12-22 07:13:45.682173985 +0000
+--- a/tb/pbg_tb.sv	2026-12-22 22:27:55.697066066 +0000
++++ b/tb/pbg_tb.sv	2026-12-22 22:28:08.678746645 +0000
 @@ -7,6 +7,7 @@
    localparam int MAX_BEATS = 8192;
    localparam int MAX_LINES = 16384;
@@ -19,9 +19,12 @@ diff -ruN a/tb/pbg_tb.sv b/tb/pbg_tb.sv
  
    localparam int DOMAIN_TX = 1;
    localparam int DOMAIN_BB = 2;
-@@ -118,6 +122,7 @@
+@@ -116,8 +120,9 @@
+   // VECTORS
+   logic [127:0] commands [MAX_COMMANDS];
    logic [255:0] beats [MAX_BEATS];
-   logic [167:0] lines [MAX_LINES];
+-  logic [167:0] lines [MAX_LINES];
++  logic [171:0] lines [MAX_LINES];
    string test_name = "";
 +  string next_test = "";
    real period_ns = 1.0;
@@ -64,13 +67,39 @@ diff -ruN a/tb/pbg_tb.sv b/tb/pbg_tb.sv
      fork
        begin
          #0.6;
-@@ -285,11 +306,20 @@
+@@ -262,7 +283,7 @@
+   end
+ 
+   // LINE FIELDS
+-  function automatic logic [167:0] line_at(input longint line);
++  function automatic logic [171:0] line_at(input longint line);
+     if (line < 0)
+       return '0;
+     if (line >= seg_length)
+@@ -271,7 +292,7 @@
+   endfunction
+ 
+   function automatic int consumed_at(input longint line);
+-    logic [167:0] word;
++    logic [171:0] word;
+     if (line < 0)
+       return 0;
+     word = line_at(line);
+@@ -279,17 +300,26 @@
+   endfunction
+ 
+   function automatic int underflows_now();
+-    logic [167:0] word;
++    logic [171:0] word;
+     word = line_at(tx_edge - r0);
+     return int'(word[167:152]) + under_adjust;
    endfunction
  
    // LANE CHECKER
 -  task automatic compare_line(input longint line, input logic [127:0] got);
+-    logic [167:0] word;
 +  task automatic compare_line(input longint line, input logic [127:0] got_lanes);
-     logic [167:0] word;
++    logic [171:0] word;
      logic [127:0] expect_lanes;
 +    logic [127:0] got;
      word = line_at(line);
