@@ -359,32 +359,44 @@ proc nearest_kind {point kinds} {
   return [lindex $best 0]
 }
 
-# Spare buffers that carry a net from a source cell to a far cell: each in the island with a free BUFx2,
-# within 55 um of the cell before, that lies nearest the far cell, until the far cell is within 55 um.
-# Returns the net that reaches the far cell.
-proc relay_chain {net source target function} {
-  global spares island_points dbu
+# Spare buffers that carry a net from a source cell to far cells: each the free BUFx2 within 55 um of the
+# cell before that lies nearest the farthest of them, until every far cell is within 55 um. Returns the net
+# that reaches them.
+proc farthest {point insts} {
+  set far 0
+  foreach inst $insts {
+    set far [expr {max($far, [manhattan $point [inst_point $inst]])}]
+  }
+  return $far
+}
+
+proc relay_chain {net source targets function} {
+  global spares used dbu
   set reach [expr {55 * $dbu}]
   set point [inst_point $source]
-  set goal [inst_point $target]
   set relay 0
-  while {[manhattan $point $goal] > $reach} {
+  while {[farthest $point $targets] > $reach} {
     set best ""
     foreach spare [dict get $spares bufx2] {
-      set island_point [dict get $island_points [lindex $spare 0]]
-      if {[manhattan $point $island_point] > $reach || [manhattan $island_point $goal] >= [manhattan $point $goal]} {
+      set spare_point [inst_point [lindex $spare 2]]
+      set distance [farthest $spare_point $targets]
+      if {[manhattan $point $spare_point] > $reach || $distance >= [farthest $point $targets]} {
         continue
       }
-      set distance [manhattan $island_point $goal]
       if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $island_point $distance]
+        set best [list $spare $distance]
       }
     }
     if {$best eq ""} {
       error "MUTE: no spare buffer within reach on the way for $function"
     }
-    set point [lindex $best 0]
-    set buffer [take_spare bufx2 $point "$function.[incr relay]"]
+    set spare [lindex $best 0]
+    lassign $spare island slot buffer
+    dict set spares bufx2 [lsearch -all -inline -not -exact [dict get $spares bufx2] $spare]
+    lappend used [list $island bufx2 $buffer "$function.[incr relay]"]
+    puts "MUTE: take [$buffer getName] at [microns [inst_point $buffer]] for $function.$relay"
+    $buffer setDoNotTouch 0
+    set point [inst_point $buffer]
     join_pin $buffer A $net
     set net [new_net $function.$relay]
     [output_term $buffer] connect $net
@@ -679,49 +691,122 @@ foreach {bit value} $read_values {
 }
 
 # RELAYS
-# A pin of a used spare whose net has no other cell within 55 um gets spare BUFx2 relays from the one to the
-# other. The islands' tie cells do not count.
-set relay_limit [expr {55 * $dbu}]
+# Each pin that a net of a used spare gains must lie within 58 um of the net's driver or of a pin that was on
+# the net in release 1.2, whose wire was there before. Pins beyond that go in groups whose cells lie within
+# 40 um of each other, and each group gets a chain of spare BUFx2 relays from the nearest such cell, so that
+# the last relay lies within 55 um of every cell of the group. The islands' tie cells do not count. The pass
+# runs before the slew repair and again after it, since its buffers take over loads.
+set relay_limit [expr {58 * $dbu}]
 set relay_count 0
-foreach use $used {
-  lassign $use island kind inst function
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [[$term getMTerm] getSigType] in {POWER GROUND}} {
+
+proc is_tie {inst} {
+  return [string match "spare*_tie*" [$inst getName]]
+}
+
+proc term_key {term} {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+# The net's driver and pins of release 1.2, and its other pins beyond the limit of all of them
+proc far_pins {net} {
+  global start_pins relay_limit
+  set base_keys {}
+  if {[dict exists $start_pins [$net getName]]} {
+    set base_keys [dict get $start_pins [$net getName]]
+  }
+  set reference {}
+  set others {}
+  foreach term [$net getITerms] {
+    if {[is_tie [$term getInst]] || [[$term getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
-    set nearest ""
-    foreach other_term [$net getITerms] {
-      set other [$other_term getInst]
-      if {$other eq $inst || [string match "spare*_tie*" [$other getName]]} {
-        continue
-      }
-      set distance [manhattan [inst_point $other] [inst_point $inst]]
-      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-        set nearest [list $other $distance]
-      }
-    }
-    if {$nearest eq "" || [lindex $nearest 1] <= $relay_limit} {
-      continue
-    }
-    set other [lindex $nearest 0]
-    set name relay[incr relay_count]
-    if {[$term isInputSignal]} {
-      # A load far from its net: the chain starts at the nearest other cell of the net.
-      set output [relay_chain $net $other $inst $name]
-      $term disconnect
-      $term connect $output
+    if {[$term isOutputSignal] || [term_key $term] in $base_keys} {
+      lappend reference $term
     } else {
-      # A driver far from its loads: the chain carries its output to them.
-      set loads [lmap load [$net getITerms] {expr {[$load getInst] eq $inst ? [continue] : $load}}]
-      set output [relay_chain $net $inst $other $name]
-      foreach load $loads {
-        $load disconnect
-        $load connect $output
+      lappend others $term
+    }
+  }
+  set far {}
+  foreach term $others {
+    if {$reference eq "" || [group_gap $reference [list $term]] > $relay_limit} {
+      lappend far $term
+    }
+  }
+  return [list $reference $far]
+}
+
+# The nearest pair of cells of two groups, as {distance term term}
+proc nearest_pair {a b} {
+  set best ""
+  foreach one $a {
+    set point [inst_point [$one getInst]]
+    foreach two $b {
+      set distance [manhattan $point [inst_point [$two getInst]]]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $one $two]
       }
     }
-    puts [format "MUTE: %s for %s/%s, %.1f um to the nearest other cell" $name \
-      [$inst getName] [[$term getMTerm] getName] [expr {double([lindex $nearest 1]) / $dbu}]]
+  }
+  return $best
+}
+
+proc group_gap {a b} {
+  return [lindex [nearest_pair $a $b] 0]
+}
+
+# Single linkage: any two groups with cells within the limit join, until none do.
+proc link_groups {groups limit} {
+  set joined 1
+  while {$joined} {
+    set joined 0
+    for {set i 0} {$i < [llength $groups] && !$joined} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $groups] && !$joined} {incr j} {
+        if {[group_gap [lindex $groups $i] [lindex $groups $j]] <= $limit} {
+          set merged [concat [lindex $groups $i] [lindex $groups $j]]
+          set groups [lreplace [lreplace $groups $j $j] $i $i $merged]
+          set joined 1
+        }
+      }
+    }
+  }
+  return $groups
+}
+
+proc relay_far_pins {} {
+  global used relay_count dbu
+  set nets {}
+  foreach use $used {
+    foreach term [[lindex $use 2] getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    lassign [far_pins $net] reference far
+    if {$far eq ""} {
+      continue
+    }
+    if {[lsearch -exact [lmap term $reference {$term isOutputSignal}] 1] < 0} {
+      error "MUTE: net [$net getName] has pins beyond reach and no driver"
+    }
+    foreach group [link_groups [lmap term $far {list $term}] [expr {40 * $dbu}]] {
+      foreach term $group {
+        if {[[$term getMTerm] getSigType] eq "CLOCK" || [[$term getMTerm] getName] eq "CLK"} {
+          error "MUTE: clock pin [term_key $term] beyond reach on [$net getName]"
+        }
+      }
+      lassign [nearest_pair $reference $group] distance from to
+      set name relay[incr relay_count]
+      puts [format "MUTE: %s for %d pins of %s from %s, %.1f um to %s" $name [llength $group] [$net getName] \
+        [term_key $from] [expr {double($distance) / $dbu}] [term_key $to]]
+      set output [relay_chain $net [$from getInst] [lmap term $group {$term getInst}] $name]
+      foreach term $group {
+        $term disconnect
+        $term connect $output
+      }
+    }
   }
 }
 
@@ -846,10 +931,42 @@ foreach chain [lsort -dictionary [dict keys $chains]] {
 }
 close $file
 
+relay_far_pins
+
 # SLEW REPAIR
 # With wires estimated from the placement, each net driven by a used spare whose slew at a load passes 250 ps
-# (the limit is 320 ps) gets a spare BUFx2 near its driver and the nearest of its far loads, which takes over
-# the loads farther than 15 um from the driver.
+# (the limit is 320 ps) gets a pair of spare INVx2 in the island nearest its driver and its loads farther than
+# 15 um from the driver. The pair takes over those of these loads that lie within 55 um of it. Inverters are
+# used, since the buffers near the register file are all needed as relays.
+proc take_pair {kind points function} {
+  global spares used
+  set best ""
+  foreach island [lsort -integer -unique [lmap spare [dict get $spares $kind] {lindex $spare 0}]] {
+    set free [lsearch -all -inline -index 0 -integer [dict get $spares $kind] $island]
+    if {[llength $free] < 2} {
+      continue
+    }
+    set cost [island_cost $island $points]
+    if {$best eq "" || $cost < $best_cost} {
+      set best [lrange [lsort -integer -index 1 $free] 0 1]
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "MUTE: no island with two free $kind spares left for $function"
+  }
+  set insts {}
+  foreach spare $best {
+    lassign $spare island slot inst
+    dict set spares $kind [lsearch -all -inline -not -exact [dict get $spares $kind] $spare]
+    lappend used [list $island $kind $inst "$function.[incr part]"]
+    puts "MUTE: take [$inst getName] at [microns [inst_point $inst]] for $function.$part"
+    $inst setDoNotTouch 0
+    lappend insts $inst
+  }
+  return $insts
+}
+
 proc worst_load_slew {net} {
   set worst 0.0
   foreach term [$net getITerms] {
@@ -889,21 +1006,27 @@ foreach use $used {
     continue
   }
   set name slew[incr repairs]
-  set nearest [lindex [lsort -command [list apply {{point a b} {
-    expr {[manhattan $point [inst_point [$a getInst]]] - [manhattan $point [inst_point [$b getInst]]]}}} \
-    [inst_point $inst]] $far] 0]
-  set buffer [take_spare bufx2 [list [inst_point $inst] [inst_point $inst] [inst_point [$nearest getInst]]] \
-    "$name.$function"]
-  join_pin $buffer A $net
+  set points [list [inst_point $inst]]
+  foreach term $far {
+    lappend points [inst_point [$term getInst]]
+  }
+  lassign [take_pair invx2 $points "$name.$function"] first second
+  set far [lmap term $far {expr {[manhattan [inst_point [$term getInst]] [inst_point $second]] <= 55 * $dbu ? \
+    $term : [continue]}}]
+  join_pin $first A $net
+  set middle [new_net ${name}_n]
+  [output_term $first] connect $middle
+  join_pin $second A $middle
   set output [new_net $name]
-  [output_term $buffer] connect $output
+  [output_term $second] connect $output
   foreach term $far {
     $term disconnect
     $term connect $output
   }
-  puts [format "MUTE: %s at %s for %s, %d loads, %.0f ps at a load before" [$buffer getName] \
-    [microns [inst_point $buffer]] [$net getName] [llength $far] $slew]
+  puts [format "MUTE: %s and %s at %s for %s, %d loads, %.0f ps at a load before" [$first getName] \
+    [$second getName] [microns [inst_point $second]] [$net getName] [llength $far] $slew]
 }
+relay_far_pins
 estimate_parasitics -placement
 
 # CHANGED NETS
