@@ -171,23 +171,20 @@ MUTE_CHECKS = mute-eco-check \
 	"scan-shift SCAN_NETLIST=$(MUTE_FINAL).v SCAN_CHAINS=$(MUTE_CHAINS) SCAN_DIR=$(CHECKS_DIR)/mute_scan" \
 	"xcheck XCHECK_RTL='$(MUTE_RTL)' XCHECK_NETLISTS='synth=$(MUTE_SYNTH)/pbg.v final=$(MUTE_FINAL).v' \
 	  XCHECK_DIR=$(CHECKS_DIR)/mute_xcheck" \
-	"compact-slvt SLVT_NETLIST=$(MUTE_FINAL).v" \
-	"clock-targets CLOCK_DEF=$(COMPACT_RESULTS)/6_final.def CLOCK_SPEF=$(COMPACT_RESULTS)/6_final.spef \
-	  CLOCK_DIR=$(CHECKS_DIR)/mute_clock_before" \
-	"clock-targets CLOCK_DEF=$(MUTE_FINAL).def CLOCK_SPEF=$(MUTE_FINAL).spef CLOCK_DIR=$(CHECKS_DIR)/mute_clock" \
-	mute-lef-equal "mute-views-compare -j 4"
+	"compact-slvt SLVT_NETLIST=$(MUTE_FINAL).v" mute-clock-sinks mute-lef-equal "mute-views-compare -j 4"
 
-# CLOCK SINKS BEFORE AND AFTER
-# Each clk_tx sink's arrival and hold slack at SS and FF on release 1.2's layout and on the ECO layout, compared
-# sink by sink (finding T5 of the review of release 1.3).
+# CLOCK TARGETS AND SINKS BEFORE AND AFTER
+# The clock targets on release 1.2's layout and on the ECO layout, for the skew before and after, and each
+# clk_tx sink's arrival and hold slack at SS and FF on both, compared sink by sink (finding T5 of the review
+# of release 1.3). Both layouts must meet the targets, and no sink may be lost or fail hold.
 mute-clock-sinks: mute-layout
 	$(MAKE) --no-print-directory clock-targets CLOCK_DEF=$(COMPACT_RESULTS)/6_final.def \
-	  CLOCK_SPEF=$(COMPACT_RESULTS)/6_final.spef CLOCK_DIR=$(CHECKS_DIR)/mute_sinks_before \
-	  CLOCK_SINKS_DIR=$(CHECKS_DIR)/mute_sinks_before
+	  CLOCK_SPEF=$(COMPACT_RESULTS)/6_final.spef CLOCK_DIR=$(CHECKS_DIR)/mute_clock_before \
+	  CLOCK_SINKS_DIR=$(CHECKS_DIR)/mute_clock_before
 	$(MAKE) --no-print-directory clock-targets CLOCK_DEF=$(MUTE_FINAL).def CLOCK_SPEF=$(MUTE_FINAL).spef \
-	  CLOCK_DIR=$(CHECKS_DIR)/mute_sinks_after CLOCK_SINKS_DIR=$(CHECKS_DIR)/mute_sinks_after
+	  CLOCK_DIR=$(CHECKS_DIR)/mute_clock CLOCK_SINKS_DIR=$(CHECKS_DIR)/mute_clock
 	@failed=""; for corner in SS FF; do echo "== $$corner"; \
-	  python3 scripts/compare_sinks.py $(CHECKS_DIR)/mute_sinks_before/$$corner.txt \
-	    $(CHECKS_DIR)/mute_sinks_after/$$corner.txt || failed=1; done; [[ -z "$$failed" ]]
+	  python3 scripts/compare_sinks.py $(CHECKS_DIR)/mute_clock_before/$$corner.txt \
+	    $(CHECKS_DIR)/mute_clock/$$corner.txt || failed=1; done; [[ -z "$$failed" ]]
 
 .PHONY: mute-clock-sinks

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Own check of release 1.3's metal-only ECO, from release 1.2's final DEF and the ECO's final DEF.
 
-Fails when a cell was added, removed, resized or moved; when a used spare cell has a signal net whose nearest
-other cell is beyond the reach (so that the spare is not the one nearest the pins that it joins); when a used
-spare flop is missing from the scan chain file; or when a chain passes 400 flops. Every line that it cannot
-read is a failure.
+Fails when a cell was added, removed, resized or moved; when a net that holds a used spare cell has a pin
+beyond the reach of its driver and of every pin that the net had in release 1.2 (so that a relay is
+missing); when a used spare keeps inputs on its island's tie cells other than the low inputs of the ECO's
+forms (AOI21 B as NAND2, OAI21 A2 as NAND2, AO22 B1 and B2 as AND2); when a used spare flop is missing from the scan chain file; or when a chain
+passes 400 flops. Every line that it cannot read is a failure.
 """
 import argparse
 import re
@@ -13,7 +14,8 @@ import sys
 SPARE = re.compile(r"^spare(\d\d)_(\d\d)_([a-z0-9]+)$")
 SPARE_TIE = re.compile(r"^spare\d\d_tie")
 SPARE_FLOP_KIND = "sdfhx1"
-OUTPUT_PINS = {"Y", "QN"}
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
+TIED_FORMS = {"aoi21x1": [{"B"}], "oai21x1": [{"A2"}], "ao22x1": [{"B1", "B2"}]}
 MAX_CHAIN_LENGTH = 400
 
 
@@ -91,7 +93,7 @@ def read_chains(path):
 def check(args):
     failures = []
     lines = []
-    units, start, _ = read_def(args.start)
+    units, start, start_nets = read_def(args.start)
     final_units, final, nets = read_def(args.final)
     if final_units != units:
         raise Failure("the two DEFs have different units")
@@ -107,7 +109,7 @@ def check(args):
         if names:
             failures.append(f"FAIL cells {label}: {' '.join(names[:10])}")
 
-    # USED SPARES AND THEIR REACH
+    # USED SPARES
     cell_nets = {}
     for net, pins in nets.items():
         for inst, pin in pins:
@@ -120,21 +122,48 @@ def check(args):
         outputs = [net for net, pin in cell_nets.get(name, []) if pin in OUTPUT_PINS and len(nets[net]) > 1]
         if outputs:
             used.append((name, match.group(3)))
-    reach = args.reach * units
     lines.append(f"spares used: {len(used)}")
-    for name, kind in used:
-        _, x, y, _ = final[name]
-        worst = 0
-        for net, pin in cell_nets[name]:
-            others = [inst for inst, _ in nets[net] if inst != name and inst in final and not SPARE_TIE.match(inst)]
-            if not others:
+
+    # REACH
+    # The driver and the pins that the net had in release 1.2 are the reference. Every other pin must lie
+    # within the reach of one of them.
+    reach = args.reach * units
+    spare_nets = sorted({net for name, _ in used for net, _ in cell_nets[name]})
+    tie_nets = {net for net, pins in nets.items() if any(SPARE_TIE.match(inst) for inst, _ in pins)}
+    start_pins = {net: set(pins) for net, pins in start_nets.items()}
+    farthest = 0
+    for net in spare_nets:
+        if net in tie_nets:
+            continue
+        pins = nets[net]
+        for inst, pin in pins:
+            if inst == "PIN" or inst not in final:
+                raise Failure(f"net {net} has pin {inst} {pin}, which has no place")
+        before = start_pins.get(net, set())
+        reference = [(inst, pin) for inst, pin in pins if pin in OUTPUT_PINS or (inst, pin) in before]
+        if not any(pin in OUTPUT_PINS for _, pin in reference):
+            failures.append(f"FAIL net {net}: no driver")
+            continue
+        for inst, pin in pins:
+            if (inst, pin) in reference:
                 continue
-            nearest = min(abs(final[inst][1] - x) + abs(final[inst][2] - y) for inst in others)
-            worst = max(worst, nearest)
+            _, x, y, _ = final[inst]
+            nearest = min(abs(final[other][1] - x) + abs(final[other][2] - y) for other, _ in reference)
+            farthest = max(farthest, nearest)
             if nearest > reach:
-                failures.append(f"FAIL reach: {name} pin {pin} net {net}, nearest cell at "
-                                f"{nearest / units:.1f} um, over {args.reach:.0f} um")
-        lines.append(f"  {name} {kind}: farthest nearest cell {worst / units:.1f} um")
+                failures.append(f"FAIL reach: {inst} pin {pin} on net {net}, {nearest / units:.1f} um from its "
+                                f"driver and the pins of release 1.2, over {args.reach:.0f} um")
+    lines.append(f"nets of used spares: {len(spare_nets)}, farthest new pin {farthest / units:.1f} um from its "
+                 f"driver or the net of release 1.2")
+
+    # TIES
+    tied_count = 0
+    for name, kind in used:
+        tied = {pin for net, pin in cell_nets[name] if net in tie_nets and pin not in OUTPUT_PINS}
+        tied_count += bool(tied)
+        if tied and tied not in TIED_FORMS.get(kind, []):
+            failures.append(f"FAIL tie: {name} has inputs {' '.join(sorted(tied))} still on its tie cells")
+    lines.append(f"used spares with inputs tied low as their form has it: {tied_count}")
 
     # SCAN
     chains = read_chains(args.chains)

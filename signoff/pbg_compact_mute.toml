@@ -126,3 +126,17 @@ build = "python3 tests/faults/own_mute_eco.py unscanned"
 command = "make mute-eco-check"
 says = "FAIL unscanned used flop"
 needs = ["build/flow/results/asap7/pbg/compact/6_final.def", "build/flow/results/asap7/pbg/compact_mute/6_final.def", "build/eco/tx_mute/scan_chains.txt"]
+
+[[fault]]
+name = "own_mute_relay_skipped"
+build = "python3 tests/faults/own_mute_eco.py no_relay"
+command = "make mute-eco-check"
+says = "FAIL reach: spare31_09_ao22x1"
+needs = ["build/flow/results/asap7/pbg/compact/6_final.def", "build/flow/results/asap7/pbg/compact_mute/6_final.def", "build/eco/tx_mute/scan_chains.txt"]
+
+[[fault]]
+name = "own_mute_input_tied"
+build = "python3 tests/faults/own_mute_eco.py tied_input"
+command = "make mute-eco-check"
+says = "FAIL tie: spare20_05_nand2x1"
+needs = ["build/flow/results/asap7/pbg/compact/6_final.def", "build/flow/results/asap7/pbg/compact_mute/6_final.def", "build/eco/tx_mute/scan_chains.txt"]

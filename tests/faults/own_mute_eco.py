@@ -4,6 +4,8 @@
 cell_added   a buffer that is no spare joins the ECO layout's components
 spare_far    the spare flop spare21_12_sdfhx1 stands 100 um west of its island in the ECO layout
 unscanned    the spare flop spare21_12_sdfhx1 leaves the scan chain file
+no_relay     the relay spare21_03_bufx2 is bypassed, its loads joined to its input net
+tied_input   input A of the used spare20_05_nand2x1 goes back to its island's tie cell
 """
 import re
 import sys
@@ -11,6 +13,8 @@ import sys
 FINAL = "build/flow/results/asap7/pbg/compact_mute/6_final.def"
 CHAINS = "build/eco/tx_mute/scan_chains.txt"
 FLOP = "spare21_12_sdfhx1"
+RELAY = "spare21_03_bufx2"
+GATE, GATE_PIN, GATE_TIE = "spare20_05_nand2x1", "A", "spare20_low0"
 
 
 def rewrite(path, change):
@@ -47,7 +51,42 @@ def unscan(text):
     return text
 
 
-KINDS = {"cell_added": (FINAL, add_cell), "spare_far": (FINAL, move_flop), "unscanned": (CHAINS, unscan)}
+def net_lines(text):
+    """The NETS section's statements as (start, end, name, pins) of each net"""
+    begin = text.index("\nNETS ")
+    end = text.index("\nEND NETS", begin)
+    nets = []
+    for match in re.finditer(r"^    - (\S+)((?: \( \S+ \S+ \))*)", text[begin:end], re.M):
+        nets.append((begin + match.start(), begin + match.end(), match.group(1), match.group(2)))
+    return nets
+
+
+def rewrite_pins(text, changes):
+    for start, end, name, pins in sorted(changes, reverse=True):
+        text = text[:start] + f"    - {name}{pins}" + text[end:]
+    return text
+
+
+def skip_relay(text):
+    nets = net_lines(text)
+    source = next(net for net in nets if f"( {RELAY} A )" in net[3])
+    sink = next(net for net in nets if f"( {RELAY} Y )" in net[3])
+    loads = sink[3].replace(f" ( {RELAY} Y )", "")
+    return rewrite_pins(text, [(source[0], source[1], source[2], source[3].replace(f" ( {RELAY} A )", "") + loads),
+                               (sink[0], sink[1], sink[2], f" ( {RELAY} Y )")])
+
+
+def tie_input(text):
+    nets = net_lines(text)
+    pin = f" ( {GATE} {GATE_PIN} )"
+    source = next(net for net in nets if pin in net[3])
+    tie = next(net for net in nets if net[2] == GATE_TIE)
+    return rewrite_pins(text, [(source[0], source[1], source[2], source[3].replace(pin, "")),
+                               (tie[0], tie[1], tie[2], tie[3] + pin)])
+
+
+KINDS = {"cell_added": (FINAL, add_cell), "spare_far": (FINAL, move_flop), "unscanned": (CHAINS, unscan),
+         "no_relay": (FINAL, skip_relay), "tied_input": (FINAL, tie_input)}
 
 if len(sys.argv) != 2 or sys.argv[1] not in KINDS:
     raise SystemExit(__doc__)
