@@ -40,9 +40,11 @@ mute-bench: mute-source
 # PROBE BUILD OF THE PATCHED COPY
 # The twelve runs of the patched bench with the patched copy's probe bound inside the block. That probe takes
 # the applied enables from the model's lines, since a muted chain reads its FIFO while it sends nothing.
+MUTE_PROBE_RUNS ?= $(MUTE_BENCH_RUNS)
+
 mute-probe: mute-source
 	$(MAKE) --no-print-directory probe RTL="$(MUTE_RTL)" BENCH="$(MUTE_BENCH)" PROBE=$(MUTE_SRC)/tb/pbg_probe.sv \
-	  BENCH_RUNS="$(MUTE_BENCH_RUNS)" PROBE_DIR=$(MUTE_BUILD)/probe
+	  BENCH_RUNS="$(MUTE_PROBE_RUNS)" PROBE_DIR=$(MUTE_BUILD)/probe
 
 .PHONY: mute-source mute-bench mute-probe
 
@@ -165,7 +167,7 @@ $(MUTE_PICTURE): $(MUTE_OUTPUTS) flow/eco_picture.tcl flow/eco_picture.py flow/p
 # CHECKS OF THE ECO LAYOUT
 # The project's own checks on release 1.3's final layout, as make signoff runs them. The clock targets run on
 # release 1.2's layout too, for the skew before and after.
-MUTE_SIGNOFF_DEPS = mute-layout mute-synth mute-views
+MUTE_SIGNOFF_DEPS = mute-layout mute-synth mute-views mute-clock-lists
 MUTE_CHECKS = mute-eco-check \
 	"compact-floorplan-check COMPACT_CHECK_DEF=$(MUTE_FINAL).def COMPACT_POWER_CONFIG=$(PROJECT_DIR)/signoff/pbg_compact_mute.toml" \
 	"scan-shift SCAN_NETLIST=$(MUTE_FINAL).v SCAN_CHAINS=$(MUTE_CHAINS) SCAN_DIR=$(CHECKS_DIR)/mute_scan" \
@@ -177,14 +179,20 @@ MUTE_CHECKS = mute-eco-check \
 # The clock targets on release 1.2's layout and on the ECO layout, for the skew before and after, and each
 # clk_tx sink's arrival and hold slack at SS and FF on both, compared sink by sink (finding T5 of the review
 # of release 1.3). Both layouts must meet the targets, and no sink may be lost or fail hold.
-mute-clock-sinks: mute-layout
+# The sink lists are made before the sign-off run too, whose faults read them.
+mute-clock-lists: mute-layout
 	$(MAKE) --no-print-directory clock-targets CLOCK_DEF=$(COMPACT_RESULTS)/6_final.def \
 	  CLOCK_SPEF=$(COMPACT_RESULTS)/6_final.spef CLOCK_DIR=$(CHECKS_DIR)/mute_clock_before \
 	  CLOCK_SINKS_DIR=$(CHECKS_DIR)/mute_clock_before
 	$(MAKE) --no-print-directory clock-targets CLOCK_DEF=$(MUTE_FINAL).def CLOCK_SPEF=$(MUTE_FINAL).spef \
 	  CLOCK_DIR=$(CHECKS_DIR)/mute_clock CLOCK_SINKS_DIR=$(CHECKS_DIR)/mute_clock
+
+mute-sink-compare:
 	@failed=""; for corner in SS FF; do echo "== $$corner"; \
 	  python3 scripts/compare_sinks.py $(CHECKS_DIR)/mute_clock_before/$$corner.txt \
 	    $(CHECKS_DIR)/mute_clock/$$corner.txt || failed=1; done; [[ -z "$$failed" ]]
 
-.PHONY: mute-clock-sinks
+mute-clock-sinks: mute-clock-lists
+	$(MAKE) --no-print-directory mute-sink-compare
+
+.PHONY: mute-clock-lists mute-sink-compare mute-clock-sinks

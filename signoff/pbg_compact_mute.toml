@@ -140,3 +140,17 @@ build = "python3 tests/faults/own_mute_eco.py tied_input"
 command = "make mute-eco-check"
 says = "FAIL tie: spare20_05_nand2x1"
 needs = ["build/flow/results/asap7/pbg/compact/6_final.def", "build/flow/results/asap7/pbg/compact_mute/6_final.def", "build/eco/tx_mute/scan_chains.txt"]
+
+[[fault]]
+name = "own_mute_sink_lost"
+build = "python3 tests/faults/own_mute_eco.py sink_lost"
+command = "make mute-sink-compare"
+says = "1 sinks of the first layout are missing"
+needs = ["build/checks/mute_clock_before/SS.txt", "build/checks/mute_clock_before/FF.txt", "build/checks/mute_clock/SS.txt", "build/checks/mute_clock/FF.txt"]
+
+# The patched probe sees the lane latency, which the bench, aligned on the first nonzero word, does not.
+[[fault]]
+name = "probe_lane_one_edge_late"
+build = "patch -s -p5 -d build/eco/tx_mute/src < eco/tx_mute/faults/probe_lane_one_edge_late.patch"
+command = "make mute-probe MUTE_PROBE_RUNS=+test=mute,+cases=build/eco/tx_mute/src/tests/cases"
+says = "reads the FIFO where the model reads none"

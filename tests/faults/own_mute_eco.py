@@ -6,12 +6,15 @@ spare_far    the spare flop spare21_12_sdfhx1 stands 100 um west of its island i
 unscanned    the spare flop spare21_12_sdfhx1 leaves the scan chain file
 no_relay     the relay spare21_03_bufx2 is bypassed, its loads joined to its input net
 tied_input   input A of the used spare20_05_nand2x1 goes back to its island's tie cell
+sink_lost    a clk_tx sink leaves the ECO layout's sink list at FF
 """
 import re
 import sys
 
 FINAL = "build/flow/results/asap7/pbg/compact_mute/6_final.def"
 CHAINS = "build/eco/tx_mute/scan_chains.txt"
+SINKS = "build/checks/mute_clock/FF.txt"
+SINK = "u_common.u_loader.coarse_q[12]$_SDFFE_PP0P_"
 FLOP = "spare21_12_sdfhx1"
 RELAY = "spare21_03_bufx2"
 GATE, GATE_PIN, GATE_TIE = "spare20_05_nand2x1", "A", "spare20_low0"
@@ -85,8 +88,12 @@ def tie_input(text):
                                (tie[0], tie[1], tie[2], tie[3] + pin)])
 
 
+def drop_sink(text):
+    return "".join(line for line in text.splitlines(keepends=True) if not line.startswith(SINK + " "))
+
+
 KINDS = {"cell_added": (FINAL, add_cell), "spare_far": (FINAL, move_flop), "unscanned": (CHAINS, unscan),
-         "no_relay": (FINAL, skip_relay), "tied_input": (FINAL, tie_input)}
+         "no_relay": (FINAL, skip_relay), "tied_input": (FINAL, tie_input), "sink_lost": (SINKS, drop_sink)}
 
 if len(sys.argv) != 2 or sys.argv[1] not in KINDS:
     raise SystemExit(__doc__)
