@@ -36,11 +36,11 @@ pbg_compact_mute,exceptions,21
 pbg_compact_mute,hold_slack_ns,0.005028
 pbg_compact_mute,max_delays_ns,1
 pbg_compact_mute,period_ns,1
-pbg_compact_mute,power_mw,96.7369
-pbg_compact_mute,setup_slack_ns,0.05209
+pbg_compact_mute,power_mw,96.737
+pbg_compact_mute,setup_slack_ns,0.052361
 pbg_compact_mute,synth_cells,39085
 pbg_compact_mute,timed_endpoints,35343
-pbg_compact_mute,wire_length_um,416342
+pbg_compact_mute,wire_length_um,416320
 pbg_parity_inject,bench_lane_gbps,128
 pbg_parity_inject,cell_area_um2,6971.91
 pbg_parity_inject,core_area_um2,26456.5
