@@ -383,7 +383,7 @@ Cases M1 to M3 came with the plan of release 1.3. The plan's part on release 1.3
 8bacd39) was then read once by a reviewer who had only the requirements and that part. Its findings are T1 to T10.
 That reading came after the first ECO layouts of the stage, not before them: trial layouts had been run to find
 which spares the register file's corner can give. Runs named here are in runs/; mute-1 is the first sign-off
-run of the ECO layout and mute-2 the one that passed.
+run of the ECO layout, mute-2 the first that passed and mute-3 the layout with the per-load reach rule.
 
 .. list-table::
    :header-rows: 1
@@ -409,14 +409,17 @@ run of the ECO layout and mute-2 the one that passed.
        within 60 um, taps on the decoded spaces.
      - mute-2: electrical 13 of 13 and slack 39 of 39 pass (setup +52.1 ps at SS, hold +5.0 ps at FF), and the
        own ECO check passes (every used spare's pins within 60 um of another cell, relay chains of BUFx2 at
-       55 um, slew repair with BUFx2). Four BUFx2 outputs reach loads 62 to 87 um away (run record).
+       55 um, slew repair with BUFx2). Four BUFx2 outputs reach loads 62 to 87 um away (run record). mute-3:
+       the same groups pass (setup +52.4 ps, hold +5.0 ps) with the per-load rule of T8, every new pin within
+       57.3 um of its driver or its net of 1.2; 12 new nets still route 61 to 108 um in all (V3 below).
    * - M3
      - minor
      - Any leaf meets "arrival within the present spread", which does not protect the 3.5 ps of skew margin.
      - Leaves whose sinks arrive at least 10 ps inside the clk_tx arrivals at SS (15 qualify), stubs to the
        nearest sink.
      - mute-2: clocks 22 of 22 pass; the own clock targets script gives the clk_tx skew at SS as 76.5 ps
-       before and 76.7 ps after.
+       before and 76.7 ps after. mute-3: 76.5 ps before and 76.8 ps after, with every sink compared by
+       ``make mute-clock-sinks``.
    * - T1
      - serious
      - The plan writes the lane condition as "& !applied_mute" without the polarity of the named net.
@@ -434,8 +437,9 @@ run of the ECO layout and mute-2 the one that passed.
      - serious
      - The inserted AO22 and the relays lengthen the lane blanking path with no budget given.
      - Budget the path in the plan from 1.2's slack.
-     - doc/plan.rst gives the budget (up to 150 ps of 1.2's 212 to 426 ps at the clear tree's inverter).
-       mute-2: 142 to 271 ps there in the flow's report; sign-off's slack passes.
+     - doc/plan.rst gives the budget (up to 150 ps of 1.2's 212 to 426 ps at the clear tree's inverter),
+       written after the layouts. mute-2: 142 to 271 ps there in the flow's report; mute-3: 141 to 269 ps.
+       Chains 0 and 1 spend 159 and 157 ps, over the budget (V1); sign-off's slack passes.
    * - T4
      - serious
      - The nets_rerouted bound of 330 is assumed, not derived from a list of touched nets.
@@ -450,7 +454,10 @@ run of the ECO layout and mute-2 the one that passed.
      - ``make mute-clock-sinks`` on the layouts of mute-2 (run record mute-2): of 7,981 clk_tx sinks, the late
        arrival moves by at most +9.4 ps at SS and +4.8 ps at FF; hold slack falls by more than 1 ps at 44 sinks
        at SS and 25 at FF, the least of them 90.1 ps at SS and 38.6 ps at FF; the eight new flops have
-       44.6 ps of hold slack or more at FF. Sign-off's hold at FF is +5.0 ps before and after.
+       44.6 ps of hold slack or more at FF. Sign-off's hold at FF is +5.0 ps before and after. mute-3 (run
+       record): at most +10.1 ps at SS and +5.1 ps at FF, 45 and 27 sinks lose over 1 ps, the least keeping
+       89.4 ps at SS and 38.3 ps at FF, the new flops 77.1 ps or more at FF. The comparison is one of
+       ``make signoff``'s checks of 1.3 from mute-3 on, with a fault.
    * - T6
      - minor
      - Short pending-to-applied and scan paths between leaves may fail hold at FF.
@@ -465,12 +472,13 @@ run of the ECO layout and mute-2 the one that passed.
      - minor
      - The reach rule (nearest other cell within 60 um) passes a net with one near and one far load.
      - Check each load's distance, and add faults for a skipped relay and a used input on its tie.
-     - Open. The own check still judges the nearest other cell; the stage's net report lists each net's
-       farthest load (seven over 60 um in mute-2, none from an x1 spare). A trial of the per-load rule on
-       mute-2's final DEF (every cell of a net that holds a used spare joined to the others by steps of at most
-       60 um) finds four nets: three inject-bit nets of 1.2, whose own driver stands far from its loads, and
-       ``mute_slew4``, a slew-repair BUFx2 whose loads form two groups. Neither the rule nor its faults (a
-       skipped relay, a used input left on its tie) is in the check.
+     - ``make mute-eco-check`` (commit 9bfba38, run mute-3): each pin that a net of a used spare gained must lie
+       within 60 um of the net's driver or of its pins of 1.2, and a used spare may keep on its tie cells only
+       the low inputs of its form. Faults ``own_mute_relay_skipped`` and ``own_mute_input_tied`` fail it. The
+       stage applies the same rule at 58 um with BUFx2 relay chains and an INVx2 pair for slew; in mute-3 no
+       new pin stands more than 57.3 um from its driver or its net of 1.2. In run mute-2, made before the rule,
+       four slew buffers had loads 62 to 87 um from them by the stage's net report, over the rule's 60 um; the
+       check was not run on that layout.
    * - T9
      - minor
      - Named points are synthesis names that a rebuild may renumber.
@@ -483,3 +491,105 @@ run of the ECO layout and mute-2 the one that passed.
      - Give the table in the plan.
      - doc/plan.rst gives the table as built (80 used, 368 left, by kind and island). The stage has relay
        chains; it stops when no buffer is within reach.
+
+Release 1.3: review of the revision
+-----------------------------------
+
+After run mute-3, the plan's part on release 1.3 with its revision after the trial layouts (doc/plan.rst at
+commit c2634af) was read once more by a reviewer who had only the requirements, the request for release 1.3
+and that part. This reading too came after the layouts. Its findings are V1 to V12. The reviewer had no run
+records, so some findings ask for figures that the records already give; the last column says what exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - V1
+     - serious
+     - The lane blanking budget of 150 ps (T3) is already spent past it on chains 0 and 1 in mute-2's figures,
+       the plan puts the relays on the enable path, and the built stage has no figures.
+     - Figures of the built stage at the clear tree's inverter, setup at SS and hold at FF, and the applied
+       path's slack.
+     - Open, budget missed. mute-3 by the router's extraction: setup at SS 145.7, 268.9, 224.2 and 140.8 ps
+       against 1.2's 304.7, 425.9, 299.0 and 211.5 ps, so chains 0 and 1 spend 159 and 157 ps, 9 and 7 ps
+       over the budget. Their worst path is the applied mute's, through three and two relays; hold at FF
+       there rises from 116.4, 86.9, 96.4, 156.4 ps to 150.5, 113.8, 124.6, 184.5 ps. The plan's text on the
+       relays is corrected. The block's setup at SS stays +52.4 ps.
+   * - V2
+     - serious
+     - Hold at FF and the skew margin have no rule or criterion, and four leaves gain sinks.
+     - Leaf choice by FF hold, numeric limits in the sink comparison, a fault, and mute-3's figures.
+     - Partly. Sign-off's hold is the criterion: +5.0 ps at FF in both modes in 1.2 and in mute-3 (5.028 ps
+       both). ``make mute-clock-sinks`` fails on a lost sink or a new hold miss (fault
+       ``own_mute_sink_lost``); in mute-3 27 sinks lose over 1 ps of hold at FF, the least keeps 38.3 ps.
+       Skew at SS 76.5 ps before, 76.8 ps after. The leaf choice does not look at FF hold.
+   * - V3
+     - serious
+     - The rule bounds each pin's distance, not a net's length: a driver with loads in several directions can
+       drive over 100 um of wire without a relay.
+     - Judge each new net by its routed length at 60 um.
+     - Open. The stage and its check read "a new net over about 60 um" as a load over 60 um from its driver
+       (Manhattan). In mute-3, 12 of the 80 new nets route 61 to 108 um in all (the decode, write, reset and
+       apply taps, two pending and one applied flop outputs, ``mute_read_applied14``), with slew up to 297 ps
+       at SS; the net report lists them. The buffers that more relays would need are used up next to the
+       register file.
+   * - V4
+     - serious
+     - Clock nets are not protected: a relay could go into a leaf, and the router moves neighbours.
+     - Exclude clock nets from the relay and slew passes, hold other clock nets fixed, check their wires.
+     - Partly. The relay pass skips clock nets and stops on a clock pin; the flop joins the nearest qualifying
+       leaf by its nearest sink. The router moved 118 nets whose pins did not change, two clock nets among
+       them (``clk_macro4746`` and the free clk_tx branch ``clknet_1_0__f_clk_tx_free4709``), which the clock
+       targets and the sink comparison measure on the final layout; nothing holds them.
+   * - V5
+     - minor
+     - Slew and capacitance repair covers only nets driven by used spares.
+     - Estimate every changed net and report it.
+     - Open. The net report gives slew and slack of all 145 changed nets on the final layout; the worst is
+       ``u_common._0161_`` (a 1.2 data bit that gained a load) at 299.5 ps of the 320 ps limit, and sign-off's
+       electrical group passes. No repair acts on 1.2 drivers.
+   * - V6
+     - minor
+     - The ECO check's scan part reads the chain file only.
+     - Trace the chains in the netlist.
+     - Covered by ``make scan-shift`` on the 1.3 routed netlist with the chain file, one of ``make signoff``'s
+       checks of 1.3, which shifts through every chain.
+   * - V7
+     - minor
+     - The leaf window (late arrivals, 36.8 ps wide) does not match the skew figure (76.5 ps).
+     - Define the window in the skew's terms.
+     - Noted. Skew is late against early arrival (doc/clock_trunk.rst); the window is on late arrivals at
+       SS. The new flops arrive at 285.0 to 295.4 ps at SS, inside it, and the skew after is in V2.
+   * - V8
+     - minor
+     - The tie rule lists low inputs only, and the reviewed part let an AOI21 or OAI21 serve as NOR2.
+     - List every form with its tie pins and level.
+     - Noted. Every spare tie cell is a TIELO, and the stage's NOR2 form on an AOI21 joins A1 and A2 with no
+       tie; the check's forms are those that the stage builds.
+   * - V9
+     - minor
+     - The bound of 330 is not the 320 that the measured 145 nets give.
+     - Set the bound from the measured nets.
+     - Kept. 330 was derived before the layout from at most 150 touched nets, as the plan states; mute-3
+       reroutes 259.
+   * - V10
+     - minor
+     - Antenna repair could add diodes.
+     - Switch diode insertion off and report the antenna result.
+     - Noted. The stage runs no antenna repair, and the kit has no antenna rules (sign-off: not applicable).
+   * - V11
+     - minor
+     - The sink comparison and the 1.3 probe have no fault.
+     - A fault each.
+     - Done: ``own_mute_sink_lost`` and ``probe_lane_one_edge_late`` (commit 21a116d, 16 faults pass).
+   * - V12
+     - note
+     - The new flops have no reset pin and clear through the shared gate's clock.
+     - Name the four-state check of the 1.3 netlist.
+     - Covered by xcheck on the 1.3 routed netlist (no unknown group) and sign-off's gatesim group; the bench
+       resets each domain alone with a mute applied on the RTL.

@@ -733,7 +733,7 @@ The part above is the plan as it was reviewed (findings T1 to T10, doc/design_re
 stage showed that the register file's corner cannot hold that logic: every cell that joins a net of the register
 file must stand within about 55 um of it, which only islands 21, 20, 19 and 31 do (island 30 lies 55 to 60 um from
 the read multiplexer), and the plan's forms needed more NAND2, NOR2 and AO22 cells there than those four islands
-have. The stage as built (flow/mute/eco.tcl, run mute-2) differs from the plan as follows.
+have. The stage as built (flow/mute/eco.tcl, runs mute-2 and mute-3) differs from the plan as follows.
 
 Polarity (T1). ``u_chainN._01932_`` is the lane enable: its one load, an inverter, drives the tree that clears
 the lane registers. The blanking gate ANDs it with the applied flop's inverted output, so that an applied mute
@@ -764,11 +764,14 @@ RTL.
      - an AO22 select within 55 um of the flop and a NOR2 for the reset, given to the flop with the fewest such
        AO22 first; a flop left without one gets two NOR2 and an XOR2 (load and hold terms from two shared NAND2)
 
-Lane blanking budget (T3). The blanking gate and the relays sit on the lane enable path, from the AND4 that
-drives ``u_chainN._01932_`` to the inverter that drives the clear tree. Release 1.2 gives that inverter's input
-305, 426, 299 and 212 ps of setup slack at SS for chains 0 to 3 in the flow's report; the ECO may spend up to
-150 ps of it (an AO22 and a few tens of um of wire). In run mute-2 the same point has 146, 271, 224 and 142 ps,
-and hold 115 ps or more at SS; the applied mute's own path to the blanking gate has more slack than the enable's.
+Lane blanking budget (T3). The blanking gate sits on the lane enable path, from the AND4 that drives
+``u_chainN._01932_`` to the inverter that drives the clear tree, and the lane relays carry the applied mute to
+its other input. Release 1.2 gives that inverter's input 305, 426, 299 and 212 ps of setup slack at SS for
+chains 0 to 3 in the flow's report; the ECO may spend up to 150 ps of it (an AO22 and a few tens of um of
+wire). In run mute-2 the same point has 146, 271, 224 and 142 ps, and in mute-3 146, 269, 224 and 141 ps, so
+chains 0 and 1 spend 159 and 157 ps, over the budget. Their worst path there is the applied mute's, from the
+flop beside the register file through three and two relays; chains 2 and 3 spend 75 and 71 ps. Hold at FF at
+the same point rises from 116, 87, 96 and 156 ps to 151, 114, 125 and 185 ps in mute-3.
 
 Spare choice. A spare is the free one of its kind in the island whose farthest pin of the cell is nearest (then
 the sum of the distances), so that no pin of a cell is sacrificed to the mean. The order follows the timing:
@@ -776,14 +779,25 @@ the four read gates by their slack in release 1.2 (bit 14 first, +199 ps), the s
 the write terms (the write strobe arrives at 782 ps at SS), then the flops with their next-state gates, the MUTE
 read gates, the applied selects, and the rest. Pending flops take an island each, with its XOR2.
 
-Long nets and slew. Every pin of a used spare whose net has no other cell within 55 um gets a chain of spare
-BUFx2 relays, each within 55 um of the cell before, toward the far cell; the lane relays are such chains from the
-applied flop to the blanking gate. After scan stitching, each net driven by a used spare whose estimated slew at a
-load passes 250 ps (the limit is 320 ps) gets a spare BUFx2 near the driver and its nearest far load, which takes
-over the loads farther than 15 um from the driver. In mute-2 that took five buffers, on the four pending flops'
-outputs and one applied flop's output, which reach their select, MUTE read gate and scan successor.
+Long nets and slew. Each pin that a net of a used spare gains must lie within 58 um of the net's driver or of
+a pin that the net had in release 1.2, whose wire was there before (T8). Pins beyond that go in groups whose
+cells lie within 40 um of each other, and each group gets a chain of spare BUFx2 relays from the nearest such
+cell, each relay the free buffer within 55 um of the cell before that is nearest the group's farthest cell,
+until the last one is within 55 um of every cell of the group. The lane relays are such chains from the applied
+flop to the blanking gate. The own check judges the same rule at 60 um from the cells' origins in the DEF, so
+the stage keeps 2 um for the difference between origin and centre and the router's detours. After scan
+stitching, each net driven by a used spare whose estimated slew at a load passes 250 ps (the limit is 320 ps)
+gets a pair of spare INVx2 in one island, the island with a free pair nearest the driver and its loads farther
+than 15 um from it. The pair takes over those of these loads within 55 um of it, and the relay pass runs again.
+Inverters serve here because the buffers near the register file are all needed as relays. In run mute-3 the
+slew repair took two pairs, on the outputs of pending flop 3 and applied flop 2, and the relays took four
+buffers, on the outputs of pending flops 0 to 2 and applied flop 2.
 
-Spare demand and supply (T10). Run mute-2 used 80 of the 448 spare gates and flops (512 with the 64 tie
+Run mute-2 placed one BUFx2 near the driver for each such net and judged the reach from the nearest other cell
+alone, which passed four slew buffers whose loads stood 62 to 87 um away. Run mute-3 is the stage with the rule
+above.
+
+Spare demand and supply (T10). Run mute-3 used 80 of the 448 spare gates and flops (512 with the 64 tie
 cells):
 
 .. list-table::
@@ -793,11 +807,11 @@ cells):
      - used
      - left
    * - INVx2
-     - 9
-     - 55
+     - 13
+     - 51
    * - BUFx2
-     - 16
-     - 48
+     - 12
+     - 52
    * - NAND2
      - 8
      - 56
@@ -820,15 +834,26 @@ cells):
      - 8
      - 56
 
-By island: 14 each in 21, 20 and 19, 11 in 31, 8 in 18, 7 in 30, 3 each in 28 and 29, 2 each in 5 and 17, one each
-in 11 and 27. Islands 21, 20 and 19 have none of their fourteen gates and flops left and island 31 three, so a
-later change next to the register file has almost no spares there; islands 30, 29 and 18 lie beyond the reach of
-most of its nets.
+By island: 14 each in 21 and 20, 12 in 19, 9 each in 31 and 30, 8 in 18, 4 each in 28 and 29, 2 each in 5 and 17,
+one each in 11 and 27. Islands 21 and 20 have none of their fourteen gates and flops left, island 19 two and
+island 31 five, so a later change next to the register file has almost no spares there; islands 30, 29 and 18
+lie beyond the reach of most of its nets. Run mute-2 had used 16 BUFx2 and 9 INVx2 of the same 80.
 
-Nets touched and the bound (T4). The stage changed 145 nets (its record ``nets_changed.txt``): the 80 output
+Nets touched and the bound (T4). The stage changed 145 nets in mute-2 and in mute-3 (its record
+``nets_changed.txt``): the 80 output
 nets of the used spares, the 4 lane blanking nets, 4 clock leaves, 23 tie nets whose used inputs were taken off,
 and 34 existing nets that gained or lost a pin (address, decode, write, reset, apply, data, inject and word 8
 nets, the inverted read qualifier, the four value terms, and the scan and scan-enable nets of the stitching).
 Sign-off counts the nets whose wires differ from release 1.2's, which adds the neighbours that the detailed router
-moves while it clears its violations (run mute-2, see its record). The bound of 330 was assumed at twice 150 nets
-plus 10%; from the measured 145 the same rule gives 320. The configuration keeps 330, which mute-2 meets.
+moves while it clears its violations (262 in run mute-2 and 259 in mute-3, see their records). The bound of 330
+was assumed at twice 150 nets plus 10%; from the measured 145 the same rule gives 320. The configuration keeps
+330, which both runs meet.
+
+Checks (T5, T8). ``make mute-eco-check`` judges each pin that a net of a used spare gained against the net's
+driver and its pins of release 1.2, at 60 um from the cells' origins, and fails a used spare that keeps inputs
+on its tie cells other than the low inputs of its form (AOI21 B and OAI21 A2 as NAND2, AO22 B1 and B2 as
+AND2). Its faults also bypass a relay and put a used input back on its tie. ``make mute-clock-sinks`` runs the
+clock targets on both layouts and compares every clk_tx sink's arrival and hold slack at SS and FF; it is one of
+``make signoff``'s checks of 1.3 from mute-3 on. ``make mute-probe`` runs the patched bench with the probe of
+release 1.0 bound inside the block, with the applied enables read from the model's lines (bits 171:168), since
+a muted chain reads its FIFO while it sends nothing.

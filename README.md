@@ -25,17 +25,17 @@ columns are measured by the same checks with the same limits.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | run |
 |---|---|---|---|---|---|---|
-| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +30.6 ps | +30.6 ps | +52.4 ps | +52.1 ps | sign-off |
+| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +30.6 ps | +30.6 ps | +52.4 ps | +52.4 ps | sign-off |
 | hold at SS / FF, 8 ps uncertainty | >= 0 | +24.8 / +5.5 ps | +24.8 / +5.5 ps | +23.6 / +5.0 ps | +23.6 / +5.0 ps | sign-off |
-| shift mode setup at SS / hold at FF | >= 0 | +738.8 / +5.5 ps | +724.3 / +5.5 ps | +599.5 / +5.0 ps | +599.3 / +5.0 ps | sign-off |
+| shift mode setup at SS / hold at FF | >= 0 | +738.8 / +5.5 ps | +724.3 / +5.5 ps | +599.5 / +5.0 ps | +599.4 / +5.0 ps | sign-off |
 | lane throughput, from the lane words that matched | >= 128 Gb/s | 128.0 Gb/s | 128.0 Gb/s | 128.0 Gb/s | 128.0 Gb/s | bench workload |
-| latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | 16 (17) cycles + delay | as 1.1 (same RTL) | not measured (no probe build of 1.3) | `make probe`, `make eco-probe` |
+| latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | 16 (17) cycles + delay | as 1.1 (same RTL) | 16 (17) cycles + delay, muted chains included | `make probe`, `make eco-probe`, `make mute-probe` |
 | radio-state apply after its strobe | <= 12 cycles | 12 | 12 | 12 | 12, on the patched copy | bench `test=strobes` |
-| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | 295.0 / 66.6, 176.9 / 38.9 ps | 305.8 / 76.5, 182.7 / 47.6 ps | 306.2 / 76.7, 182.7 / 47.6 ps | own script |
+| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | 295.0 / 66.6, 176.9 / 38.9 ps | 305.8 / 76.5, 182.7 / 47.6 ps | 306.3 / 76.8, 182.9 / 47.7 ps | own script |
 | clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 183.1 / 35.9, 110.0 / 23.8 ps | 183.1 / 35.9, 110.0 / 23.8 ps | own script |
 | clk_tx arrivals at the five regional gates | within 20 ps | 14.8 ps | 14.8 ps | 3.6 ps | 3.7 ps | own script |
 | clk_tx flops behind the gates | >= 95% | 97.9% | 97.9% | 97.9% | 97.9% | own script |
-| lane register arrivals | within 25 ps | 2.5 ps | 2.5 ps | 5.1 ps | 5.2 ps | own script |
+| lane register arrivals | within 25 ps | 2.5 ps | 2.5 ps | 5.1 ps | 5.1 ps | own script |
 | gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +321 / +199 ps | +236 / +200 ps | +240 / +155 ps | +226 / +155 ps | own script |
 | starting utilization over the L core | 53%; 60% for 1.2, its own target | 53.0% | 53.0% (unchanged floorplan) | 59.64% | 59.64% (1.2's floorplan) | floorplan check |
 | die area, bounding box of the L | <= 27,175 um2; 1.2 <= 24,305 um2 | 27,174 um2 | 27,174 um2 | 24,305 um2 (2,869 um2, 10.6% saved) | 24,305 um2 | sign-off |
@@ -43,7 +43,7 @@ columns are measured by the same checks with the same limits.
 | static IR drop at the workload, bump feeds | <= 3% | 2.57% at 95.9 mW | 2.57% at 96.0 mW | VDD 1.76%, VSS 1.26%, 16 pads each, at 96.7 mW | 1.76% at 96.7 mW | sign-off |
 | synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 38,502 | 38,677 | 39,963, and 512 spare cells | 1.2's netlist; 80 of its spares used | sign-off |
 | ECO size: cells added / removed / resized / moved | <= 372 / 741 / 0 / 0; 1.3 0 / 0 / 0 / 0 | | 303 / 220 / 0 / 0 | | 0 / 0 / 0 / 0 | sign-off |
-| ECO size: nets rerouted | <= 1,360; 1.3 <= 330 | | 1,120 | | 262 | sign-off |
+| ECO size: nets rerouted | <= 1,360; 1.3 <= 330 | | 1,120 | | 259 | sign-off |
 | ECO size: spares used / left (gates and flops) | | | | 0 / 448 | 80 / 368 | ECO stage record |
 
 Insertion delay and skew are defined in doc/clock_trunk.rst, which also gives the trunk report's mean figures. The
@@ -77,21 +77,22 @@ clock targets before and after (clk_tx skew at SS 76.5 ps before, 76.7 ps after,
 patched bench passes every run with full line and branch coverage. The release runs signoff-9 and release-4
 above repeat these figures from a clean clone.
 
-Release 1.3 in particular (doc/design_review.rst, Release 1.3):
+Release 1.3 in particular (doc/design_review.rst, Release 1.3 and its review of the revision):
 
 - The plan's part was reviewed after the first trial layouts, not before them, and the stage as built departs
-  from the plan's logic forms (doc/plan.rst, Revision after the trial layouts).
-- Islands 21, 20 and 19 next to the register file have no spare left, and island 31 three; a later change there
-  has almost no spares within reach.
-- Seven changed nets have a load more than 60 um from their driver: three inject-bit nets of 1.2 that gained a
-  load next to another of their cells, and four outputs of the slew repair's BUFx2 (up to 87 um, 206 ps). No x1
-  spare drives a load farther than 55 um.
+  from the plan's logic forms (doc/plan.rst, Revision after the trial layouts). The revision was reviewed after
+  run mute-3 (findings V1 to V12), again after the layouts.
+- The lane blanking budget of the plan (150 ps of 1.2's slack at the clear tree's inverter) is missed on chains
+  0 and 1 by 9 and 7 ps, on the applied mute's relayed path; those points keep 146 and 269 ps of setup slack.
+- The reach rule reads "a new net over about 60 um" as a load over 60 um from its driver. Every new pin lies
+  within 57.3 um of its driver or its net of 1.2, but 12 of the 80 new nets route 61 to 108 um in all, and
+  three changed nets reach 286 to 300 ps of slew at SS against 320 ps. No repair acts on 1.2's drivers.
+- The router moved 118 nets whose pins did not change, two clock nets among them (a macro clock net and a
+  free clk_tx branch); the clock targets and the sink comparison measure the result (clk_tx skew at SS 76.5 ps
+  before, 76.8 ps after), and nothing holds those nets.
+- Islands 21 and 20 next to the register file have no spare left, island 19 two and island 31 five; a later
+  change there has almost no spares within reach.
 - Two new flops reach their clock leaf by stubs of 31 and 33 um; the other six by 4 to 11 um.
-- The 1.3 latency was not measured by a probe build; the lane path gains one AO22 ahead of the lane enable
-  inverter, and the bench's word-by-word checks pass.
-- The own check's per-load reach (T8) is not done. A trial of
-  the per-load rule on the final layout finds one new net, a slew-repair buffer's output (``mute_slew4``), whose
-  loads form two groups more than 60 um apart, besides three inject-bit nets of 1.2.
 
 Open and weak items, none of which sign-off counts against the block:
 
