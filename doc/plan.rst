@@ -770,8 +770,11 @@ its other input. Release 1.2 gives that inverter's input 305, 426, 299 and 212 p
 chains 0 to 3 in the flow's report; the ECO may spend up to 150 ps of it (an AO22 and a few tens of um of
 wire). In run mute-2 the same point has 146, 271, 224 and 142 ps, and in mute-3 146, 269, 224 and 141 ps, so
 chains 0 and 1 spend 159 and 157 ps, over the budget. Their worst path there is the applied mute's, from the
-flop beside the register file through three and two relays; chains 2 and 3 spend 75 and 71 ps. Hold at FF at
-the same point rises from 116, 87, 96 and 156 ps to 151, 114, 125 and 185 ps in mute-3.
+flop beside the register file through three and two relays; chains 2 and 3 spend 75 and 71 ps. The plan above
+puts the first relay beside the flop, but the stage takes the free buffer within 55 um nearest the gate, so in
+chain 0 the flop's output drives its four loads over 51 um (182 ps of slew, 166 ps of delay at SS), and the
+enable's own path through the AO22 spends 90 ps. Hold at FF at the same point rises from 116, 87, 96 and 156 ps
+to 151, 114, 125 and 185 ps in mute-3.
 
 Spare choice. A spare is the free one of its kind in the island whose farthest pin of the cell is nearest (then
 the sum of the distances), so that no pin of a cell is sacrificed to the mean. The order follows the timing:

@@ -298,6 +298,45 @@ sign-off faults of signoff/pbg_compact.toml:
 ``make compact-bumps-check`` was seen to fail once by hand on a committed feed point moved by 10 nm. The routed
 repair stage is no check, and its report gives the slew misses before and after each round.
 
+Release 1.3
+-----------
+
+The transmit mute has its own design description (eco/tx_mute/design.json), which names the copy patched with
+both ECOs and twelve runs: those of 1.1, with ``test=reset_access`` following ``test=registers`` in one run, and
+``test=mute``. The model patch writes that run's vectors, and the bench patch
+adds two checks to the lane comparison. A mute or unmute written during a train of loads may take effect at any
+apply edge up to the last one that can carry it, so the lane must change over once and stay. The first word
+after each unmute must equal the word that the chain would have sent with no mute, which the model gives from a
+second, unmuted pass. The run covers:
+
+- MUTE's field width and read-back, 0x0044 where it read zero before, and APPLIED[14:11] before and after loads
+- a mute applied by a load with every chain disabled, and a stream with chains 1 and 3 muted from its start
+- each chain muted and unmuted alone, and all four at one load, with APPLIED read after each
+- mute and enable changes at one load, a chain enabled while muted, and a muted chain disabled and enabled again
+- a parity error request to a muted chain
+- a superseded load, which applies no mute, and a queued pair, each applying the pending value
+- MUTE written during trains of loads 8 and 7 edges apart, so that consecutive loads apply different mutes
+- each reset alone in mid-traffic with a mute applied (clk_tx twice, clk_cfg, clk_bb), with a MUTE write and read
+  in the first cycles after it ends, and requests held high into a clk_cfg reset
+
+The run checks 40,896 lane words (26,659 nonzero), 123 register accesses and 21 first words after an unmute.
+The generator asserts that the stream before the clk_bb reset would differ under a mute one edge early or late
+and under a restart at the unmute, so the run can see each of them.
+Each kind of check was seen to fail on a wrong version of the patched RTL, as sign-off faults of
+signoff/pbg_compact_mute.toml (eco/tx_mute/faults): a mute ignored on chain 2, a mute taken at the write, a
+restart at the unmute, a mute kept through the clk_tx reset, MUTE reading the applied value, APPLIED reading the
+pending one, a mute applied by a superseded load, a mute one edge late, and the register port without its reset.
+
+In run mute-3 sign-off gave line and branch coverage of 100%, and caught 29 of 30 mutants over all modules and
+17 of 20 in control logic. The survivors are those of 1.1's draw: the chain 3 gate enable stuck at 1 and the
+chain 1 gate enable held by its reset term, which the probe build catches, the loader slot choice and the FIFO
+read address.
+
+The probe build of 1.3 (``make mute-probe``, in CI) runs the twelve runs with the probe patched to read the
+applied enables from their own bits of the model's lines, since a muted chain keeps reading its FIFO while its
+lane sends zero. A lane one edge late fails it (fault ``probe_lane_one_edge_late``). The ECO's own checks and
+their faults are listed in doc/plan.rst (Release 1.3, Checks).
+
 Known weaknesses
 ----------------
 

@@ -139,7 +139,7 @@ Release 1.2 in particular (doc/design_review.rst, Release 1.2):
 
 ```
 make ci          # what CI runs: lock, design, bench, coverage and mutants of 1.0, 1.1 and 1.3; the probe
-                 # build; synthesis, placement, equivalence of the placed netlist, early sign-off and floorplan
+                 # builds of 1.0, 1.1 and 1.3; synthesis, placement, equivalence of the placed netlist, early sign-off and floorplan
                  # check of 1.0 and of the derivative
 make bench       # the eleven testbench runs of 1.0 in the simulator
 make eco-bench   # the twelve runs of 1.1 on the patched copy
@@ -158,7 +158,9 @@ make compact-views     # the derivative's views alone, with shift-mode models; c
 make compact-place-picture-commit  # the derivative's placement picture into runs/
 make mute-bench        # release 1.3: the bench runs on the copy patched with eco/tx_mute
 make mute-layout       # release 1.3: the metal-only ECO on 1.2's routed database (after make compact-final)
-make mute-eco-check    # own check of the ECO: cells unchanged, reach of the used spares, scanned flops
+make mute-probe        # release 1.3: the patched bench with the patched probe bound inside the block
+make mute-eco-check    # own check of the ECO: cells unchanged, reach of each new pin, ties, scanned flops
+make mute-clock-sinks  # clock targets on 1.2's and 1.3's layouts, and every clk_tx sink compared
 make mute-views        # views of 1.3 in build/eco/tx_mute/views; mute-views-commit copies the Liberty
 make mute-picture      # the ECO picture runs/pbg_compact_mute_eco.png
 ```
