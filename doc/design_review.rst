@@ -518,7 +518,9 @@ records, so some findings ask for figures that the records already give; the las
      - Open, budget missed. mute-3 by the router's extraction: setup at SS 145.7, 268.9, 224.2 and 140.8 ps
        against 1.2's 304.7, 425.9, 299.0 and 211.5 ps, so chains 0 and 1 spend 159 and 157 ps, 9 and 7 ps
        over the budget. Their worst path is the applied mute's, through three and two relays, whose first
-       relay stands 51 um from the flop rather than beside it as the plan has it; hold at FF
+       relay stands 51 um from the flop rather than beside it as the plan has it (a trial with a first relay
+       beside the flops of chains 0 and 1 took two more buffers, and the stage then found no buffer in reach
+       for a pending flop's relay); hold at FF
        there rises from 116.4, 86.9, 96.4, 156.4 ps to 150.5, 113.8, 124.6, 184.5 ps. The plan's text on the
        relays is corrected. The block's setup at SS stays +52.4 ps.
    * - V2
