@@ -91,7 +91,9 @@ Release 1.3 in particular (doc/design_review.rst, Release 1.3 and its review of 
   free clk_tx branch); the clock targets and the sink comparison measure the result (clk_tx skew at SS 76.5 ps
   before, 76.8 ps after), and nothing holds those nets.
 - Islands 21 and 20 next to the register file have no spare left, island 19 two and island 31 five; a later
-  change there has almost no spares within reach.
+  change there has almost no spares within reach. Each island holds two BUFx2 and two INVx2, and 1.3 used
+  those near the register file on taps, relays and slew pairs, so a first relay beside each applied flop,
+  relays by routed length and repair of 1.2's own drivers found no buffer in reach.
 - Two new flops reach their clock leaf by stubs of 31 and 33 um; the other six by 4 to 11 um.
 
 Open and weak items, none of which sign-off counts against the block:
