@@ -29,3 +29,7 @@ mute-2,2026-12-22,5627a82,sign-off of 1.3 ECO layout (work tree),4,52.1,0,5.0,,0
 signoff-9,2026-12-22,96381a8,sign-off of 1.0 to 1.3 (clean clone),4,52.1,0,5.0,,0,,7207.3,63.40,SIGNOFF PASS for pbg (29) pbg_parity_inject (31) pbg_compact (30) pbg_compact_mute (31); every own check passed on all four; make signoff 50 min; figures here of 1.3 (as mute-2)
 release-4,2026-12-22,a4b0d7f,release (--release) of 1.0 to 1.3,4,52.1,0,5.0,,0,,7207.3,63.40,SIGNOFF PASS on all four configurations with every fault planted (17 and 10 and 5 and 12); 41 min at 4 cores two at a time; release 1.3
 ci-1.3,2026-12-22,96381a8,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 11.5 min with an empty HOME; 1.3 lock/design/bench/coverage/mutants included
+mute-3,2026-12-22,1fd5a77,sign-off of 1.3 ECO layout (work tree),4,52.4,0,5.0,,0,,7207.3,63.40,SIGNOFF PASS pbg_compact_mute (32 with the record check; faults 14 then 16 with commit 21a116d); per-load reach rule: farthest new pin 57.3 um; 0 cells added/removed/resized/moved; 259 nets rerouted (bound 330); 80 spares used 368 left; clk_tx skew at SS 76.5 -> 76.8 ps; every own check of 1.3 passed
+signoff-10,2026-12-23,c2634af,sign-off of 1.0 to 1.3 (clean clone),4,52.4,0,5.0,,0,,7207.3,63.40,SIGNOFF PASS for pbg (29) pbg_parity_inject (31) pbg_compact (30) pbg_compact_mute (31); every own check passed on all four; make signoff 51 min; 1.3 records equal to mute-3's
+release-5,2026-12-23,93e091c,release (--release) of 1.0 to 1.3,4,52.4,0,5.0,,0,,7207.3,63.40,SIGNOFF PASS on all four configurations with every fault planted (17 and 10 and 5 and 16); 41 min at 4 cores two at a time
+ci-1.3-2,2026-12-23,93e091c,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 11.9 min with an empty HOME; 1.3 probe build included

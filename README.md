@@ -19,8 +19,8 @@ spare cells and a pad grid that is alike for both rails (doc/plan.rst, Release 1
 ECO layout that `make signoff` rebuilt from a clean checkout in run signoff-6 and that the release run release-2
 signed off, those of 1.0 from runs signoff-5 and release-1, and those of 1.2 from run signoff-7 (runs/). Release
 1.3 is 1.2 with a transmit mute (MUTE at 0x0044, APPLIED[14:11]) made in the metal layers of 1.2's routed database
-with its spare cells (doc/plan.rst, Release 1.3); its figures come from run mute-2 and its own checks, repeated
-from a clean clone in signoff-9 and signed off for release in release-4. All four
+with its spare cells (doc/plan.rst, Release 1.3); its figures come from run mute-3 and its own checks, repeated
+from a clean clone in signoff-10 and signed off for release in release-5. All four
 columns are measured by the same checks with the same limits.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | run |
@@ -51,31 +51,32 @@ ECO's bounds are derived in doc/plan.rst, and its layout with the added cells an
 runs/pbg_parity_inject_eco.png. The derivative's placement with its regions and spare islands is
 runs/pbg_compact_placement.png, and its routed layout runs/pbg_compact_routed.png. Release 1.3's ECO layout with
 the spares that it used, the spares left and the rerouted nets marked is runs/pbg_compact_mute_eco.png (run
-mute-2).
+mute-3).
 
 ## Status
 
-Releases 1.0, 1.1, 1.2 and 1.3 are signed off. `make signoff` from a fresh clone of commit 96381a8 with an empty
+Releases 1.0, 1.1, 1.2 and 1.3 are signed off. `make signoff` from a fresh clone of commit c2634af with an empty
 build folder and an empty HOME rebuilt 1.0, ran the ECO of 1.1 on it, built the derivative of 1.2, ran the
 metal-only ECO of 1.3 on the derivative's database, and gave SIGNOFF PASS for all four configurations (29 checks
 for signoff/pbg.toml, 31 for signoff/pbg_parity_inject.toml, 30 for signoff/pbg_compact.toml, 31 for
 signoff/pbg_compact_mute.toml, the lock not applicable in a clean clone) with every own check passing on the four
-layouts (run signoff-9, 50 min). `signoff run --release` then gave SIGNOFF PASS on all four with every fault
-planted (run release-4, at commit a4b0d7f, whose changes after 96381a8 touch no stage input). Releases 1.0 to 1.2
-came out with their released figures, and 1.3 as in its sign-off on the working tree (run mute-2). `.ci/run`
-passes from a fresh clone with an empty HOME in 11.5 minutes, 1.3's groups included. The earlier releases'
-runs (signoff-8, release-3) are in runs/.
+layouts (run signoff-10, 51 min). `signoff run --release` then gave SIGNOFF PASS on all four with every fault
+planted (run release-5, at commit 93e091c, whose changes after c2634af are documents). Releases 1.0 to 1.2 came
+out with their released figures, and 1.3 with those of its sign-off on the working tree (run mute-3). `.ci/run`
+passes from a fresh clone with an empty HOME in 11.9 minutes, 1.3's groups and probe build included. The earlier
+release runs (signoff-8, release-3 for 1.0 to 1.2, signoff-9 and release-4 for 1.3's first layout, mute-2) are
+in runs/.
 
 Release 1.3 (transmit mute, MUTE at 0x0044 and APPLIED[14:11], made as a metal-only ECO on 1.2's routed
-database with its spare cells, doc/plan.rst, Release 1.3) gave SIGNOFF PASS on the working tree (run mute-2,
-31 checks): no cell added, removed, resized or moved, 262 nets rerouted of the 330 allowed, 80 of the 448 spare
-gates and flops used, setup +52.1 ps at SS and hold +5.0 ps at FF, equivalence with the patched RTL, DRC and LVS
-as the command runs them. Every own check of 1.3 passes: the ECO check (cells, reach of every used spare within
-60 um, scanned flops), the floorplan check on its final DEF, scan shift with its chain file, xcheck, SLVT, the
-clock targets before and after (clk_tx skew at SS 76.5 ps before, 76.7 ps after, of 80 ps), the LEF equal to
-1.2's and the views compare. Its specification, model, bench patch and faults are in eco/tx_mute, and the
-patched bench passes every run with full line and branch coverage. The release runs signoff-9 and release-4
-above repeat these figures from a clean clone.
+database with its spare cells, doc/plan.rst, Release 1.3) gave SIGNOFF PASS on the working tree (run mute-3):
+no cell added, removed, resized or moved, 259 nets rerouted of the 330 allowed, 80 of the 448 spare gates and
+flops used, setup +52.4 ps at SS and hold +5.0 ps at FF, equivalence with the patched RTL, DRC and LVS as the
+command runs them. Every own check of 1.3 passes: the ECO check (cells, every new pin within 60 um of its
+driver or its net of 1.2, tie inputs, scanned flops), the floorplan check on its final DEF, scan shift with its
+chain file, xcheck, SLVT, the clock targets before and after with every clk_tx sink compared (clk_tx skew at SS
+76.5 ps before, 76.8 ps after, of 80 ps), the LEF equal to 1.2's and the views compare. Its specification,
+model, bench patch and faults are in eco/tx_mute, the patched bench passes every run with full line and branch
+coverage, and the probe build of 1.3 passes its twelve runs (doc/verification.rst, Release 1.3).
 
 Release 1.3 in particular (doc/design_review.rst, Release 1.3 and its review of the revision):
 
