@@ -5,7 +5,8 @@ Fails when a cell was added, removed, resized or moved; when a net that holds a 
 beyond the reach of its driver and of every pin that the net had in release 1.2 (so that a relay is
 missing); when a used spare keeps inputs on its island's tie cells other than the low inputs of the ECO's
 forms (AOI21 B as NAND2, OAI21 A2 as NAND2, AO22 B1 and B2 as AND2); when a used spare flop is missing from the scan chain file; or when a chain
-passes 400 flops. Every line that it cannot read is a failure.
+passes 400 flops; or when a net whose pins did not change has other wires than in release 1.2. Every line
+that it cannot read is a failure.
 """
 import argparse
 import re
@@ -59,15 +60,17 @@ def read_def(path):
             raise Failure(f"{path}: component {name} has no place")
         cells[unescape(name)] = (master, int(place.group(2)), int(place.group(3)), place.group(4))
     nets = {}
+    wires = {}
     for statement in statements(section(text, "NETS", path)):
         match = re.match(r"- (\S+)(.*)$", statement)
         if not match:
             raise Failure(f"{path}: unread net: {statement[:80]}")
         name, rest = match.groups()
-        rest = rest.split(" + ")[0]
+        rest, _, wiring = rest.partition(" + ")
         pins = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", rest)]
         nets[unescape(name)] = pins
-    return units, cells, nets
+        wires[unescape(name)] = wiring
+    return units, cells, nets, wires
 
 
 def read_chains(path):
@@ -93,8 +96,8 @@ def read_chains(path):
 def check(args):
     failures = []
     lines = []
-    units, start, start_nets = read_def(args.start)
-    final_units, final, nets = read_def(args.final)
+    units, start, start_nets, start_wires = read_def(args.start)
+    final_units, final, nets, wires = read_def(args.final)
     if final_units != units:
         raise Failure("the two DEFs have different units")
 
@@ -165,6 +168,15 @@ def check(args):
             failures.append(f"FAIL tie: {name} has inputs {' '.join(sorted(tied))} still on its tie cells")
     lines.append(f"used spares with inputs tied low as their form has it: {tied_count}")
 
+    # HELD WIRES
+    # A net whose pins are those of release 1.2 keeps its wires and their properties as they were.
+    kept = [net for net in nets if net in start_nets and sorted(nets[net]) == sorted(start_nets[net])]
+    rerouted = sorted(net for net in kept if wires[net] != start_wires[net])
+    lines.append(f"nets with the pins of release 1.2: {len(kept)}, of them with other wires: {len(rerouted)}; "
+                 f"nets with new pins: {len(nets) - len(kept)}")
+    for net in rerouted[:20]:
+        failures.append(f"FAIL wires: net {net} kept its pins and was routed again")
+
     # SCAN
     chains = read_chains(args.chains)
     scanned = set()
@@ -196,7 +208,7 @@ def main():
         return 1
     with open(args.report, "w") as writer:
         writer.write("\n".join(lines + failures) + "\n")
-    for line in lines[:3] + failures:
+    for line in lines + failures:
         print(line)
     if failures:
         print("mute eco check: FAIL")

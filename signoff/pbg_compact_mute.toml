@@ -142,6 +142,13 @@ says = "FAIL tie: spare20_05_nand2x1"
 needs = ["build/flow/results/asap7/pbg/compact/6_final.def", "build/flow/results/asap7/pbg/compact_mute/6_final.def", "build/eco/tx_mute/scan_chains.txt"]
 
 [[fault]]
+name = "own_mute_wire_moved"
+build = "python3 tests/faults/own_mute_eco.py wire_moved"
+command = "make mute-eco-check"
+says = "FAIL wires: net clknet_1_0__f_clk_tx_free4709"
+needs = ["build/flow/results/asap7/pbg/compact/6_final.def", "build/flow/results/asap7/pbg/compact_mute/6_final.def", "build/eco/tx_mute/scan_chains.txt"]
+
+[[fault]]
 name = "own_mute_sink_lost"
 build = "python3 tests/faults/own_mute_eco.py sink_lost"
 command = "make mute-sink-compare"

@@ -984,48 +984,57 @@ proc worst_load_slew {net} {
   return $worst
 }
 
+# Each net of a used spare whose worst slew at a load passes the limit, on the parasitics loaded
+proc repair_slews {limit} {
+  global used repairs dbu
+  set count 0
+  foreach use $used {
+    lassign $use island kind inst function
+    set net [[output_term $inst] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set slew [worst_load_slew $net]
+    if {$slew <= $limit} {
+      continue
+    }
+    set far {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [manhattan [inst_point [$term getInst]] [inst_point $inst]] > 15 * $dbu} {
+        lappend far $term
+      }
+    }
+    if {$far eq ""} {
+      continue
+    }
+    set name slew[incr repairs]
+    set points [list [inst_point $inst]]
+    foreach term $far {
+      lappend points [inst_point [$term getInst]]
+    }
+    lassign [take_pair invx2 $points "$name.$function"] first second
+    set far [lmap term $far {expr {[manhattan [inst_point [$term getInst]] [inst_point $second]] <= 55 * $dbu ? \
+      $term : [continue]}}]
+    join_pin $first A $net
+    set middle [new_net ${name}_n]
+    [output_term $first] connect $middle
+    join_pin $second A $middle
+    set output [new_net $name]
+    [output_term $second] connect $output
+    foreach term $far {
+      $term disconnect
+      $term connect $output
+    }
+    puts [format "MUTE: %s and %s at %s for %s, %d loads, %.0f ps at a load before" [$first getName] \
+      [$second getName] [microns [inst_point $second]] [$net getName] [llength $far] $slew]
+    incr count
+  }
+  return $count
+}
+
 estimate_parasitics -placement
 set repairs 0
-foreach use $used {
-  lassign $use island kind inst function
-  set net [[output_term $inst] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set slew [worst_load_slew $net]
-  if {$slew <= 250.0} {
-    continue
-  }
-  set far {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [manhattan [inst_point [$term getInst]] [inst_point $inst]] > 15 * $dbu} {
-      lappend far $term
-    }
-  }
-  if {$far eq ""} {
-    continue
-  }
-  set name slew[incr repairs]
-  set points [list [inst_point $inst]]
-  foreach term $far {
-    lappend points [inst_point [$term getInst]]
-  }
-  lassign [take_pair invx2 $points "$name.$function"] first second
-  set far [lmap term $far {expr {[manhattan [inst_point [$term getInst]] [inst_point $second]] <= 55 * $dbu ? \
-    $term : [continue]}}]
-  join_pin $first A $net
-  set middle [new_net ${name}_n]
-  [output_term $first] connect $middle
-  join_pin $second A $middle
-  set output [new_net $name]
-  [output_term $second] connect $output
-  foreach term $far {
-    $term disconnect
-    $term connect $output
-  }
-  puts [format "MUTE: %s and %s at %s for %s, %d loads, %.0f ps at a load before" [$first getName] \
-    [$second getName] [microns [inst_point $second]] [$net getName] [llength $far] $slew]
-}
+repair_slews 250.0
 relay_far_pins
 estimate_parasitics -placement
 
@@ -1054,18 +1063,111 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ROUTING
-# Only the changed nets lose their wires and are routed again.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-foreach net $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Only the changed nets lose their wires and are routed again. Every other signal net is held: its wire is
+# detached from it, its shapes stand in as special wires, which the routers take as fixed metal and never
+# move, and once the changed nets are routed the special wires go and each net gets its own wire back. So no
+# net whose pins did not change is routed again (finding V4 of the review of release 1.3), the clock nets
+# among them. A held net with a non-default rule (the clock tree's upper nets) keeps its wider spacing from the
+# new wires: its shapes on M2 and above stand in widened by the rule's spacing over the layer's, since new
+# wires beside the clock nets at the layer's spacing added up to 1.2 fF to them and 4 ps to the macros' clock
+# arrival in a trial. Its vias and M1 stand in as they are, so that no widened shape covers a pin.
+# The nets of later lose their wires too and are left out of the pass, as special nets without shapes.
+proc route_changed {changed later} {
+  global block
+  set changed_names [dict create]
+  foreach net [concat $changed $later] {
+    dict set changed_names [$net getName] 1
+  }
+  set held {}
+  set held_shapes 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $wire eq "NULL" || \
+      [dict exists $changed_names [$net getName]]} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set rule [$net getNonDefaultRule]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        set layer [$shape getTechLayer]
+        set widen 0
+        if {$rule ne "NULL" && [$layer getRoutingLevel] >= 2} {
+          set layer_rule [$rule getLayerRule $layer]
+          if {$layer_rule ne "NULL"} {
+            set widen [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+          }
+        }
+        odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $widen}] [expr {[$shape yMin] - $widen}] \
+          [expr {[$shape xMax] + $widen}] [expr {[$shape yMax] + $widen}] NONE
+      }
+      incr held_shapes
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  puts "MUTE: [llength $held] nets held with $held_shapes shapes, [llength $changed] nets routed, [llength $later] later"
+
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  foreach net [concat $changed $later] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  foreach net $later {
+    $net setSpecial
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/mute_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+  foreach pair $held {
+    lassign $pair net wire
+    $net destroySWires
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "MUTE: held net [$net getName] was routed"
+    }
+    $wire attach $net
+  }
+  foreach net $later {
+    $net clearSpecial
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/mute_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# The changed nets whose worst slew at a load passes 240 ps on the placement estimate are routed first, with
+# the other changed nets left out, and are then held while those are routed. In a trial with all changed nets
+# routed at once, the pending mute of chain 3 (310 ps on the estimate) routed 103 um and passed the slew
+# limit at SS; a trial with the eight new flops' outputs first met the slew limit and missed setup by 5.9 ps.
+set first {}
+set later {}
+foreach net $changed {
+  if {[driver_of $net] ne "" && [worst_load_slew $net] > 240.0} {
+    lappend first $net
+  } else {
+    lappend later $net
+  }
+}
+puts "MUTE: [llength $first] nets over 240 ps of slew on the estimate routed first: [lmap net $first {$net getName}]"
+route_changed $first $later
+route_changed $later {}
+
+# The router's last count includes the widened stand-in shapes against their neighbours. The wires as they
+# now are get a count of their own.
+drt::check_drc -output_file $::env(REPORTS_DIR)/mute_route_check.rpt
 
 # RECORDS
 set file [open $report_dir/spares_used.txt w]

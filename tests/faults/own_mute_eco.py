@@ -7,6 +7,8 @@ unscanned    the spare flop spare21_12_sdfhx1 leaves the scan chain file
 no_relay     the relay spare21_03_bufx2 is bypassed, its loads joined to its input net
 tied_input   input A of the used spare20_05_nand2x1 goes back to its island's tie cell
 sink_lost    a clk_tx sink leaves the ECO layout's sink list at FF
+wire_moved   the first point of the clock net clknet_1_0__f_clk_tx_free4709, whose pins did not change,
+             moves one M2 pitch east in the ECO layout
 """
 import re
 import sys
@@ -18,6 +20,7 @@ SINK = "u_common.u_loader.coarse_q[12]$_SDFFE_PP0P_"
 FLOP = "spare21_12_sdfhx1"
 RELAY = "spare21_03_bufx2"
 GATE, GATE_PIN, GATE_TIE = "spare20_05_nand2x1", "A", "spare20_low0"
+HELD = "clknet_1_0__f_clk_tx_free4709"
 
 
 def rewrite(path, change):
@@ -92,8 +95,17 @@ def drop_sink(text):
     return "".join(line for line in text.splitlines(keepends=True) if not line.startswith(SINK + " "))
 
 
+def move_wire(text):
+    start = text.index(f"\n    - {HELD} ", text.index("\nNETS "))
+    end = text.index(";", start)
+    first_point = re.compile(r"(\+ ROUTED \S+ (?:TAPER )?\( )(-?\d+)")
+    statement = first_point.sub(lambda match: f"{match.group(1)}{int(match.group(2)) + 36}", text[start:end], 1)
+    return text[:start] + statement + text[end:]
+
+
 KINDS = {"cell_added": (FINAL, add_cell), "spare_far": (FINAL, move_flop), "unscanned": (CHAINS, unscan),
-         "no_relay": (FINAL, skip_relay), "tied_input": (FINAL, tie_input), "sink_lost": (SINKS, drop_sink)}
+         "no_relay": (FINAL, skip_relay), "tied_input": (FINAL, tie_input), "sink_lost": (SINKS, drop_sink),
+         "wire_moved": (FINAL, move_wire)}
 
 if len(sys.argv) != 2 or sys.argv[1] not in KINDS:
     raise SystemExit(__doc__)
