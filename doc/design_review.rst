@@ -383,7 +383,8 @@ Cases M1 to M3 came with the plan of release 1.3. The plan's part on release 1.3
 8bacd39) was then read once by a reviewer who had only the requirements and that part. Its findings are T1 to T10.
 That reading came after the first ECO layouts of the stage, not before them: trial layouts had been run to find
 which spares the register file's corner can give. Runs named here are in runs/; mute-1 is the first sign-off
-run of the ECO layout, mute-2 the first that passed and mute-3 the layout with the per-load reach rule.
+run of the ECO layout, mute-2 the first that passed, mute-3 the layout with the per-load reach rule and mute-4
+the layout with every unchanged net held.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +413,9 @@ run of the ECO layout, mute-2 the first that passed and mute-3 the layout with t
        55 um, slew repair with BUFx2). Four BUFx2 outputs reach loads 62 to 87 um away (run record). mute-3:
        the same groups pass (setup +52.4 ps, hold +5.0 ps) with the per-load rule of T8, every new pin within
        57.3 um of its driver or its net of 1.2; 12 new nets still route 61 to 108 um in all (V3 below).
+       mute-4, with every unchanged net held: electrical and slack pass at setup +9.3 ps and hold +4.4 ps,
+       14 new nets route 60 to 109 um, and the worst changed net has 316.9 ps of slew at SS in the flow's
+       extraction.
    * - M3
      - minor
      - Any leaf meets "arrival within the present spread", which does not protect the 3.5 ps of skew margin.
@@ -419,7 +423,7 @@ run of the ECO layout, mute-2 the first that passed and mute-3 the layout with t
        nearest sink.
      - mute-2: clocks 22 of 22 pass; the own clock targets script gives the clk_tx skew at SS as 76.5 ps
        before and 76.7 ps after. mute-3: 76.5 ps before and 76.8 ps after, with every sink compared by
-       ``make mute-clock-sinks``.
+       ``make mute-clock-sinks``. mute-4: 76.5 ps before and 77.3 ps after.
    * - T1
      - serious
      - The plan writes the lane condition as "& !applied_mute" without the polarity of the named net.
@@ -439,14 +443,15 @@ run of the ECO layout, mute-2 the first that passed and mute-3 the layout with t
      - Budget the path in the plan from 1.2's slack.
      - doc/plan.rst gives the budget (up to 150 ps of 1.2's 212 to 426 ps at the clear tree's inverter),
        written after the layouts. mute-2: 142 to 271 ps there in the flow's report; mute-3: 141 to 269 ps.
-       Chains 0 and 1 spend 159 and 157 ps, over the budget (V1); sign-off's slack passes.
+       Chains 0 and 1 spend 159 and 157 ps, over the budget (V1); sign-off's slack passes. mute-4: 107 to
+       236 ps, chains 0 and 1 spending 197 and 190 ps.
    * - T4
      - serious
      - The nets_rerouted bound of 330 is assumed, not derived from a list of touched nets.
      - The stage writes the list (142 nets changed in the last layout); the bound should come from that list
        and the router's measured spill.
      - doc/plan.rst derives it from the measured list of 145 changed nets (320 by the same rule); the
-       configuration keeps 330. mute-2: 262 nets rerouted.
+       configuration keeps 330. mute-2: 262 nets rerouted; mute-3: 259; mute-4: 145, the changed nets alone.
    * - T5
      - serious
      - Rerouted clock leaves may lose their routing rules and move other sinks' arrivals, hold at FF included.
@@ -457,7 +462,8 @@ run of the ECO layout, mute-2 the first that passed and mute-3 the layout with t
        44.6 ps of hold slack or more at FF. Sign-off's hold at FF is +5.0 ps before and after. mute-3 (run
        record): at most +10.1 ps at SS and +5.1 ps at FF, 45 and 27 sinks lose over 1 ps, the least keeping
        89.4 ps at SS and 38.3 ps at FF, the new flops 77.1 ps or more at FF. The comparison is one of
-       ``make signoff``'s checks of 1.3 from mute-3 on, with a fault.
+       ``make signoff``'s checks of 1.3 from mute-3 on, with a fault. mute-4: at most +12.0 ps at SS and
+       +6.0 ps at FF, 40 and 26 sinks lose over 1 ps, the least keeping 86.9 ps at SS and 37.2 ps at FF.
    * - T6
      - minor
      - Short pending-to-applied and scan paths between leaves may fail hold at FF.
@@ -522,7 +528,9 @@ records, so some findings ask for figures that the records already give; the las
        beside the flops of chains 0 and 1 took two more buffers, and the stage then found no buffer in reach
        for a pending flop's relay); hold at FF
        there rises from 116.4, 86.9, 96.4, 156.4 ps to 150.5, 113.8, 124.6, 184.5 ps. The plan's text on the
-       relays is corrected. The block's setup at SS stays +52.4 ps.
+       relays is corrected. The block's setup at SS stays +52.4 ps. mute-4, with the wires of 1.2 held: 107.4,
+       236.2, 219.9 and 141.8 ps, so chains 0 and 1 spend 197 and 190 ps, 47 and 40 ps over the budget; hold
+       at FF 154.4, 115.1, 126.1, 183.9 ps; the block's setup at SS is +9.3 ps.
    * - V2
      - serious
      - Hold at FF and the skew margin have no rule or criterion, and four leaves gain sinks.
@@ -530,7 +538,8 @@ records, so some findings ask for figures that the records already give; the las
      - Partly. Sign-off's hold is the criterion: +5.0 ps at FF in both modes in 1.2 and in mute-3 (5.028 ps
        both). ``make mute-clock-sinks`` fails on a lost sink or a new hold miss (fault
        ``own_mute_sink_lost``); in mute-3 27 sinks lose over 1 ps of hold at FF, the least keeps 38.3 ps.
-       Skew at SS 76.5 ps before, 76.8 ps after. The leaf choice does not look at FF hold.
+       Skew at SS 76.5 ps before, 76.8 ps after. The leaf choice does not look at FF hold. mute-4: sign-off's
+       hold at FF is +4.4 ps, on the scan input of the new flop ``spare18_12_sdfhx1``; skew at SS 77.3 ps.
    * - V3
      - serious
      - The rule bounds each pin's distance, not a net's length: a driver with loads in several directions can
@@ -540,15 +549,19 @@ records, so some findings ask for figures that the records already give; the las
        (Manhattan). In mute-3, 12 of the 80 new nets route 61 to 108 um in all (the decode, write, reset and
        apply taps, two pending and one applied flop outputs, ``mute_read_applied14``), with slew up to 297 ps
        at SS; the net report lists them. The buffers that more relays would need are used up next to the
-       register file.
+       register file. In mute-4, whose new nets go round the held wires, 14 route 60 to 109 um and the worst
+       changed net has 316.9 ps of slew at SS in the flow's extraction.
    * - V4
      - serious
      - Clock nets are not protected: a relay could go into a leaf, and the router moves neighbours.
      - Exclude clock nets from the relay and slew passes, hold other clock nets fixed, check their wires.
-     - Partly. The relay pass skips clock nets and stops on a clock pin; the flop joins the nearest qualifying
-       leaf by its nearest sink. The router moved 118 nets whose pins did not change, two clock nets among
-       them (``clk_macro4746`` and the free clk_tx branch ``clknet_1_0__f_clk_tx_free4709``), which the clock
-       targets and the sink comparison measure on the final layout; nothing holds them.
+     - Done in mute-4. The relay pass skips clock nets and stops on a clock pin; the flop joins the nearest
+       qualifying leaf by its nearest sink. In mute-3 the router moved 118 nets whose pins did not change, two
+       clock nets among them (``clk_macro4746`` and the free clk_tx branch
+       ``clknet_1_0__f_clk_tx_free4709``). From mute-4 the stage holds every such net as special metal for the
+       route and gives it its wire back (commit bc992be); ``make mute-eco-check`` fails a net with the pins of
+       1.2 and other wires (fault ``own_mute_wire_moved``), and mute-4 has none: 145 nets rerouted. The cost
+       is setup at SS, +52.4 to +9.3 ps, since the new nets go round 1.2's wires.
    * - V5
      - minor
      - Slew and capacitance repair covers only nets driven by used spares.
@@ -579,7 +592,7 @@ records, so some findings ask for figures that the records already give; the las
      - The bound of 330 is not the 320 that the measured 145 nets give.
      - Set the bound from the measured nets.
      - Kept. 330 was derived before the layout from at most 150 touched nets, as the plan states; mute-3
-       reroutes 259.
+       reroutes 259, mute-4 the 145 changed nets alone.
    * - V10
      - minor
      - Antenna repair could add diodes.

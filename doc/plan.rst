@@ -733,7 +733,7 @@ The part above is the plan as it was reviewed (findings T1 to T10, doc/design_re
 stage showed that the register file's corner cannot hold that logic: every cell that joins a net of the register
 file must stand within about 55 um of it, which only islands 21, 20, 19 and 31 do (island 30 lies 55 to 60 um from
 the read multiplexer), and the plan's forms needed more NAND2, NOR2 and AO22 cells there than those four islands
-have. The stage as built (flow/mute/eco.tcl, runs mute-2 and mute-3) differs from the plan as follows.
+have. The stage as built (flow/mute/eco.tcl, runs mute-2, mute-3 and mute-4) differs from the plan as follows.
 
 Polarity (T1). ``u_chainN._01932_`` is the lane enable: its one load, an inverter, drives the tree that clears
 the lane registers. The blanking gate ANDs it with the applied flop's inverted output, so that an applied mute
@@ -774,7 +774,9 @@ flop beside the register file through three and two relays; chains 2 and 3 spend
 puts the first relay beside the flop, but the stage takes the free buffer within 55 um nearest the gate, so in
 chain 0 the flop's output drives its four loads over 51 um (182 ps of slew, 166 ps of delay at SS), and the
 enable's own path through the AO22 spends 90 ps. Hold at FF at the same point rises from 116, 87, 96 and 156 ps
-to 151, 114, 125 and 185 ps in mute-3.
+to 151, 114, 125 and 185 ps in mute-3. Run mute-4, whose new nets go round the held wires of release 1.2 (see
+Routing below), has 107, 236, 220 and 142 ps there, so chains 0 and 1 spend 197 and 190 ps, 47 and 40 ps over
+the budget, and hold at FF 154, 115, 126 and 184 ps.
 
 Spare choice. A spare is the free one of its kind in the island whose farthest pin of the cell is nearest (then
 the sum of the distances), so that no pin of a cell is sacrificed to the mean. The order follows the timing:
@@ -800,8 +802,23 @@ Run mute-2 placed one BUFx2 near the driver for each such net and judged the rea
 alone, which passed four slew buffers whose loads stood 62 to 87 um away. Run mute-3 is the stage with the rule
 above.
 
-Spare demand and supply (T10). Run mute-3 used 80 of the 448 spare gates and flops (512 with the 64 tie
-cells):
+Routing (V4). Only the changed nets are routed again, and every other signal net is held as release 1.2 has
+it. For the route, each held net's wire is detached from it and its shapes stand in as special wires, which the
+global and detailed routers take as fixed metal; afterwards the stand-ins go and each net gets its own wire
+back, so its wires are those of 1.2 byte for byte. The stand-ins of the clock tree's nets with a non-default
+rule are widened by the rule's spacing over the layer's on M2 and above, so that new wires keep the rule's
+spacing from them (vias and M1 as they are, so that no stand-in covers a pin). The changed nets whose worst
+slew at a load passes 240 ps on the placement estimate are routed first, with the other changed nets left out,
+and are then held while the rest are routed. In run mute-3 the detailed router had moved 118 nets whose pins
+did not change, a macro clock net and a free clk_tx branch among them; in mute-4 none. The price is the new
+nets' length: they go round 1.2's wires where mute-3's router pushed those aside, and setup at SS falls from
++52.4 to +9.3 ps, on the read of APPLIED bit 12 through the shared read select. The trials that set the order
+and the widening are in the run record of mute-4: with every net held and no widening the new wires beside the
+u_common clock nets raised clk_tx skew at SS to 80.2 ps; all changed nets at once left the pending mute of
+chain 3 at 342 ps of slew; the flop outputs first missed setup by 5.9 ps.
+
+Spare demand and supply (T10). Runs mute-3 and mute-4 used the same 80 of the 448 spare gates and flops (512
+with the 64 tie cells):
 
 .. list-table::
    :header-rows: 1
@@ -842,20 +859,21 @@ one each in 11 and 27. Islands 21 and 20 have none of their fourteen gates and f
 island 31 five, so a later change next to the register file has almost no spares there; islands 30, 29 and 18
 lie beyond the reach of most of its nets. Run mute-2 had used 16 BUFx2 and 9 INVx2 of the same 80.
 
-Nets touched and the bound (T4). The stage changed 145 nets in mute-2 and in mute-3 (its record
+Nets touched and the bound (T4). The stage changed 145 nets in mute-2, mute-3 and mute-4 (its record
 ``nets_changed.txt``): the 80 output
 nets of the used spares, the 4 lane blanking nets, 4 clock leaves, 23 tie nets whose used inputs were taken off,
 and 34 existing nets that gained or lost a pin (address, decode, write, reset, apply, data, inject and word 8
 nets, the inverted read qualifier, the four value terms, and the scan and scan-enable nets of the stitching).
-Sign-off counts the nets whose wires differ from release 1.2's, which adds the neighbours that the detailed router
-moves while it clears its violations (262 in run mute-2 and 259 in mute-3, see their records). The bound of 330
-was assumed at twice 150 nets plus 10%; from the measured 145 the same rule gives 320. The configuration keeps
-330, which both runs meet.
+Sign-off counts the nets whose wires differ from release 1.2's. In runs mute-2 and mute-3 that added the
+neighbours that the detailed router moved while it cleared its violations (262 and 259); from mute-4 on the
+stage holds them, and the count is the 145 changed nets. The bound of 330 was assumed at twice 150 nets plus
+10%; from the measured 145 the same rule gives 320. The configuration keeps 330, which every run meets.
 
 Checks (T5, T8). ``make mute-eco-check`` judges each pin that a net of a used spare gained against the net's
 driver and its pins of release 1.2, at 60 um from the cells' origins, and fails a used spare that keeps inputs
 on its tie cells other than the low inputs of its form (AOI21 B and OAI21 A2 as NAND2, AO22 B1 and B2 as
-AND2). Its faults also bypass a relay and put a used input back on its tie. ``make mute-clock-sinks`` runs the
+AND2). From mute-4 on it also fails a net that has the pins of release 1.2 and other wires. Its faults also
+bypass a relay, put a used input back on its tie and move a held clock net's wire. ``make mute-clock-sinks`` runs the
 clock targets on both layouts and compares every clk_tx sink's arrival and hold slack at SS and FF; it is one of
 ``make signoff``'s checks of 1.3 from mute-3 on. ``make mute-probe`` runs the patched bench with the probe of
 release 1.0 bound inside the block, with the applied enables read from the model's lines (bits 171:168), since

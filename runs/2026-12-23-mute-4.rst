@@ -1,5 +1,5 @@
 Run mute-4: the ECO layout with every unchanged net held
-=======================================================
+========================================================
 
 Review finding V4: in run mute-3 the detailed router moved 118 nets whose pins had not changed, two clock nets
 among them, while the request allows only the changed nets to be routed again. The stage now holds every other

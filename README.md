@@ -19,31 +19,31 @@ spare cells and a pad grid that is alike for both rails (doc/plan.rst, Release 1
 ECO layout that `make signoff` rebuilt from a clean checkout in run signoff-6 and that the release run release-2
 signed off, those of 1.0 from runs signoff-5 and release-1, and those of 1.2 from run signoff-7 (runs/). Release
 1.3 is 1.2 with a transmit mute (MUTE at 0x0044, APPLIED[14:11]) made in the metal layers of 1.2's routed database
-with its spare cells (doc/plan.rst, Release 1.3); its figures come from run mute-3 and its own checks, repeated
-from a clean clone in signoff-10 and signed off for release in release-5. All four
+with its spare cells (doc/plan.rst, Release 1.3); its figures come from run mute-4 and its own checks, repeated
+from a clean clone in signoff-11 and signed off for release in release-6. All four
 columns are measured by the same checks with the same limits.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | run |
 |---|---|---|---|---|---|---|
-| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +30.6 ps | +30.6 ps | +52.4 ps | +52.4 ps | sign-off |
-| hold at SS / FF, 8 ps uncertainty | >= 0 | +24.8 / +5.5 ps | +24.8 / +5.5 ps | +23.6 / +5.0 ps | +23.6 / +5.0 ps | sign-off |
-| shift mode setup at SS / hold at FF | >= 0 | +738.8 / +5.5 ps | +724.3 / +5.5 ps | +599.5 / +5.0 ps | +599.4 / +5.0 ps | sign-off |
+| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +30.6 ps | +30.6 ps | +52.4 ps | +9.3 ps | sign-off |
+| hold at SS / FF, 8 ps uncertainty | >= 0 | +24.8 / +5.5 ps | +24.8 / +5.5 ps | +23.6 / +5.0 ps | +23.6 / +4.4 ps | sign-off |
+| shift mode setup at SS / hold at FF | >= 0 | +738.8 / +5.5 ps | +724.3 / +5.5 ps | +599.5 / +5.0 ps | +598.0 / +4.4 ps | sign-off |
 | lane throughput, from the lane words that matched | >= 128 Gb/s | 128.0 Gb/s | 128.0 Gb/s | 128.0 Gb/s | 128.0 Gb/s | bench workload |
 | latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | 16 (17) cycles + delay | as 1.1 (same RTL) | 16 (17) cycles + delay, muted chains included | `make probe`, `make eco-probe`, `make mute-probe` |
 | radio-state apply after its strobe | <= 12 cycles | 12 | 12 | 12 | 12, on the patched copy | bench `test=strobes` |
-| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | 295.0 / 66.6, 176.9 / 38.9 ps | 305.8 / 76.5, 182.7 / 47.6 ps | 306.3 / 76.8, 182.9 / 47.7 ps | own script |
+| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | 295.0 / 66.6, 176.9 / 38.9 ps | 305.8 / 76.5, 182.7 / 47.6 ps | 306.7 / 77.3, 182.7 / 47.6 ps | own script |
 | clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 183.1 / 35.9, 110.0 / 23.8 ps | 183.1 / 35.9, 110.0 / 23.8 ps | own script |
-| clk_tx arrivals at the five regional gates | within 20 ps | 14.8 ps | 14.8 ps | 3.6 ps | 3.7 ps | own script |
+| clk_tx arrivals at the five regional gates | within 20 ps | 14.8 ps | 14.8 ps | 3.6 ps | 3.6 ps | own script |
 | clk_tx flops behind the gates | >= 95% | 97.9% | 97.9% | 97.9% | 97.9% | own script |
 | lane register arrivals | within 25 ps | 2.5 ps | 2.5 ps | 5.1 ps | 5.1 ps | own script |
-| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +321 / +199 ps | +236 / +200 ps | +240 / +155 ps | +226 / +155 ps | own script |
+| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +321 / +199 ps | +236 / +200 ps | +240 / +155 ps | +226 / +156 ps | own script |
 | starting utilization over the L core | 53%; 60% for 1.2, its own target | 53.0% | 53.0% (unchanged floorplan) | 59.64% | 59.64% (1.2's floorplan) | floorplan check |
 | die area, bounding box of the L | <= 27,175 um2; 1.2 <= 24,305 um2 | 27,174 um2 | 27,174 um2 | 24,305 um2 (2,869 um2, 10.6% saved) | 24,305 um2 | sign-off |
 | SLVT share of cells | <= 28% | 7.8% | 7.9% | 11.0%, spares apart | 11.0%, spares apart | own script |
 | static IR drop at the workload, bump feeds | <= 3% | 2.57% at 95.9 mW | 2.57% at 96.0 mW | VDD 1.76%, VSS 1.26%, 16 pads each, at 96.7 mW | 1.76% at 96.7 mW | sign-off |
 | synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 38,502 | 38,677 | 39,963, and 512 spare cells | 1.2's netlist; 80 of its spares used | sign-off |
 | ECO size: cells added / removed / resized / moved | <= 372 / 741 / 0 / 0; 1.3 0 / 0 / 0 / 0 | | 303 / 220 / 0 / 0 | | 0 / 0 / 0 / 0 | sign-off |
-| ECO size: nets rerouted | <= 1,360; 1.3 <= 330 | | 1,120 | | 259 | sign-off |
+| ECO size: nets rerouted | <= 1,360; 1.3 <= 330 | | 1,120 | | 145, the changed nets alone | sign-off |
 | ECO size: spares used / left (gates and flops) | | | | 0 / 448 | 80 / 368 | ECO stage record |
 
 Insertion delay and skew are defined in doc/clock_trunk.rst, which also gives the trunk report's mean figures. The
@@ -51,7 +51,7 @@ ECO's bounds are derived in doc/plan.rst, and its layout with the added cells an
 runs/pbg_parity_inject_eco.png. The derivative's placement with its regions and spare islands is
 runs/pbg_compact_placement.png, and its routed layout runs/pbg_compact_routed.png. Release 1.3's ECO layout with
 the spares that it used, the spares left and the rerouted nets marked is runs/pbg_compact_mute_eco.png (run
-mute-3).
+mute-4).
 
 ## Status
 
@@ -68,13 +68,14 @@ release runs (signoff-8, release-3 for 1.0 to 1.2, signoff-9 and release-4 for 1
 in runs/.
 
 Release 1.3 (transmit mute, MUTE at 0x0044 and APPLIED[14:11], made as a metal-only ECO on 1.2's routed
-database with its spare cells, doc/plan.rst, Release 1.3) gave SIGNOFF PASS on the working tree (run mute-3):
-no cell added, removed, resized or moved, 259 nets rerouted of the 330 allowed, 80 of the 448 spare gates and
-flops used, setup +52.4 ps at SS and hold +5.0 ps at FF, equivalence with the patched RTL, DRC and LVS as the
-command runs them. Every own check of 1.3 passes: the ECO check (cells, every new pin within 60 um of its
-driver or its net of 1.2, tie inputs, scanned flops), the floorplan check on its final DEF, scan shift with its
+database with its spare cells, doc/plan.rst, Release 1.3) gave SIGNOFF PASS on the working tree (run mute-4):
+no cell added, removed, resized or moved, 145 nets rerouted of the 330 allowed (the changed nets; every other
+net keeps 1.2's wires), 80 of the 448 spare gates and flops used, setup +9.3 ps at SS and hold +4.4 ps at FF,
+equivalence with the patched RTL, DRC and LVS as the command runs them. Every own check of 1.3 passes: the ECO check (cells, every new pin within 60 um of its
+driver or its net of 1.2, tie inputs, scanned flops, the wires of every net whose pins did not change), the
+floorplan check on its final DEF, scan shift with its
 chain file, xcheck, SLVT, the clock targets before and after with every clk_tx sink compared (clk_tx skew at SS
-76.5 ps before, 76.8 ps after, of 80 ps), the LEF equal to 1.2's and the views compare. Its specification,
+76.5 ps before, 77.3 ps after, of 80 ps), the LEF equal to 1.2's and the views compare. Its specification,
 model, bench patch and faults are in eco/tx_mute, the patched bench passes every run with full line and branch
 coverage, and the probe build of 1.3 passes its twelve runs (doc/verification.rst, Release 1.3).
 
@@ -83,14 +84,16 @@ Release 1.3 in particular (doc/design_review.rst, Release 1.3 and its review of 
 - The plan's part was reviewed after the first trial layouts, not before them, and the stage as built departs
   from the plan's logic forms (doc/plan.rst, Revision after the trial layouts). The revision was reviewed after
   run mute-3 (findings V1 to V12), again after the layouts.
+- Every net whose pins did not change keeps 1.2's wires (from run mute-4; in mute-3 the router had moved 118,
+  two clock nets among them). The new nets go round those wires, and setup at SS falls from 1.2's +52.4 ps to
+  +9.3 ps, on the read of APPLIED bit 12; hold at FF is +4.4 ps, on a new flop's scan input. Holding the
+  clock nets alone moved 154 signal nets (run record mute-4).
 - The lane blanking budget of the plan (150 ps of 1.2's slack at the clear tree's inverter) is missed on chains
-  0 and 1 by 9 and 7 ps, on the applied mute's relayed path; those points keep 146 and 269 ps of setup slack.
+  0 and 1 by 47 and 40 ps, on the applied mute's relayed path; those points keep 107 and 236 ps of setup slack.
 - The reach rule reads "a new net over about 60 um" as a load over 60 um from its driver. Every new pin lies
-  within 57.3 um of its driver or its net of 1.2, but 12 of the 80 new nets route 61 to 108 um in all, and
-  three changed nets reach 286 to 300 ps of slew at SS against 320 ps. No repair acts on 1.2's drivers.
-- The router moved 118 nets whose pins did not change, two clock nets among them (a macro clock net and a
-  free clk_tx branch); the clock targets and the sink comparison measure the result (clk_tx skew at SS 76.5 ps
-  before, 76.8 ps after), and nothing holds those nets.
+  within 57.3 um of its driver or its net of 1.2, but 14 of the 80 new nets route 60 to 109 um in all, and the
+  worst changed net reaches 316.9 ps of slew at SS in the flow's extraction against 320 ps (sign-off's
+  electrical group passes). No repair acts on 1.2's drivers.
 - Islands 21 and 20 next to the register file have no spare left, island 19 two and island 31 five; a later
   change there has almost no spares within reach. Each island holds two BUFx2 and two INVx2, and 1.3 used
   those near the register file on taps, relays and slew pairs, so a first relay beside each applied flop,
@@ -162,7 +165,7 @@ make compact-place-picture-commit  # the derivative's placement picture into run
 make mute-bench        # release 1.3: the bench runs on the copy patched with eco/tx_mute
 make mute-layout       # release 1.3: the metal-only ECO on 1.2's routed database (after make compact-final)
 make mute-probe        # release 1.3: the patched bench with the patched probe bound inside the block
-make mute-eco-check    # own check of the ECO: cells unchanged, reach of each new pin, ties, scanned flops
+make mute-eco-check    # own check of the ECO: cells unchanged, reach of each new pin, ties, scanned flops, held wires
 make mute-clock-sinks  # clock targets on 1.2's and 1.3's layouts, and every clk_tx sink compared
 make mute-views        # views of 1.3 in build/eco/tx_mute/views; mute-views-commit copies the Liberty
 make mute-picture      # the ECO picture runs/pbg_compact_mute_eco.png
