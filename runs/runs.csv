@@ -34,3 +34,6 @@ signoff-10,2026-12-23,c2634af,sign-off of 1.0 to 1.3 (clean clone),4,52.4,0,5.0,
 release-5,2026-12-23,93e091c,release (--release) of 1.0 to 1.3,4,52.4,0,5.0,,0,,7207.3,63.40,SIGNOFF PASS on all four configurations with every fault planted (17 and 10 and 5 and 16); 41 min at 4 cores two at a time
 ci-1.3-2,2026-12-23,93e091c,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 11.9 min with an empty HOME; 1.3 probe build included
 mute-4,2026-12-23,bc992be,sign-off of 1.3 ECO layout with every unchanged net held (work tree),4,9.3,0,4.4,,0,,7207.3,63.40,SIGNOFF PASS pbg_compact_mute (31; faults 17); 145 nets rerouted and no other net moved; setup +9.3 ps (mute-3 +52.4); trials mute-4a to mute-4f in the run record
+signoff-11,2026-12-23,51f1d58,sign-off of 1.0 to 1.3 (clean clone),4,9.3,0,4.4,,0,,7207.3,63.40,SIGNOFF PASS for pbg (29) pbg_parity_inject (31) pbg_compact (30) pbg_compact_mute (31); every own check passed on all four; make signoff 53 min; 1.3 records equal to mute-4's
+release-6,2026-12-23,bfb7a51,release (--release) of 1.0 to 1.3,4,9.3,0,4.4,,0,,7207.3,63.40,SIGNOFF PASS on all four configurations with every fault planted (17 and 10 and 5 and 17); 41 min at 4 cores two at a time
+ci-1.3-3,2026-12-23,bfb7a51,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 11.7 min with an empty HOME; 1.3 probe build included
