@@ -69,7 +69,8 @@ MUTE_LOGS = $(FLOW_BUILD)/logs/asap7/pbg/$(MUTE_VARIANT)
 MUTE_CHAINS := $(MUTE_BUILD)/scan_chains.txt
 MUTE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(PROJECT_DIR)/flow/compact/config.mk FLOW_VARIANT=$(MUTE_VARIANT) NUM_CORES=8
 MUTE_LAYOUT_INPUTS = $(addprefix $(COMPACT_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef) \
-	$(FLOW_BUILD)/compact/scan_chains.txt flow/mute/eco.tcl flow/mute/net_report.tcl flow/config.mk flow/compact/config.mk \
+	$(FLOW_BUILD)/compact/scan_chains.txt flow/mute/eco.tcl flow/mute/net_report.tcl scripts/mute_relay_search.py \
+	flow/config.mk flow/compact/config.mk \
 	$(addprefix flow/,plan.tcl scan.tcl clock.tcl final_setup.tcl final_report.tcl bumps.tcl write_views.tcl) \
 	$(addprefix flow/compact/,final_report.tcl bumps.tcl)
 MUTE_FINAL = $(MUTE_RESULTS)/6_final
@@ -86,7 +87,7 @@ $(MUTE_OUTPUTS) &: compact-final $(filter flow/%,$(MUTE_LAYOUT_INPUTS))
 	cp $(COMPACT_RESULTS)/6_final.odb $(MUTE_RESULTS)/mute_start.odb && \
 	cp $(COMPACT_RESULTS)/6_final.sdc $(MUTE_RESULTS)/mute_start.sdc && \
 	MUTE_REPORTS=$(abspath $(MUTE_BUILD)/records) MUTE_SDC=$(COMPACT_RESULTS)/6_final.sdc \
-	MUTE_START_SPEF=$(COMPACT_RESULTS)/6_final.spef \
+	MUTE_START_SPEF=$(COMPACT_RESULTS)/6_final.spef MUTE_RELAY_SEARCH=$(abspath scripts/mute_relay_search.py) \
 	MUTE_CHAINS_IN=$(FLOW_BUILD)/compact/scan_chains.txt MUTE_CHAINS_OUT=$(abspath $(MUTE_CHAINS)) \
 	$(MUTE_FLOW) RUN_SCRIPT=$(PROJECT_DIR)/flow/mute/eco.tcl RUN_LOG_NAME_STEM=5_mute run && \
 	grep -q '^MUTE: done' $(MUTE_LOGS)/5_mute.log && \
@@ -145,6 +146,21 @@ mute-eco-check:
 
 .PHONY: mute-eco-check
 
+# RELAY CHECK (finding V3)
+# Each new net routed over 60 um on the final layout, with every way to split it by one or two of the free
+# BUFx2 relays so that every part is at most 60 um, the other cells standing where they are. The stage takes
+# every split that the free buffers allow at once, so the check fails when one is left. The paths may be set so
+# that a fault can hand it the stage's records from before its relay pass.
+MUTE_RELAY_REPORT ?= $(MUTE_NET_REPORT)
+MUTE_RELAY_PINS ?= $(MUTE_BUILD)/records/nets_pins.txt
+MUTE_RELAY_FREE ?= $(MUTE_BUILD)/records/spares_free.txt
+
+mute-relay-check:
+	python3 $(PROJECT_DIR)/scripts/mute_relay_search.py --check --report $(MUTE_RELAY_REPORT) \
+	  --pins $(MUTE_RELAY_PINS) --free $(MUTE_RELAY_FREE) --out $(MUTE_BUILD)/relay_search.txt
+
+.PHONY: mute-relay-check
+
 # ECO PICTURE
 # The ECO layout with the spares that it used, the spares left and the wires of the nets that it routed again
 MUTE_PICTURE ?= runs/pbg_compact_mute_eco.png
@@ -168,7 +184,7 @@ $(MUTE_PICTURE): $(MUTE_OUTPUTS) flow/eco_picture.tcl flow/eco_picture.py flow/p
 # The project's own checks on release 1.3's final layout, as make signoff runs them. The clock targets run on
 # release 1.2's layout too, for the skew before and after.
 MUTE_SIGNOFF_DEPS = mute-layout mute-synth mute-views mute-clock-lists
-MUTE_CHECKS = mute-eco-check \
+MUTE_CHECKS = mute-eco-check mute-relay-check \
 	"compact-floorplan-check COMPACT_CHECK_DEF=$(MUTE_FINAL).def COMPACT_POWER_CONFIG=$(PROJECT_DIR)/signoff/pbg_compact_mute.toml" \
 	"scan-shift SCAN_NETLIST=$(MUTE_FINAL).v SCAN_CHAINS=$(MUTE_CHAINS) SCAN_DIR=$(CHECKS_DIR)/mute_scan" \
 	"xcheck XCHECK_RTL='$(MUTE_RTL)' XCHECK_NETLISTS='synth=$(MUTE_SYNTH)/pbg.v final=$(MUTE_FINAL).v' \

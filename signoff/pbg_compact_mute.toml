@@ -149,6 +149,13 @@ says = "FAIL wires: net clknet_1_0__f_clk_tx_free4709"
 needs = ["build/flow/results/asap7/pbg/compact/6_final.def", "build/flow/results/asap7/pbg/compact_mute/6_final.def", "build/eco/tx_mute/scan_chains.txt"]
 
 [[fault]]
+name = "own_mute_relay_missed"
+build = "python3 tests/faults/own_mute_eco.py relay_missed"
+command = "make mute-relay-check"
+says = "FAIL relay: mute_apply_tap"
+needs = ["build/eco/tx_mute/records/nets_report.txt", "build/eco/tx_mute/records/nets_pins.txt", "build/eco/tx_mute/records/spares_free.txt", "build/eco/tx_mute/records/long/lengths.txt", "build/eco/tx_mute/records/long/pins.txt", "build/eco/tx_mute/records/long/free.txt"]
+
+[[fault]]
 name = "own_mute_sink_lost"
 build = "python3 tests/faults/own_mute_eco.py sink_lost"
 command = "make mute-sink-compare"

@@ -1165,6 +1165,130 @@ puts "MUTE: [llength $first] nets over 240 ps of slew on the estimate routed fir
 route_changed $first $later
 route_changed $later {}
 
+# LONG NETS BY ROUTED LENGTH (finding V3)
+# Each new net that routes over 60 um may take one or two free BUFx2 relays, where a split brings every part of
+# it to 60 um or less by the spanning tree of its cells' centres, each relay within 58 um of the cell that feeds
+# it and each load within 58 um of its driver, the other cells standing where they are. The free buffers serve
+# the largest set of such nets at once (scripts/mute_relay_search.py, whose inputs and result stay in the
+# records' folder long/). The split nets, the relays' nets and the tie nets that the relays leave are then routed
+# with every other net held.
+proc routed_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set shapes [odb::dbWirePathItr]
+  $shapes begin $wire
+  set length 0
+  while {[$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $shape]} {
+      set rect [$shape cget -shape]
+      if {![$rect isVia]} {
+        set dx [expr {[$rect xMax] - [$rect xMin]}]
+        set dy [expr {[$rect yMax] - [$rect yMin]}]
+        set length [expr {$length + max($dx, $dy) - min($dx, $dy)}]
+      }
+    }
+  }
+  return $length
+}
+
+proc write_free_spares {path} {
+  global spares
+  set file [open $path w]
+  puts $file "# Each free spare: instance, kind, island, centre (um)"
+  dict for {kind list} $spares {
+    foreach spare [lsort -integer -index 1 [lsort -integer -index 0 $list]] {
+      lassign $spare island slot inst
+      puts $file [format "%-20s %-8s %3d %7.1f %7.1f" [$inst getName] $kind $island {*}[microns [inst_point $inst]]]
+    }
+  }
+  close $file
+}
+
+set long_dir $report_dir/long
+file mkdir $long_dir
+set lengths_file [open $long_dir/lengths.txt w]
+set pins_file [open $long_dir/pins.txt w]
+foreach net [changed_nets] {
+  if {![string match "mute_*" [$net getName]]} {
+    continue
+  }
+  puts $lengths_file [format "%s %.1f" [$net getName] [expr {double([routed_length $net]) / $dbu}]]
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    puts $pins_file [format "%s %s %s %s %s %s" [$net getName] [[$term getInst] getName] [[$term getMTerm] getName] \
+      [expr {[$term isOutputSignal] ? "O" : "I"}] {*}[microns [inst_point [$term getInst]]]]
+  }
+}
+close $lengths_file
+close $pins_file
+write_free_spares $long_dir/free.txt
+puts [exec python3 $::env(MUTE_RELAY_SEARCH) --report $long_dir/lengths.txt --pins $long_dir/pins.txt \
+  --free $long_dir/free.txt --out $long_dir/search.txt --plan $long_dir/plan.txt]
+
+set long_affected {}
+proc long_join {term net} {
+  global long_affected
+  set old [$term getNet]
+  if {$old ne "NULL" && [lsearch -exact $long_affected $old] < 0} {
+    lappend long_affected $old
+  }
+  $term disconnect
+  $term connect $net
+  if {[lsearch -exact $long_affected $net] < 0} {
+    lappend long_affected $net
+  }
+}
+
+set plan [open $long_dir/plan.txt]
+set long_count 0
+while {[gets $plan line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set words [lsearch -all -inline -not -exact [split [string trim $line] " "] ""]
+  lassign $words name buffer_name feeder
+  set net [$block findNet $name]
+  set buffer [$block findInst $buffer_name]
+  if {$net eq "NULL" || $buffer eq "NULL"} {
+    error "MUTE: relay plan names no such net or buffer: $line"
+  }
+  set spare [lsearch -inline -exact -index 2 [dict get $spares bufx2] $buffer]
+  if {$spare eq ""} {
+    error "MUTE: relay plan takes $buffer_name, which is not a free BUFx2"
+  }
+  dict set spares bufx2 [lsearch -all -inline -not -exact [dict get $spares bufx2] $spare]
+  set function "long_[string range $name 5 end].[incr long_relays($name)]"
+  lappend used [list [lindex $spare 0] bufx2 $buffer $function]
+  $buffer setDoNotTouch 0
+  set source [expr {$feeder eq "-" ? $net : $long_output($feeder)}]
+  long_join [$buffer findITerm A] $source
+  set output [new_net $function]
+  long_join [output_term $buffer] $output
+  set long_output($buffer_name) $output
+  foreach {inst_name pin} [lrange $words 3 end] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      error "MUTE: relay plan names no such pin: $inst_name $pin"
+    }
+    long_join [$inst findITerm $pin] $output
+  }
+  puts "MUTE: take $buffer_name at [microns [inst_point $buffer]] for $function, [expr {[llength [lrange $words 3 end]] / 2}] loads"
+  incr long_count
+}
+close $plan
+puts "MUTE: $long_count relays on long nets, [llength $long_affected] nets routed again: [lmap net $long_affected {$net getName}]"
+if {$long_affected ne ""} {
+  route_changed $long_affected {}
+}
+set changed [changed_nets]
+puts "MUTE: [llength $used] spares used, [llength $changed] nets changed after the relays on long nets"
+
 # The router's last count includes the widened stand-in shapes against their neighbours. The wires as they
 # now are get a count of their own.
 drt::check_drc -output_file $::env(REPORTS_DIR)/mute_route_check.rpt
@@ -1177,11 +1301,42 @@ foreach use [lsort -integer -index 0 $used] {
 }
 close $file
 
+# The spares left by kind, then the reach of what remains: each island's centre, its distance from the register
+# file's centre and its free spares, and the free spares within 60 um of that centre (a cell that joins a net
+# must stand within 60 um of the net's driver or its other pins). spares_free.txt lists each free spare with
+# its centre, for the relay search of make mute-relay-check.
 set file [open $report_dir/spares_left.txt w]
+puts $file "# Spares left after the ECO, by kind"
 dict for {kind list} $spares {
   puts $file [format "%-8s %d" $kind [llength $list]]
 }
+puts $file [format "# By island, with the register file's centre at %s um" [microns $register_file]]
+puts $file [format "# %-6s %7s %7s %10s  %s" island x_um y_um regfile_um "free spares"]
+set within [dict create]
+foreach island [lsort -integer [dict keys $island_points]] {
+  set point [dict get $island_points $island]
+  set distance [expr {double([manhattan $point $register_file]) / $dbu}]
+  set free {}
+  dict for {kind list} $spares {
+    set count [llength [lsearch -all -integer -index 0 $list $island]]
+    if {$count > 0} {
+      lappend free "$kind x$count"
+      if {$distance <= 60.0} {
+        dict incr within $kind $count
+      }
+    }
+  }
+  puts $file [format "%-8d %7.1f %7.1f %10.1f  %s" $island {*}[microns $point] $distance \
+    [expr {$free eq "" ? "none" : [join $free ", "]}]]
+}
+set within_text {}
+dict for {kind count} $within {
+  lappend within_text "$kind x$count"
+}
+puts $file "# Free within 60 um of the register file's centre: [expr {$within_text eq "" ? "none" : [join $within_text ", "]}]"
 close $file
+
+write_free_spares $report_dir/spares_free.txt
 
 set file [open $report_dir/clock_joins.txt w]
 puts $file [format "# clk_tx late arrivals at SS %.1f to %.1f ps, margin %.0f ps" $tx_earliest $tx_latest $margin]

@@ -1,8 +1,9 @@
 # REPORT OF THE ECO'S NETS
 # Each net whose pins the ECO stage changed, on the final routed database with its extracted parasitics at
-# SS and FF: its routed length, its driver, the farthest load's Manhattan distance from the driver, the worst slew
-# at its loads over both corners (the SS one) and the worst setup slack through it. A net without wires, a pin without a slew or a line that
-# cannot be formed stops the report.
+# SS and FF: its routed length, its driver, the farthest load's Manhattan distance from the driver, the worst
+# slew at its loads (the SS one) and the setup slack at its first load. Beside it, nets_pins.txt lists the cell
+# pins of those nets with the cells' centres, for make mute-relay-check. A net without wires, a pin without a
+# slew or a line that cannot be formed stops the report.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(FLOW_DIR)/plan.tcl
@@ -59,6 +60,26 @@ close $file
 if {$names eq ""} {
   error "MUTE REPORT: no nets in $::env(MUTE_NETS)"
 }
+
+# Each changed net's cell pins with the cells' centres, for make mute-relay-check
+set pins_out [open [file join [file dirname $::env(MUTE_NET_REPORT)] nets_pins.txt] w]
+puts $pins_out "# Cell pins of the nets whose pins the ECO changed: net, instance, pin, O (output) or I, cell centre (um)"
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "MUTE REPORT: no net $name"
+  }
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set point [inst_point [$term getInst]]
+    puts $pins_out [format "%s %s %s %s %.3f %.3f" $name [[$term getInst] getName] [[$term getMTerm] getName] \
+      [expr {[$term isOutputSignal] ? "O" : "I"}] [expr {double([lindex $point 0]) / $dbu}] \
+      [expr {double([lindex $point 1]) / $dbu}]]
+  }
+}
+close $pins_out
 
 set out [open $::env(MUTE_NET_REPORT) w]
 puts $out "# Nets whose pins the ECO changed, final routed layout, slew and slack at SS (corner slow)"

@@ -9,6 +9,8 @@ tied_input   input A of the used spare20_05_nand2x1 goes back to its island's ti
 sink_lost    a clk_tx sink leaves the ECO layout's sink list at FF
 wire_moved   the first point of the clock net clknet_1_0__f_clk_tx_free4709, whose pins did not change,
              moves one M2 pitch east in the ECO layout
+relay_missed the records that make mute-relay-check reads (routed lengths, pins, free spares) are replaced
+             by the stage's records from before its relay pass on long nets, so that splits are left
 """
 import re
 import sys
@@ -103,11 +105,27 @@ def move_wire(text):
     return text[:start] + statement + text[end:]
 
 
+RECORDS = "build/eco/tx_mute/records"
+BEFORE_RELAYS = [("long/lengths.txt", "nets_report.txt"), ("long/pins.txt", "nets_pins.txt"),
+                 ("long/free.txt", "spares_free.txt")]
+
+
+def records_before_relays():
+    for source, target in BEFORE_RELAYS:
+        with open(f"{RECORDS}/{source}") as reader:
+            text = reader.read()
+        rewrite(f"{RECORDS}/{target}", lambda old: text)
+
+
 KINDS = {"cell_added": (FINAL, add_cell), "spare_far": (FINAL, move_flop), "unscanned": (CHAINS, unscan),
          "no_relay": (FINAL, skip_relay), "tied_input": (FINAL, tie_input), "sink_lost": (SINKS, drop_sink),
-         "wire_moved": (FINAL, move_wire)}
+         "wire_moved": (FINAL, move_wire), "relay_missed": (None, records_before_relays)}
 
 if len(sys.argv) != 2 or sys.argv[1] not in KINDS:
     raise SystemExit(__doc__)
-rewrite(*KINDS[sys.argv[1]])
+path, change = KINDS[sys.argv[1]]
+if path is None:
+    change()
+else:
+    rewrite(path, change)
 print(f"{sys.argv[1]} written")
