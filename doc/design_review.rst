@@ -415,7 +415,8 @@ the layout with every unchanged net held.
        57.3 um of its driver or its net of 1.2; 12 new nets still route 61 to 108 um in all (V3 below).
        mute-4, with every unchanged net held: electrical and slack pass at setup +9.3 ps and hold +4.4 ps,
        14 new nets route 60 to 109 um, and the worst changed net has 316.9 ps of slew at SS in the flow's
-       extraction.
+       extraction. mute-5, with relays on long nets (V3): setup +12.4 ps, hold +4.4 ps, 9 new nets route 71 to
+       109 um, the worst changed net 314.5 ps.
    * - M3
      - minor
      - Any leaf meets "arrival within the present spread", which does not protect the 3.5 ps of skew margin.
@@ -423,7 +424,7 @@ the layout with every unchanged net held.
        nearest sink.
      - mute-2: clocks 22 of 22 pass; the own clock targets script gives the clk_tx skew at SS as 76.5 ps
        before and 76.7 ps after. mute-3: 76.5 ps before and 76.8 ps after, with every sink compared by
-       ``make mute-clock-sinks``. mute-4: 76.5 ps before and 77.3 ps after.
+       ``make mute-clock-sinks``. mute-4: 76.5 ps before and 77.3 ps after; mute-5: 77.2 ps after.
    * - T1
      - serious
      - The plan writes the lane condition as "& !applied_mute" without the polarity of the named net.
@@ -444,14 +445,15 @@ the layout with every unchanged net held.
      - doc/plan.rst gives the budget (up to 150 ps of 1.2's 212 to 426 ps at the clear tree's inverter),
        written after the layouts. mute-2: 142 to 271 ps there in the flow's report; mute-3: 141 to 269 ps.
        Chains 0 and 1 spend 159 and 157 ps, over the budget (V1); sign-off's slack passes. mute-4: 107 to
-       236 ps, chains 0 and 1 spending 197 and 190 ps.
+       236 ps, chains 0 and 1 spending 197 and 190 ps; mute-5: 107 to 235 ps, 197 and 191 ps.
    * - T4
      - serious
      - The nets_rerouted bound of 330 is assumed, not derived from a list of touched nets.
      - The stage writes the list (142 nets changed in the last layout); the bound should come from that list
        and the router's measured spill.
-     - doc/plan.rst derives it from the measured list of 145 changed nets (320 by the same rule); the
-       configuration keeps 330. mute-2: 262 nets rerouted; mute-3: 259; mute-4: 145, the changed nets alone.
+     - doc/plan.rst derives it from the measured list of 145 changed nets (320 by the same rule; 334 from
+       mute-5's 152); the configuration keeps 330, since with every other net held the count is the changed
+       nets alone. mute-2: 262 nets rerouted; mute-3: 259; mute-4: 145; mute-5: 152.
    * - T5
      - serious
      - Rerouted clock leaves may lose their routing rules and move other sinks' arrivals, hold at FF included.
@@ -495,8 +497,9 @@ the layout with every unchanged net held.
      - minor
      - No table of spare demand against supply near the register file, and no fallback relay.
      - Give the table in the plan.
-     - doc/plan.rst gives the table as built (80 used, 368 left, by kind and island). The stage has relay
-       chains; it stops when no buffer is within reach.
+     - doc/plan.rst gives the table as built (80 used, 368 left, by kind and island; mute-5 87 used, 361
+       left). The stage has relay chains; it stops when no buffer is within reach. From mute-5 its record
+       ``spares_left.txt`` gives each island's free spares and distance from the register file.
 
 Release 1.3: review of the revision
 -----------------------------------
@@ -530,7 +533,8 @@ records, so some findings ask for figures that the records already give; the las
        there rises from 116.4, 86.9, 96.4, 156.4 ps to 150.5, 113.8, 124.6, 184.5 ps. The plan's text on the
        relays is corrected. The block's setup at SS stays +52.4 ps. mute-4, with the wires of 1.2 held: 107.4,
        236.2, 219.9 and 141.8 ps, so chains 0 and 1 spend 197 and 190 ps, 47 and 40 ps over the budget; hold
-       at FF 154.4, 115.1, 126.1, 183.9 ps; the block's setup at SS is +9.3 ps.
+       at FF 154.4, 115.1, 126.1, 183.9 ps; the block's setup at SS is +9.3 ps. mute-5: 107.4, 234.6, 219.9
+       and 141.7 ps (chains 0 and 1 47 and 41 ps over), the same hold at FF, the block's setup +12.4 ps.
    * - V2
      - serious
      - Hold at FF and the skew margin have no rule or criterion, and four leaves gain sinks.
@@ -540,17 +544,26 @@ records, so some findings ask for figures that the records already give; the las
        ``own_mute_sink_lost``); in mute-3 27 sinks lose over 1 ps of hold at FF, the least keeps 38.3 ps.
        Skew at SS 76.5 ps before, 76.8 ps after. The leaf choice does not look at FF hold. mute-4: sign-off's
        hold at FF is +4.4 ps, on the scan input of the new flop ``spare18_12_sdfhx1``; skew at SS 77.3 ps.
+       mute-5: the same path at +4.4 ps (4.449 against 4.421), skew at SS 77.2 ps.
    * - V3
      - serious
      - The rule bounds each pin's distance, not a net's length: a driver with loads in several directions can
        drive over 100 um of wire without a relay.
      - Judge each new net by its routed length at 60 um.
-     - Open. The stage and its check read "a new net over about 60 um" as a load over 60 um from its driver
-       (Manhattan). In mute-3, 12 of the 80 new nets route 61 to 108 um in all (the decode, write, reset and
-       apply taps, two pending and one applied flop outputs, ``mute_read_applied14``), with slew up to 297 ps
-       at SS; the net report lists them. The buffers that more relays would need are used up next to the
-       register file. In mute-4, whose new nets go round the held wires, 14 route 60 to 109 um and the worst
-       changed net has 316.9 ps of slew at SS in the flow's extraction.
+     - Partly, as far as the free buffers reach. The stage and its check read "a new net over about 60 um" as
+       a load over 60 um from its driver (Manhattan). In mute-3, 12 of the 80 new nets route 61 to 108 um in
+       all (the decode, write, reset and apply taps, two pending and one applied flop outputs,
+       ``mute_read_applied14``), with slew up to 297 ps at SS; the net report lists them. In mute-4, whose new
+       nets go round the held wires, 14 route 60 to 109 um and the worst changed net has 316.9 ps of slew at SS
+       in the flow's extraction. From mute-5 (commit 0e84727) the stage judges each new net by its routed
+       length: where one or two free BUFx2 split it into parts of at most 60 um by the spanning tree of its
+       cells, it takes the largest such set at once and routes those nets again, every other net held. In
+       mute-5 that took seven BUFx2 for six nets; two long nets had no split at all and six only through the
+       same two buffers, so nine new nets still route 71 to 109 um (one of them a relay's own net) and the
+       worst changed net has 314.5 ps of slew. ``make mute-relay-check`` fails a layout on which a new net over
+       60 um could still take a split (fault ``own_mute_relay_missed``); on mute-5 none can, by the spanning
+       tree or by the half-perimeter. Fewer long nets would need the logic placed again across the islands,
+       or more buffers than 1.2's islands near the register file hold.
    * - V4
      - serious
      - Clock nets are not protected: a relay could go into a leaf, and the router moves neighbours.
@@ -560,15 +573,17 @@ records, so some findings ask for figures that the records already give; the las
        clock nets among them (``clk_macro4746`` and the free clk_tx branch
        ``clknet_1_0__f_clk_tx_free4709``). From mute-4 the stage holds every such net as special metal for the
        route and gives it its wire back (commit bc992be); ``make mute-eco-check`` fails a net with the pins of
-       1.2 and other wires (fault ``own_mute_wire_moved``), and mute-4 has none: 145 nets rerouted. The cost
-       is setup at SS, +52.4 to +9.3 ps, since the new nets go round 1.2's wires.
+       1.2 and other wires (fault ``own_mute_wire_moved``), and mute-4 has none: 145 nets rerouted (mute-5:
+       none, 152). The cost is setup at SS, +52.4 to +9.3 ps (+12.4 ps in mute-5), since the new nets go
+       round 1.2's wires.
    * - V5
      - minor
      - Slew and capacitance repair covers only nets driven by used spares.
      - Estimate every changed net and report it.
-     - Open. The net report gives slew and slack of all 145 changed nets on the final layout; the worst is
-       ``u_common._0161_`` (a 1.2 data bit that gained a load) at 299.5 ps of the 320 ps limit, and sign-off's
-       electrical group passes. No repair acts on 1.2 drivers.
+     - Partly. The net report gives slew and slack of all changed nets on the final layout (152 in mute-5).
+       In mute-3 the worst was ``u_common._0161_`` (a 1.2 data bit that gained a load) at 299.5 ps of the 320 ps
+       limit; in mute-5 it is ``mute_pending_write_reset0`` at 314.5 ps, and ``u_common._0161_`` at 305.8 ps is
+       the worst of 1.2's nets. Sign-off's electrical group passes. No repair acts on 1.2 drivers.
    * - V6
      - minor
      - The ECO check's scan part reads the chain file only.
@@ -592,7 +607,8 @@ records, so some findings ask for figures that the records already give; the las
      - The bound of 330 is not the 320 that the measured 145 nets give.
      - Set the bound from the measured nets.
      - Kept. 330 was derived before the layout from at most 150 touched nets, as the plan states; mute-3
-       reroutes 259, mute-4 the 145 changed nets alone.
+       reroutes 259, mute-4 the 145 changed nets alone, mute-5 its 152 (by the same rule 334, but with every
+       other net held the count is the changed nets alone).
    * - V10
      - minor
      - Antenna repair could add diodes.

@@ -733,7 +733,7 @@ The part above is the plan as it was reviewed (findings T1 to T10, doc/design_re
 stage showed that the register file's corner cannot hold that logic: every cell that joins a net of the register
 file must stand within about 55 um of it, which only islands 21, 20, 19 and 31 do (island 30 lies 55 to 60 um from
 the read multiplexer), and the plan's forms needed more NAND2, NOR2 and AO22 cells there than those four islands
-have. The stage as built (flow/mute/eco.tcl, runs mute-2, mute-3 and mute-4) differs from the plan as follows.
+have. The stage as built (flow/mute/eco.tcl, runs mute-2 to mute-5) differs from the plan as follows.
 
 Polarity (T1). ``u_chainN._01932_`` is the lane enable: its one load, an inverter, drives the tree that clears
 the lane registers. The blanking gate ANDs it with the applied flop's inverted output, so that an applied mute
@@ -776,7 +776,8 @@ chain 0 the flop's output drives its four loads over 51 um (182 ps of slew, 166 
 enable's own path through the AO22 spends 90 ps. Hold at FF at the same point rises from 116, 87, 96 and 156 ps
 to 151, 114, 125 and 185 ps in mute-3. Run mute-4, whose new nets go round the held wires of release 1.2 (see
 Routing below), has 107, 236, 220 and 142 ps there, so chains 0 and 1 spend 197 and 190 ps, 47 and 40 ps over
-the budget, and hold at FF 154, 115, 126 and 184 ps.
+the budget, and hold at FF 154, 115, 126 and 184 ps. Run mute-5, with the relays on long nets below, has 107, 235,
+220 and 142 ps (chain 1 loses 1.6 ps to the relay on the applied flop's output), and the same hold at FF.
 
 Spare choice. A spare is the free one of its kind in the island whose farthest pin of the cell is nearest (then
 the sum of the distances), so that no pin of a cell is sacrificed to the mean. The order follows the timing:
@@ -802,6 +803,24 @@ Run mute-2 placed one BUFx2 near the driver for each such net and judged the rea
 alone, which passed four slew buffers whose loads stood 62 to 87 um away. Run mute-3 is the stage with the rule
 above.
 
+Long nets by routed length (V3). The rule above bounds each pin's distance, not a net's length, and in mute-4 14
+of the 80 new nets routed 60 to 109 um. From mute-5 on, after the route, each new net that routes over 60 um may
+take one or two free BUFx2 relays, where a split brings every part of it to 60 um or less by the rectilinear
+spanning tree of its cells' centres (within 0.85 to 1.6 times the routed length of mute-4's long nets), each relay
+within 58 um of the cell that feeds it and each load within 58 um of its driver, the other cells standing where
+they are. scripts/mute_relay_search.py finds every such split, and the free buffers serve the largest set of nets
+at once, with the fewest buffers; the split nets, the relays' nets and the tie nets that the relays leave are
+then routed with every other net held. In mute-5 that took seven BUFx2 for six nets: the outputs of pending flops
+0 and 1 and of applied flop 1, the APPLIED bit 14 read term, the second write and reset term and the relay of
+pending flop 1. Of the other eight, two have no such split at all (the pending mute of chain 3 and the inject
+space tap), and six have splits only through the buffers of islands 18 and 28 that the chosen set takes: they
+are the taps and terms that feed all four chains' gates (the two apply strobes, the reset tap, the write load
+and first reset terms and the far decoded space), which span islands 18 to 21 and 29 to 31, and the free buffers
+stand in islands that their parts cannot reach within 60 um. One relay's own net routes 71 um. So nine new nets
+route 71 to 109 um in mute-5; on that layout none of them has a split left, by the spanning tree or by the
+half-perimeter below which no route can go, and ``make mute-relay-check`` fails a layout on which any new net
+over 60 um could still take one.
+
 Routing (V4). Only the changed nets are routed again, and every other signal net is held as release 1.2 has
 it. For the route, each held net's wire is detached from it and its shapes stand in as special wires, which the
 global and detailed routers take as fixed metal; afterwards the stand-ins go and each net gets its own wire
@@ -812,62 +831,78 @@ slew at a load passes 240 ps on the placement estimate are routed first, with th
 and are then held while the rest are routed. In run mute-3 the detailed router had moved 118 nets whose pins
 did not change, a macro clock net and a free clk_tx branch among them; in mute-4 none. The price is the new
 nets' length: they go round 1.2's wires where mute-3's router pushed those aside, and setup at SS falls from
-+52.4 to +9.3 ps, on the read of APPLIED bit 12 through the shared read select. The trials that set the order
++52.4 to +9.3 ps (+12.4 ps in mute-5), on the read of APPLIED bit 12 through the shared read select. The trials that set the order
 and the widening are in the run record of mute-4: with every net held and no widening the new wires beside the
 u_common clock nets raised clk_tx skew at SS to 80.2 ps; all changed nets at once left the pending mute of
 chain 3 at 342 ps of slew; the flop outputs first missed setup by 5.9 ps.
 
 Spare demand and supply (T10). Runs mute-3 and mute-4 used the same 80 of the 448 spare gates and flops (512
-with the 64 tie cells):
+with the 64 tie cells); run mute-5 takes seven BUFx2 more for the relays on long nets, 87 in all:
 
 .. list-table::
    :header-rows: 1
 
    * - kind
-     - used
-     - left
+     - used (mute-4)
+     - used (mute-5)
+     - left (mute-5)
    * - INVx2
+     - 13
      - 13
      - 51
    * - BUFx2
      - 12
-     - 52
+     - 19
+     - 45
    * - NAND2
+     - 8
      - 8
      - 56
    * - NOR2
      - 12
+     - 12
      - 52
    * - XOR2
+     - 6
      - 6
      - 26
    * - AO22
      - 10
+     - 10
      - 22
    * - AOI21
+     - 6
      - 6
      - 26
    * - OAI21
      - 5
+     - 5
      - 27
    * - SDFH
      - 8
+     - 8
      - 56
 
-By island: 14 each in 21 and 20, 12 in 19, 9 each in 31 and 30, 8 in 18, 4 each in 28 and 29, 2 each in 5 and 17,
-one each in 11 and 27. Islands 21 and 20 have none of their fourteen gates and flops left, island 19 two and
-island 31 five, so a later change next to the register file has almost no spares there; islands 30, 29 and 18
-lie beyond the reach of most of its nets. Run mute-2 had used 16 BUFx2 and 9 INVx2 of the same 80.
+By island in mute-5: 14 each in 21, 20 and 19, 10 each in 31 and 30, 9 in 18, 5 in 28, 4 in 29, 3 in 17, 2 in 5,
+one each in 11 and 27. Islands 21, 20 and 19 have none of their fourteen gates and flops left, island 31 four
+(two INVx2, a BUFx2 and an SDFH), island 30 four and island 18 five, so a later change next to the register file
+has almost no spares there. The stage's record ``spares_left.txt`` gives the reach of what remains: each island's
+centre, its distance from the register file's centre and its free spares. Within 60 um of that centre stand 3
+INVx2, 1 BUFx2, 4 NAND2, 1 OAI21 and 4 SDFH; islands 29, 28 and 17 lie 69 to 88 um from it. Run mute-2 had used
+16 BUFx2 and 9 INVx2 of the same 80.
 
 Nets touched and the bound (T4). The stage changed 145 nets in mute-2, mute-3 and mute-4 (its record
 ``nets_changed.txt``): the 80 output
 nets of the used spares, the 4 lane blanking nets, 4 clock leaves, 23 tie nets whose used inputs were taken off,
 and 34 existing nets that gained or lost a pin (address, decode, write, reset, apply, data, inject and word 8
 nets, the inverted read qualifier, the four value terms, and the scan and scan-enable nets of the stitching).
+Mute-5 adds the seven relays' output nets, 152 in all; the tie nets that the relays leave were among the 23.
 Sign-off counts the nets whose wires differ from release 1.2's. In runs mute-2 and mute-3 that added the
 neighbours that the detailed router moved while it cleared its violations (262 and 259); from mute-4 on the
-stage holds them, and the count is the 145 changed nets. The bound of 330 was assumed at twice 150 nets plus
-10%; from the measured 145 the same rule gives 320. The configuration keeps 330, which every run meets.
+stage holds them, and the count is the changed nets alone (145, then 152). The bound of 330 was assumed at twice
+150 nets plus 10%. The plan's 150 touched nets did not count the tie nets, and the measured 152 pass it by two;
+by the same rule they would give 334. The configuration keeps 330: with every other net held the router moves
+none, so the count equals the changed nets, and 330 leaves 178 of margin.
 
 Checks (T5, T8). ``make mute-eco-check`` judges each pin that a net of a used spare gained against the net's
 driver and its pins of release 1.2, at 60 um from the cells' origins, and fails a used spare that keeps inputs
@@ -875,6 +910,9 @@ on its tie cells other than the low inputs of its form (AOI21 B and OAI21 A2 as 
 AND2). From mute-4 on it also fails a net that has the pins of release 1.2 and other wires. Its faults also
 bypass a relay, put a used input back on its tie and move a held clock net's wire. ``make mute-clock-sinks`` runs the
 clock targets on both layouts and compares every clk_tx sink's arrival and hold slack at SS and FF; it is one of
-``make signoff``'s checks of 1.3 from mute-3 on. ``make mute-probe`` runs the patched bench with the probe of
+``make signoff``'s checks of 1.3 from mute-3 on. ``make mute-relay-check``, one of them from mute-5 on, fails a
+new net routed over 60 um on the final layout that could still take one or two free BUFx2 relays with every part
+at most 60 um by the spanning tree (Long nets by routed length, above); its fault ``own_mute_relay_missed`` hands
+it the stage's records from before its relay pass, where 12 of the 14 long nets could. ``make mute-probe`` runs the patched bench with the probe of
 release 1.0 bound inside the block, with the applied enables read from the model's lines (bits 171:168), since
 a muted chain reads its FIFO while it sends nothing.
