@@ -38,3 +38,6 @@ signoff-11,2026-12-23,51f1d58,sign-off of 1.0 to 1.3 (clean clone),4,9.3,0,4.4,,
 release-6,2026-12-23,bfb7a51,release (--release) of 1.0 to 1.3,4,9.3,0,4.4,,0,,7207.3,63.40,SIGNOFF PASS on all four configurations with every fault planted (17 and 10 and 5 and 17); 41 min at 4 cores two at a time
 ci-1.3-3,2026-12-23,bfb7a51,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 11.7 min with an empty HOME; 1.3 probe build included
 mute-5,2026-12-23,0e84727,sign-off of 1.3 ECO layout with relays on long new nets (work tree),4,12.4,0,4.4,,0,,7207.3,63.40,SIGNOFF PASS pbg_compact_mute (31; faults 18); 152 nets rerouted and no other net moved; 7 BUFx2 relays on 6 new nets; 9 new nets over 60 um (was 14); setup +12.4 ps (mute-4 +9.3)
+signoff-12,2026-12-23,fcd215f,sign-off of 1.0 to 1.3 (clean clone),4,12.4,0,4.4,,0,,7207.3,63.40,SIGNOFF PASS for pbg (29) pbg_parity_inject (31) pbg_compact (30) pbg_compact_mute (31); every own check passed on all four; make signoff 49 min; 1.3 records and DEF equal to mute-5's
+release-7,2026-12-23,fcd215f,release (--release) of 1.0 to 1.3,4,12.4,0,4.4,,0,,7207.3,63.40,SIGNOFF PASS on all four configurations with every fault planted (17 and 10 and 5 and 18); 40 min at 4 cores two at a time
+ci-1.3-4,2026-12-23,fcd215f,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 12.6 min with an empty HOME beside the release run; 1.3 probe build included

@@ -55,17 +55,17 @@ mute-5).
 
 ## Status
 
-Releases 1.0, 1.1, 1.2 and 1.3 are signed off. `make signoff` from a fresh clone of commit 51f1d58 with an empty
+Releases 1.0, 1.1, 1.2 and 1.3 are signed off. `make signoff` from a fresh clone of commit fcd215f with an empty
 build folder and an empty HOME rebuilt 1.0, ran the ECO of 1.1 on it, built the derivative of 1.2, ran the
 metal-only ECO of 1.3 on the derivative's database, and gave SIGNOFF PASS for all four configurations (29 checks
 for signoff/pbg.toml, 31 for signoff/pbg_parity_inject.toml, 30 for signoff/pbg_compact.toml, 31 for
 signoff/pbg_compact_mute.toml, the lock not applicable in a clean clone) with every own check passing on the four
-layouts (run signoff-11, 53 min). `signoff run --release` then gave SIGNOFF PASS on all four with every fault
-planted (run release-6, at commit bfb7a51, whose changes after 51f1d58 are documents). Releases 1.0 to 1.2 came
-out with their released figures, and 1.3 with those of its sign-off on the working tree (run mute-4). `.ci/run`
-passes from a fresh clone with an empty HOME in 11.7 minutes, 1.3's groups and probe build included. The
-earlier release runs (signoff-8, release-3 for 1.0 to 1.2, signoff-9, release-4, signoff-10 and release-5 for
-1.3's earlier layouts, mute-2 and mute-3) are in runs/.
+layouts (run signoff-12, 49 min). `signoff run --release` then gave SIGNOFF PASS on all four with every fault
+planted (run release-7, at the same commit). Releases 1.0 to 1.2 came out with their released figures, and 1.3
+with those of its sign-off on the working tree (run mute-5). `.ci/run` passes from a fresh clone with an empty
+HOME in 12.6 minutes, 1.3's groups and probe build included. The earlier release runs (signoff-8, release-3 for
+1.0 to 1.2; signoff-9 to signoff-11 and release-4 to release-6 for 1.3's earlier layouts, mute-2 to mute-4) are
+in runs/.
 
 Release 1.3 (transmit mute, MUTE at 0x0044 and APPLIED[14:11], made as a metal-only ECO on 1.2's routed
 database with its spare cells, doc/plan.rst, Release 1.3) gave SIGNOFF PASS on the working tree (run mute-5):
