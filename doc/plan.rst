@@ -806,7 +806,7 @@ above.
 Long nets by routed length (V3). The rule above bounds each pin's distance, not a net's length, and in mute-4 14
 of the 80 new nets routed 60 to 109 um. From mute-5 on, after the route, each new net that routes over 60 um may
 take one or two free BUFx2 relays, where a split brings every part of it to 60 um or less by the rectilinear
-spanning tree of its cells' centres (within 0.85 to 1.6 times the routed length of mute-4's long nets), each relay
+spanning tree of its cells' centres (mute-4's long nets routed 0.85 to 1.6 times theirs), each relay
 within 58 um of the cell that feeds it and each load within 58 um of its driver, the other cells standing where
 they are. scripts/mute_relay_search.py finds every such split, and the free buffers serve the largest set of nets
 at once, with the fewest buffers; the split nets, the relays' nets and the tie nets that the relays leave are

@@ -74,4 +74,9 @@ Releases 1.0, 1.1 and 1.2 came out with their released figures and 1.3 with mute
 empty HOME and a bare environment) passed in another fresh clone of fcd215f in 12.6 min, run beside the release
 run, the probe build of 1.3 included. ``signoff lock`` passes on the working tree (39 locked files unchanged).
 
+The commit after those runs corrects a sentence in the relay search script's description and in the plan (the
+ratio of routed length to spanning tree, which was written the wrong way round). The script is an input of the
+ECO stage, so ``make mute-layout`` ran the stage again on the working tree: the final DEF, netlist, SPEF,
+routed database, chain file and every record came out byte for byte as in mute-5.
+
 Not run here: the lock comparison, which a clean clone cannot make.

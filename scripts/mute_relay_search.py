@@ -7,7 +7,7 @@ ECO created (its name starts with mute_) and that routes over 60 um, it searches
 one or two free BUFx2 relays, the other cells standing where they are: each relay within 58 um of the cell that
 feeds it and each load within 58 um of the cell that drives it (the stage's reach rule), and each part of the
 net at most 60 um long by an estimate. Two estimates are used: the rectilinear spanning tree of the cells'
-centres, which lay within 0.85 to 1.6 times the routed length of mute-4's long nets, and the half-perimeter of
+centres (mute-4's long nets routed 0.85 to 1.6 times their spanning tree), and the half-perimeter of
 their box, below which no route can go. Then it finds how many of the nets can take a split at once, each
 buffer serving one net.
 
