@@ -147,10 +147,10 @@ mute-eco-check:
 .PHONY: mute-eco-check
 
 # RELAY CHECK (finding V3)
-# Each new net routed over 60 um on the final layout, with every way to split it by one or two of the free
-# BUFx2 relays so that every part is at most 60 um, the other cells standing where they are. The stage takes
-# every split that the free buffers allow at once, so the check fails when one is left. The paths may be set so
-# that a fault can hand it the stage's records from before its relay pass.
+# Each new net routed over about 60 um (63 um) on the final layout, with every way to split it by one or two free
+# relays (a BUFx2, or two spare cells in inverter form) so that every part is at most 60 um, the other cells
+# standing where they are. The stage takes every split that the free relays allow at once, so the check fails when
+# one is left. The paths may be set so that a fault can hand it the stage's records from before its relay pass.
 MUTE_RELAY_REPORT ?= $(MUTE_NET_REPORT)
 MUTE_RELAY_PINS ?= $(MUTE_BUILD)/records/nets_pins.txt
 MUTE_RELAY_FREE ?= $(MUTE_BUILD)/records/spares_free.txt

@@ -1166,10 +1166,11 @@ route_changed $first $later
 route_changed $later {}
 
 # LONG NETS BY ROUTED LENGTH (finding V3)
-# Each new net that routes over 60 um may take one or two free BUFx2 relays, where a split brings every part of
-# it to 60 um or less by the spanning tree of its cells' centres, each relay within 58 um of the cell that feeds
-# it and each load within 58 um of its driver, the other cells standing where they are. The free buffers serve
-# the largest set of such nets at once (scripts/mute_relay_search.py, whose inputs and result stay in the
+# Each new net that routes over about 60 um (63 um) may take one or two free relays, where a split brings every part
+# of it to 60 um or less by the spanning tree of its cells' centres, each relay within 58 um of the cell that feeds
+# it and each load within 58 um of its driver, the other cells standing where they are. A relay is a BUFx2, or two
+# cells of one island in inverter form in series, since few buffers are left near the register file. The free relays
+# serve the largest set of such nets at once (scripts/mute_relay_search.py, whose inputs and result stay in the
 # records' folder long/). The split nets, the relays' nets and the tie nets that the relays leave are then routed
 # with every other net held.
 proc routed_length {net} {
@@ -1208,30 +1209,46 @@ proc write_free_spares {path} {
   close $file
 }
 
-set long_dir $report_dir/long
-file mkdir $long_dir
-set lengths_file [open $long_dir/lengths.txt w]
-set pins_file [open $long_dir/pins.txt w]
-foreach net [changed_nets] {
-  if {![string match "mute_*" [$net getName]]} {
-    continue
-  }
-  puts $lengths_file [format "%s %.1f" [$net getName] [expr {double([routed_length $net]) / $dbu}]]
+# Each new net's routed length and its worst setup slack at a load, on the placement's estimate at SS
+proc net_slack {net} {
+  set worst inf
   foreach term [$net getITerms] {
-    if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
+    if {![$term isInputSignal]} {
       continue
     }
-    puts $pins_file [format "%s %s %s %s %s %s" [$net getName] [[$term getInst] getName] [[$term getMTerm] getName] \
-      [expr {[$term isOutputSignal] ? "O" : "I"}] {*}[microns [inst_point [$term getInst]]]]
+    set value [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] slack_max]
+    if {[string is double -strict $value] && ($worst eq "inf" || $value < $worst)} {
+      set worst $value
+    }
   }
+  return [expr {$worst eq "inf" ? "inf" : [format %.1f $worst]}]
 }
-close $lengths_file
-close $pins_file
-write_free_spares $long_dir/free.txt
-puts [exec python3 $::env(MUTE_RELAY_SEARCH) --report $long_dir/lengths.txt --pins $long_dir/pins.txt \
-  --free $long_dir/free.txt --out $long_dir/search.txt --plan $long_dir/plan.txt]
 
-set long_affected {}
+proc write_long_records {dir} {
+  global dbu
+  file mkdir $dir
+  estimate_parasitics -placement
+  set lengths_file [open $dir/lengths.txt w]
+  set pins_file [open $dir/pins.txt w]
+  foreach net [changed_nets] {
+    if {![string match "mute_*" [$net getName]]} {
+      continue
+    }
+    puts $lengths_file [format "%s %.1f %s" [$net getName] [expr {double([routed_length $net]) / $dbu}] \
+      [net_slack $net]]
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      puts $pins_file [format "%s %s %s %s %s %s" [$net getName] [[$term getInst] getName] [[$term getMTerm] getName] \
+        [expr {[$term isOutputSignal] ? "O" : "I"}] {*}[microns [inst_point [$term getInst]]]]
+    }
+  }
+  close $lengths_file
+  close $pins_file
+  write_free_spares $dir/free.txt
+}
+
 proc long_join {term net} {
   global long_affected
   set old [$term getNet]
@@ -1245,45 +1262,84 @@ proc long_join {term net} {
   }
 }
 
-set plan [open $long_dir/plan.txt]
-set long_count 0
-while {[gets $plan line] >= 0} {
-  if {[string match "#*" $line] || [string trim $line] eq ""} {
-    continue
+# A relay's cell leaves the free list and joins the used one. Its inputs are those of its form: A, or A and B
+# joined for a NAND2 or NOR2 in inverter form.
+proc take_relay_cell {name function} {
+  global block spares used
+  if {![regexp {^spare(\d+)_\d+_([a-z0-9]+)$} $name -> island kind] || ![dict exists $spares $kind]} {
+    error "MUTE: relay plan takes $name, which is no spare"
   }
-  set words [lsearch -all -inline -not -exact [split [string trim $line] " "] ""]
-  lassign $words name buffer_name feeder
-  set net [$block findNet $name]
-  set buffer [$block findInst $buffer_name]
-  if {$net eq "NULL" || $buffer eq "NULL"} {
-    error "MUTE: relay plan names no such net or buffer: $line"
-  }
-  set spare [lsearch -inline -exact -index 2 [dict get $spares bufx2] $buffer]
+  set inst [$block findInst $name]
+  set spare [lsearch -inline -exact -index 2 [dict get $spares $kind] $inst]
   if {$spare eq ""} {
-    error "MUTE: relay plan takes $buffer_name, which is not a free BUFx2"
+    error "MUTE: relay plan takes $name, which is not free"
   }
-  dict set spares bufx2 [lsearch -all -inline -not -exact [dict get $spares bufx2] $spare]
-  set function "long_[string range $name 5 end].[incr long_relays($name)]"
-  lappend used [list [lindex $spare 0] bufx2 $buffer $function]
-  $buffer setDoNotTouch 0
-  set source [expr {$feeder eq "-" ? $net : $long_output($feeder)}]
-  long_join [$buffer findITerm A] $source
-  set output [new_net $function]
-  long_join [output_term $buffer] $output
-  set long_output($buffer_name) $output
-  foreach {inst_name pin} [lrange $words 3 end] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-      error "MUTE: relay plan names no such pin: $inst_name $pin"
-    }
-    long_join [$inst findITerm $pin] $output
+  dict set spares $kind [lsearch -all -inline -not -exact [dict get $spares $kind] $spare]
+  lappend used [list [lindex $spare 0] $kind $inst $function]
+  $inst setDoNotTouch 0
+  switch $kind {
+    bufx2 - invx2 {return [list $inst A]}
+    nand2x1 - nor2x1 {return [list $inst {A B}]}
   }
-  puts "MUTE: take $buffer_name at [microns [inst_point $buffer]] for $function, [expr {[llength [lrange $words 3 end]] / 2}] loads"
-  incr long_count
+  error "MUTE: relay plan takes $name, whose kind is no relay"
 }
-close $plan
-puts "MUTE: $long_count relays on long nets, [llength $long_affected] nets routed again: [lmap net $long_affected {$net getName}]"
-if {$long_affected ne ""} {
+
+# A relay is a BUFx2, or two cells in inverter form named together with a comma, the first fed by the net.
+proc apply_relay_plan {path} {
+  global block long_output long_relays
+  set plan [open $path]
+  set count 0
+  while {[gets $plan line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set words [lsearch -all -inline -not -exact [split [string trim $line] " "] ""]
+    lassign $words name relay feeder
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "MUTE: relay plan names no such net: $line"
+    }
+    set function "long_[string range $name 5 end].[incr long_relays($name)]"
+    set source [expr {$feeder eq "-" ? $net : $long_output($feeder)}]
+    set cells [split $relay ,]
+    foreach cell $cells position [expr {[llength $cells] == 1 ? {last} : {first last}}] {
+      set cell_function [expr {$position eq "last" ? $function : "${function}_n"}]
+      lassign [take_relay_cell $cell $cell_function] inst pins
+      foreach pin $pins {
+        long_join [$inst findITerm $pin] $source
+      }
+      set source [new_net $cell_function]
+      long_join [output_term $inst] $source
+    }
+    set long_output($relay) $source
+    foreach {inst_name pin} [lrange $words 3 end] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+        error "MUTE: relay plan names no such pin: $inst_name $pin"
+      }
+      long_join [$inst findITerm $pin] $source
+    }
+    puts "MUTE: take $relay for $function, [expr {[llength [lrange $words 3 end]] / 2}] loads"
+    incr count
+  }
+  close $plan
+  return $count
+}
+
+# Rounds go on while the search finds a split, since a relay's own net can route long too. Each round's
+# inputs and result stay in long/ROUND/.
+set long_dir $report_dir/long
+for {set round 1} {$round <= 3} {incr round} {
+  write_long_records $long_dir/$round
+  puts [exec python3 $::env(MUTE_RELAY_SEARCH) --report $long_dir/$round/lengths.txt --pins $long_dir/$round/pins.txt \
+    --free $long_dir/$round/free.txt --out $long_dir/$round/search.txt --plan $long_dir/$round/plan.txt]
+  set long_affected {}
+  set long_count [apply_relay_plan $long_dir/$round/plan.txt]
+  puts "MUTE: round $round, $long_count relays on long nets, [llength $long_affected] nets routed again:\
+    [lmap net $long_affected {$net getName}]"
+  if {$long_affected eq ""} {
+    break
+  }
   route_changed $long_affected {}
 }
 set changed [changed_nets]

@@ -106,8 +106,8 @@ def move_wire(text):
 
 
 RECORDS = "build/eco/tx_mute/records"
-BEFORE_RELAYS = [("long/lengths.txt", "nets_report.txt"), ("long/pins.txt", "nets_pins.txt"),
-                 ("long/free.txt", "spares_free.txt")]
+BEFORE_RELAYS = [("long/1/lengths.txt", "nets_report.txt"), ("long/1/pins.txt", "nets_pins.txt"),
+                 ("long/1/free.txt", "spares_free.txt")]
 
 
 def records_before_relays():
