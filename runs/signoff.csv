@@ -33,14 +33,14 @@ pbg_compact_mute,core_area_um2,23626.6
 pbg_compact_mute,die_area_um2,24305
 pbg_compact_mute,excepted_endpoints,406
 pbg_compact_mute,exceptions,21
-pbg_compact_mute,hold_slack_ns,0.004449
+pbg_compact_mute,hold_slack_ns,0.004435
 pbg_compact_mute,max_delays_ns,1
 pbg_compact_mute,period_ns,1
-pbg_compact_mute,power_mw,96.7397
-pbg_compact_mute,setup_slack_ns,0.012439
+pbg_compact_mute,power_mw,96.7401
+pbg_compact_mute,setup_slack_ns,0.0103
 pbg_compact_mute,synth_cells,39085
 pbg_compact_mute,timed_endpoints,35343
-pbg_compact_mute,wire_length_um,416596
+pbg_compact_mute,wire_length_um,416783
 pbg_parity_inject,bench_lane_gbps,128
 pbg_parity_inject,cell_area_um2,6971.91
 pbg_parity_inject,core_area_um2,26456.5
