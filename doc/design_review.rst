@@ -416,7 +416,8 @@ the layout with every unchanged net held.
        mute-4, with every unchanged net held: electrical and slack pass at setup +9.3 ps and hold +4.4 ps,
        14 new nets route 60 to 109 um, and the worst changed net has 316.9 ps of slew at SS in the flow's
        extraction. mute-5, with relays on long nets (V3): setup +12.4 ps, hold +4.4 ps, 9 new nets route 71 to
-       109 um, the worst changed net 314.5 ps.
+       109 um, the worst changed net 314.5 ps. mute-6, with relays of spare gates in inverter form too: setup
+       +10.3 ps, hold +4.4 ps, 5 new nets route over 63 um (82 to 108 um), the worst changed net 316.4 ps.
    * - M3
      - minor
      - Any leaf meets "arrival within the present spread", which does not protect the 3.5 ps of skew margin.
@@ -424,7 +425,7 @@ the layout with every unchanged net held.
        nearest sink.
      - mute-2: clocks 22 of 22 pass; the own clock targets script gives the clk_tx skew at SS as 76.5 ps
        before and 76.7 ps after. mute-3: 76.5 ps before and 76.8 ps after, with every sink compared by
-       ``make mute-clock-sinks``. mute-4: 76.5 ps before and 77.3 ps after; mute-5: 77.2 ps after.
+       ``make mute-clock-sinks``. mute-4: 76.5 ps before and 77.3 ps after; mute-5 and mute-6: 77.2 ps after.
    * - T1
      - serious
      - The plan writes the lane condition as "& !applied_mute" without the polarity of the named net.
@@ -445,7 +446,8 @@ the layout with every unchanged net held.
      - doc/plan.rst gives the budget (up to 150 ps of 1.2's 212 to 426 ps at the clear tree's inverter),
        written after the layouts. mute-2: 142 to 271 ps there in the flow's report; mute-3: 141 to 269 ps.
        Chains 0 and 1 spend 159 and 157 ps, over the budget (V1); sign-off's slack passes. mute-4: 107 to
-       236 ps, chains 0 and 1 spending 197 and 190 ps; mute-5: 107 to 235 ps, 197 and 191 ps.
+       236 ps, chains 0 and 1 spending 197 and 190 ps; mute-5: 107 to 235 ps, 197 and 191 ps; mute-6: 106 to
+       220 ps, 199 and 208 ps.
    * - T4
      - serious
      - The nets_rerouted bound of 330 is assumed, not derived from a list of touched nets.
@@ -453,7 +455,7 @@ the layout with every unchanged net held.
        and the router's measured spill.
      - doc/plan.rst derives it from the measured list of 145 changed nets (320 by the same rule; 334 from
        mute-5's 152); the configuration keeps 330, since with every other net held the count is the changed
-       nets alone. mute-2: 262 nets rerouted; mute-3: 259; mute-4: 145; mute-5: 152.
+       nets alone. mute-2: 262 nets rerouted; mute-3: 259; mute-4: 145; mute-5: 152; mute-6: 165.
    * - T5
      - serious
      - Rerouted clock leaves may lose their routing rules and move other sinks' arrivals, hold at FF included.
@@ -466,6 +468,7 @@ the layout with every unchanged net held.
        89.4 ps at SS and 38.3 ps at FF, the new flops 77.1 ps or more at FF. The comparison is one of
        ``make signoff``'s checks of 1.3 from mute-3 on, with a fault. mute-4: at most +12.0 ps at SS and
        +6.0 ps at FF, 40 and 26 sinks lose over 1 ps, the least keeping 86.9 ps at SS and 37.2 ps at FF.
+       mute-6: at most +11.9 ps at SS and +6.0 ps at FF, 51 and 27 sinks lose over 1 ps, the same least.
    * - T6
      - minor
      - Short pending-to-applied and scan paths between leaves may fail hold at FF.
@@ -498,7 +501,7 @@ the layout with every unchanged net held.
      - No table of spare demand against supply near the register file, and no fallback relay.
      - Give the table in the plan.
      - doc/plan.rst gives the table as built (80 used, 368 left, by kind and island; mute-5 87 used, 361
-       left). The stage has relay chains; it stops when no buffer is within reach. From mute-5 its record
+       left; mute-6 99 used, 349 left). The stage has relay chains; it stops when no buffer is within reach. From mute-5 its record
        ``spares_left.txt`` gives each island's free spares and distance from the register file.
 
 Release 1.3: review of the revision
@@ -535,6 +538,8 @@ records, so some findings ask for figures that the records already give; the las
        236.2, 219.9 and 141.8 ps, so chains 0 and 1 spend 197 and 190 ps, 47 and 40 ps over the budget; hold
        at FF 154.4, 115.1, 126.1, 183.9 ps; the block's setup at SS is +9.3 ps. mute-5: 107.4, 234.6, 219.9
        and 141.7 ps (chains 0 and 1 47 and 41 ps over), the same hold at FF, the block's setup +12.4 ps.
+       mute-6: 106.1, 218.1, 219.7 and 141.5 ps (chains 0 and 1 49 and 58 ps over, since the applied flop of
+       chain 1 takes its relay from island 19), the same hold at FF, the block's setup +10.3 ps.
    * - V2
      - serious
      - Hold at FF and the skew margin have no rule or criterion, and four leaves gain sinks.
@@ -544,7 +549,7 @@ records, so some findings ask for figures that the records already give; the las
        ``own_mute_sink_lost``); in mute-3 27 sinks lose over 1 ps of hold at FF, the least keeps 38.3 ps.
        Skew at SS 76.5 ps before, 76.8 ps after. The leaf choice does not look at FF hold. mute-4: sign-off's
        hold at FF is +4.4 ps, on the scan input of the new flop ``spare18_12_sdfhx1``; skew at SS 77.3 ps.
-       mute-5: the same path at +4.4 ps (4.449 against 4.421), skew at SS 77.2 ps.
+       mute-5: the same path at +4.4 ps (4.449 against 4.421), skew at SS 77.2 ps; mute-6: 4.435 ps, 77.2 ps.
    * - V3
      - serious
      - The rule bounds each pin's distance, not a net's length: a driver with loads in several directions can
@@ -562,8 +567,14 @@ records, so some findings ask for figures that the records already give; the las
        same two buffers, so nine new nets still route 71 to 109 um (one of them a relay's own net) and the
        worst changed net has 314.5 ps of slew. ``make mute-relay-check`` fails a layout on which a new net over
        60 um could still take a split (fault ``own_mute_relay_missed``); on mute-5 none can, by the spanning
-       tree or by the half-perimeter. Fewer long nets would need the logic placed again across the islands,
-       or more buffers than 1.2's islands near the register file hold.
+       tree or by the half-perimeter. From mute-6 (commit 3cfef3a) a relay may also be two spare cells of one
+       island in inverter form (INVx2, or NAND2 or NOR2 with joined inputs), a pair with a NAND2 or NOR2 only on
+       a net with 250 ps of setup slack, a net counts as long over 63 um ("about 60 um"), and the pass repeats
+       while a split is left. That took 19 more cells: five new nets still route over 63 um (82 to 108 um: the
+       second apply strobe, the inject space tap, the far decoded space, the write load and first reset terms)
+       and one 60.4 um. The worst changed net is ``mute_pending_write_reset0`` at 316.4 ps. Fewer long nets
+       would need the logic placed again across the islands, or more spares than 1.2's islands near the
+       register file hold; none of their buffers and inverters is left.
    * - V4
      - serious
      - Clock nets are not protected: a relay could go into a leaf, and the router moves neighbours.
@@ -574,16 +585,17 @@ records, so some findings ask for figures that the records already give; the las
        ``clknet_1_0__f_clk_tx_free4709``). From mute-4 the stage holds every such net as special metal for the
        route and gives it its wire back (commit bc992be); ``make mute-eco-check`` fails a net with the pins of
        1.2 and other wires (fault ``own_mute_wire_moved``), and mute-4 has none: 145 nets rerouted (mute-5:
-       none, 152). The cost is setup at SS, +52.4 to +9.3 ps (+12.4 ps in mute-5), since the new nets go
+       none, 152; mute-6: none, 165). The cost is setup at SS, +52.4 to +9.3 ps (+12.4 ps in mute-5, +10.3 ps
+       in mute-6), since the new nets go
        round 1.2's wires.
    * - V5
      - minor
      - Slew and capacitance repair covers only nets driven by used spares.
      - Estimate every changed net and report it.
-     - Partly. The net report gives slew and slack of all changed nets on the final layout (152 in mute-5).
+     - Partly. The net report gives slew and slack of all changed nets on the final layout (165 in mute-6).
        In mute-3 the worst was ``u_common._0161_`` (a 1.2 data bit that gained a load) at 299.5 ps of the 320 ps
        limit; in mute-5 it is ``mute_pending_write_reset0`` at 314.5 ps, and ``u_common._0161_`` at 305.8 ps is
-       the worst of 1.2's nets. Sign-off's electrical group passes. No repair acts on 1.2 drivers.
+       the worst of 1.2's nets; in mute-6 316.4 and 305.7 ps. Sign-off's electrical group passes. No repair acts on 1.2 drivers.
    * - V6
      - minor
      - The ECO check's scan part reads the chain file only.
@@ -608,7 +620,7 @@ records, so some findings ask for figures that the records already give; the las
      - Set the bound from the measured nets.
      - Kept. 330 was derived before the layout from at most 150 touched nets, as the plan states; mute-3
        reroutes 259, mute-4 the 145 changed nets alone, mute-5 its 152 (by the same rule 334, but with every
-       other net held the count is the changed nets alone).
+       other net held the count is the changed nets alone), mute-6 its 165 (363 by the rule).
    * - V10
      - minor
      - Antenna repair could add diodes.

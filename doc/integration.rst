@@ -285,7 +285,7 @@ Release 1.3: transmit mute
 
 Release 1.3 is release 1.2 with a per-chain transmit mute, made in the metal layers of 1.2's routed database
 with its spare cells (doc/plan.rst, Release 1.3). Its outline, base layers, placement, ports, pins and pin order
-are 1.2's, which sign-off's frozen check compares (runs mute-2 to mute-5). A top built around 1.2 takes 1.3 without a new
+are 1.2's, which sign-off's frozen check compares (runs mute-2 to mute-6). A top built around 1.2 takes 1.3 without a new
 floorplan or bump map: the LEF is 1.2's (``make mute-lef-equal`` checks that the abstract of the ECO layout
 equals views/compact/pbg.lef), and only the timing models change.
 
@@ -314,8 +314,8 @@ Pins, clocks and scan
 No pin is added, removed or moved. The eight new flops stand on leaves of the shared unit's clock gate and are
 stitched into its scan chains, which stay within 400 flops; the chain file of 1.3 is written by the ECO stage
 (``build/eco/tx_mute/scan_chains.txt``) and differs from 1.2's only in those eight entries. The clk_tx insertion
-and skew at SS are 306.7 and 77.2 ps (1.2: 305.8 and 76.5 ps, run mute-5), the limit being 80 ps. Every net
-of 1.2 whose pins the ECO did not change keeps its wires, the clock nets among them; setup at SS is +12.4 ps and
+and skew at SS are 306.7 and 77.2 ps (1.2: 305.8 and 76.5 ps, run mute-6), the limit being 80 ps. Every net
+of 1.2 whose pins the ECO did not change keeps its wires, the clock nets among them; setup at SS is +10.3 ps and
 hold at FF +4.4 ps (1.2: +52.4 and +5.0 ps).
 
 Views

@@ -733,7 +733,7 @@ The part above is the plan as it was reviewed (findings T1 to T10, doc/design_re
 stage showed that the register file's corner cannot hold that logic: every cell that joins a net of the register
 file must stand within about 55 um of it, which only islands 21, 20, 19 and 31 do (island 30 lies 55 to 60 um from
 the read multiplexer), and the plan's forms needed more NAND2, NOR2 and AO22 cells there than those four islands
-have. The stage as built (flow/mute/eco.tcl, runs mute-2 to mute-5) differs from the plan as follows.
+have. The stage as built (flow/mute/eco.tcl, runs mute-2 to mute-6) differs from the plan as follows.
 
 Polarity (T1). ``u_chainN._01932_`` is the lane enable: its one load, an inverter, drives the tree that clears
 the lane registers. The blanking gate ANDs it with the applied flop's inverted output, so that an applied mute
@@ -777,7 +777,9 @@ enable's own path through the AO22 spends 90 ps. Hold at FF at the same point ri
 to 151, 114, 125 and 185 ps in mute-3. Run mute-4, whose new nets go round the held wires of release 1.2 (see
 Routing below), has 107, 236, 220 and 142 ps there, so chains 0 and 1 spend 197 and 190 ps, 47 and 40 ps over
 the budget, and hold at FF 154, 115, 126 and 184 ps. Run mute-5, with the relays on long nets below, has 107, 235,
-220 and 142 ps (chain 1 loses 1.6 ps to the relay on the applied flop's output), and the same hold at FF.
+220 and 142 ps (chain 1 loses 1.6 ps to the relay on the applied flop's output), and the same hold at FF. Run
+mute-6 has 106, 218, 220 and 142 ps, so chains 0 and 1 spend 199 and 208 ps, since the applied flop of chain 1
+takes its relay from island 19 rather than 18.
 
 Spare choice. A spare is the free one of its kind in the island whose farthest pin of the cell is nearest (then
 the sum of the distances), so that no pin of a cell is sacrificed to the mean. The order follows the timing:
@@ -804,22 +806,38 @@ alone, which passed four slew buffers whose loads stood 62 to 87 um away. Run mu
 above.
 
 Long nets by routed length (V3). The rule above bounds each pin's distance, not a net's length, and in mute-4 14
-of the 80 new nets routed 60 to 109 um. From mute-5 on, after the route, each new net that routes over 60 um may
-take one or two free BUFx2 relays, where a split brings every part of it to 60 um or less by the rectilinear
+of the 80 new nets routed 60 to 109 um. From mute-5 on, after the route, each new net that routes over about
+60 um may take one or two free relays, where a split brings every part of it to 60 um or less by the rectilinear
 spanning tree of its cells' centres (mute-4's long nets routed 0.85 to 1.6 times theirs), each relay
 within 58 um of the cell that feeds it and each load within 58 um of its driver, the other cells standing where
-they are. scripts/mute_relay_search.py finds every such split, and the free buffers serve the largest set of nets
-at once, with the fewest buffers; the split nets, the relays' nets and the tie nets that the relays leave are
-then routed with every other net held. In mute-5 that took seven BUFx2 for six nets: the outputs of pending flops
-0 and 1 and of applied flop 1, the APPLIED bit 14 read term, the second write and reset term and the relay of
-pending flop 1. Of the other eight, two have no such split at all (the pending mute of chain 3 and the inject
-space tap), and six have splits only through the buffers of islands 18 and 28 that the chosen set takes: they
-are the taps and terms that feed all four chains' gates (the two apply strobes, the reset tap, the write load
-and first reset terms and the far decoded space), which span islands 18 to 21 and 29 to 31, and the free buffers
-stand in islands that their parts cannot reach within 60 um. One relay's own net routes 71 um. So nine new nets
-route 71 to 109 um in mute-5; on that layout none of them has a split left, by the spanning tree or by the
-half-perimeter below which no route can go, and ``make mute-relay-check`` fails a layout on which any new net
-over 60 um could still take one.
+they are. scripts/mute_relay_search.py finds every such split, and the free relays serve the largest set of nets
+at once, with the fewest cells; the split nets, the relays' nets and the tie nets that the relays leave are
+then routed with every other net held.
+
+In mute-5 a relay was a BUFx2 and a net was long over 60 um. That took seven BUFx2 for six nets: the outputs of
+pending flops 0 and 1 and of applied flop 1, the APPLIED bit 14 read term, the second write and reset term and the
+relay of pending flop 1. Of the other eight, two had no such split at all (the pending mute of chain 3 and the
+inject space tap), and six had splits only through the buffers of islands 18 and 28 that the chosen set took:
+they are the taps and terms that feed all four chains' gates (the two apply strobes, the reset tap, the write
+load and first reset terms and the far decoded space), which span islands 18 to 21 and 29 to 31, and the free
+buffers stand in islands that their parts cannot reach within 60 um. One relay's own net routed 71 um. So nine
+new nets routed 71 to 109 um in mute-5, and none of them had a split left.
+
+From mute-6 on a relay is a BUFx2, or two cells of one island in inverter form in series (INVx2, or NAND2 or NOR2
+with both inputs joined), the stronger one second, because the buffers near the register file ran out while
+their islands still hold gates. A NAND2 or NOR2 in inverter form is slow, so a pair with one serves only a net
+with at least 250 ps of setup slack at SS on the placement estimate: in a trial without that rule, the second
+write reset term fell from +47 to -55 ps in the flow's extraction. A net counts as long over 63 um, since in the
+same trial the pass spent four relays on a net of 61 um whose every part met 60 um by the spanning tree. The pass
+repeats, at most three rounds, while the search finds a split. In mute-6 the first round took eight nets with
+fifteen cells: BUFx2 on the apply strobe, the reset tap, pending flops 0 and 1 and applied flop 1, a NAND2 pair
+after a BUFx2 on the pending mute of chain 3, an INVx2 pair after a BUFx2 on the second write reset term, and a
+NAND2 and INVx2 pair on the APPLIED bit 14 read term. The last pair's own net routed 80 um and took two more pairs
+in the second round. Five new nets still route over 63 um (82 to 108 um): the second apply strobe, the inject
+space tap (145 ps of slack, too little for a gate pair), the far decoded space, and the write load and first
+reset terms; one more routes 60.4 um. On that layout none of them has a split left, by the spanning tree or by
+the half-perimeter below which no route can go, and ``make mute-relay-check`` fails a layout on which any new net
+over 63 um could still take one.
 
 Routing (V4). Only the changed nets are routed again, and every other signal net is held as release 1.2 has
 it. For the route, each held net's wire is detached from it and its shapes stand in as special wires, which the
@@ -831,13 +849,15 @@ slew at a load passes 240 ps on the placement estimate are routed first, with th
 and are then held while the rest are routed. In run mute-3 the detailed router had moved 118 nets whose pins
 did not change, a macro clock net and a free clk_tx branch among them; in mute-4 none. The price is the new
 nets' length: they go round 1.2's wires where mute-3's router pushed those aside, and setup at SS falls from
-+52.4 to +9.3 ps (+12.4 ps in mute-5), on the read of APPLIED bit 12 through the shared read select. The trials that set the order
++52.4 to +9.3 ps (+12.4 ps in mute-5 and +10.3 ps in mute-6), on the read of APPLIED bit 12 through the shared
+read select (in mute-6 on the pending flop of chain 3). The trials that set the order
 and the widening are in the run record of mute-4: with every net held and no widening the new wires beside the
 u_common clock nets raised clk_tx skew at SS to 80.2 ps; all changed nets at once left the pending mute of
 chain 3 at 342 ps of slew; the flop outputs first missed setup by 5.9 ps.
 
 Spare demand and supply (T10). Runs mute-3 and mute-4 used the same 80 of the 448 spare gates and flops (512
-with the 64 tie cells); run mute-5 takes seven BUFx2 more for the relays on long nets, 87 in all:
+with the 64 tie cells); run mute-5 takes seven BUFx2 more for the relays on long nets, 87 in all, and run
+mute-6 takes 99 with its gate pairs:
 
 .. list-table::
    :header-rows: 1
@@ -845,64 +865,76 @@ with the 64 tie cells); run mute-5 takes seven BUFx2 more for the relays on long
    * - kind
      - used (mute-4)
      - used (mute-5)
-     - left (mute-5)
+     - used (mute-6)
+     - left (mute-6)
    * - INVx2
      - 13
      - 13
-     - 51
+     - 18
+     - 46
    * - BUFx2
      - 12
      - 19
-     - 45
+     - 21
+     - 43
    * - NAND2
      - 8
      - 8
-     - 56
+     - 11
+     - 53
    * - NOR2
      - 12
      - 12
-     - 52
+     - 14
+     - 50
    * - XOR2
+     - 6
      - 6
      - 6
      - 26
    * - AO22
      - 10
      - 10
+     - 10
      - 22
    * - AOI21
+     - 6
      - 6
      - 6
      - 26
    * - OAI21
      - 5
      - 5
+     - 5
      - 27
    * - SDFH
      - 8
      - 8
+     - 8
      - 56
 
-By island in mute-5: 14 each in 21, 20 and 19, 10 each in 31 and 30, 9 in 18, 5 in 28, 4 in 29, 3 in 17, 2 in 5,
-one each in 11 and 27. Islands 21, 20 and 19 have none of their fourteen gates and flops left, island 31 four
-(two INVx2, a BUFx2 and an SDFH), island 30 four and island 18 five, so a later change next to the register file
-has almost no spares there. The stage's record ``spares_left.txt`` gives the reach of what remains: each island's
-centre, its distance from the register file's centre and its free spares. Within 60 um of that centre stand 3
-INVx2, 1 BUFx2, 4 NAND2, 1 OAI21 and 4 SDFH; islands 29, 28 and 17 lie 69 to 88 um from it. Run mute-2 had used
-16 BUFx2 and 9 INVx2 of the same 80.
+By island in mute-6: 14 each in 21, 20 and 19, 13 in 31, 11 in 18, 10 in 30, 8 in 29, 5 in 28, 4 in 27, 3 in 17,
+2 in 5 and one in 11. Islands 21, 20 and 19 have none of their fourteen gates and flops left, island 31 one SDFH,
+island 18 a NAND2, an OAI21 and an SDFH, and island 30 two NAND2 and two SDFH, so a later change next to the
+register file has almost no spares there. The stage's record ``spares_left.txt`` gives the reach of what remains:
+each island's centre, its distance from the register file's centre and its free spares. Within 60 um of that
+centre stand 3 NAND2, 1 OAI21 and 4 SDFH, and no buffer or inverter (mute-5: 3 INVx2, 1 BUFx2, 4 NAND2, 1 OAI21
+and 4 SDFH); islands 29, 28 and 17 lie 69 to 88 um from it. Run mute-2 had used 16 BUFx2 and 9 INVx2 of the same
+80.
 
 Nets touched and the bound (T4). The stage changed 145 nets in mute-2, mute-3 and mute-4 (its record
-``nets_changed.txt``): the 80 output
-nets of the used spares, the 4 lane blanking nets, 4 clock leaves, 23 tie nets whose used inputs were taken off,
-and 34 existing nets that gained or lost a pin (address, decode, write, reset, apply, data, inject and word 8
-nets, the inverted read qualifier, the four value terms, and the scan and scan-enable nets of the stitching).
-Mute-5 adds the seven relays' output nets, 152 in all; the tie nets that the relays leave were among the 23.
-Sign-off counts the nets whose wires differ from release 1.2's. In runs mute-2 and mute-3 that added the
-neighbours that the detailed router moved while it cleared its violations (262 and 259); from mute-4 on the
-stage holds them, and the count is the changed nets alone (145, then 152). The bound of 330 was assumed at twice
-150 nets plus 10%. The plan's 150 touched nets did not count the tie nets, and the measured 152 pass it by two;
-by the same rule they would give 334. The configuration keeps 330: with every other net held the router moves
-none, so the count equals the changed nets, and 330 leaves 178 of margin.
+``nets_changed.txt``): the 80 output nets of the used spares, the 4 lane blanking nets, 4 clock leaves, 23 tie nets
+whose used inputs were taken off, and 34 existing nets that gained or lost a pin (address, decode, write, reset,
+apply, data, inject and word 8 nets, the inverted read qualifier, the four value terms, and the scan and
+scan-enable nets of the stitching). Mute-5 adds the seven relays' output nets, 152 in all; the tie nets that the
+relays leave were among the 23. Mute-6 has 165: its relays' output nets and the middle nets of its pairs, and the
+tie net of island 27 that a pair leaves. Sign-off counts the nets whose wires differ from release 1.2's. In runs
+mute-2 and mute-3 that added the neighbours that the detailed router moved while it cleared its violations (262 and
+259); from mute-4 on the stage holds them, and the count is the changed nets alone (145, then 152 and 165). The
+bound of 330 was assumed at twice 150 nets plus 10%. The plan's 150 touched nets did not count the tie nets, and
+the measured 152 pass it by two; by the same rule they would give 334, and mute-6's 165 would give 363. The
+configuration keeps 330: with every other net held the router moves none, so the count equals the changed nets, and
+330 leaves 165 of margin in mute-6.
 
 Checks (T5, T8). ``make mute-eco-check`` judges each pin that a net of a used spare gained against the net's
 driver and its pins of release 1.2, at 60 um from the cells' origins, and fails a used spare that keeps inputs
@@ -911,8 +943,8 @@ AND2). From mute-4 on it also fails a net that has the pins of release 1.2 and o
 bypass a relay, put a used input back on its tie and move a held clock net's wire. ``make mute-clock-sinks`` runs the
 clock targets on both layouts and compares every clk_tx sink's arrival and hold slack at SS and FF; it is one of
 ``make signoff``'s checks of 1.3 from mute-3 on. ``make mute-relay-check``, one of them from mute-5 on, fails a
-new net routed over 60 um on the final layout that could still take one or two free BUFx2 relays with every part
-at most 60 um by the spanning tree (Long nets by routed length, above); its fault ``own_mute_relay_missed`` hands
-it the stage's records from before its relay pass, where 12 of the 14 long nets could. ``make mute-probe`` runs the patched bench with the probe of
+new net routed over 63 um (60 um in mute-5) on the final layout that could still take one or two free relays with
+every part at most 60 um by the spanning tree (Long nets by routed length, above); its fault ``own_mute_relay_missed`` hands
+it the stage's records from before its relay pass, where 12 of the 13 long nets could in mute-6. ``make mute-probe`` runs the patched bench with the probe of
 release 1.0 bound inside the block, with the applied enables read from the model's lines (bits 171:168), since
 a muted chain reads its FIFO while it sends nothing.

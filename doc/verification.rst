@@ -327,7 +327,7 @@ signoff/pbg_compact_mute.toml (eco/tx_mute/faults): a mute ignored on chain 2, a
 restart at the unmute, a mute kept through the clk_tx reset, MUTE reading the applied value, APPLIED reading the
 pending one, a mute applied by a superseded load, a mute one edge late, and the register port without its reset.
 
-In runs mute-3 to mute-5 sign-off gave line and branch coverage of 100%, and caught 29 of 30 mutants over all
+In runs mute-3 to mute-6 sign-off gave line and branch coverage of 100%, and caught 29 of 30 mutants over all
 modules and 17 of 20 in control logic. The survivors are those of 1.1's draw: the chain 3 gate enable stuck at 1 and the
 chain 1 gate enable held by its reset term, which the probe build catches, the loader slot choice and the FIFO
 read address.

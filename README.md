@@ -19,39 +19,39 @@ spare cells and a pad grid that is alike for both rails (doc/plan.rst, Release 1
 ECO layout that `make signoff` rebuilt from a clean checkout in run signoff-6 and that the release run release-2
 signed off, those of 1.0 from runs signoff-5 and release-1, and those of 1.2 from run signoff-7 (runs/). Release
 1.3 is 1.2 with a transmit mute (MUTE at 0x0044, APPLIED[14:11]) made in the metal layers of 1.2's routed database
-with its spare cells (doc/plan.rst, Release 1.3); its figures come from run mute-5 and its own checks, repeated
-from a clean clone in signoff-12 and signed off for release in release-7. All four
+with its spare cells (doc/plan.rst, Release 1.3); its figures come from run mute-6 and its own checks, repeated
+from a clean clone in signoff-13 and signed off for release in release-8. All four
 columns are measured by the same checks with the same limits.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | run |
 |---|---|---|---|---|---|---|
-| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +30.6 ps | +30.6 ps | +52.4 ps | +12.4 ps | sign-off |
+| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +30.6 ps | +30.6 ps | +52.4 ps | +10.3 ps | sign-off |
 | hold at SS / FF, 8 ps uncertainty | >= 0 | +24.8 / +5.5 ps | +24.8 / +5.5 ps | +23.6 / +5.0 ps | +23.6 / +4.4 ps | sign-off |
 | shift mode setup at SS / hold at FF | >= 0 | +738.8 / +5.5 ps | +724.3 / +5.5 ps | +599.5 / +5.0 ps | +598.0 / +4.4 ps | sign-off |
 | lane throughput, from the lane words that matched | >= 128 Gb/s | 128.0 Gb/s | 128.0 Gb/s | 128.0 Gb/s | 128.0 Gb/s | bench workload |
 | latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | 16 (17) cycles + delay | as 1.1 (same RTL) | 16 (17) cycles + delay, muted chains included | `make probe`, `make eco-probe`, `make mute-probe` |
 | radio-state apply after its strobe | <= 12 cycles | 12 | 12 | 12 | 12, on the patched copy | bench `test=strobes` |
-| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | 295.0 / 66.6, 176.9 / 38.9 ps | 305.8 / 76.5, 182.7 / 47.6 ps | 306.7 / 77.2, 182.7 / 47.6 ps | own script |
+| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 294.7 / 66.1, 176.8 / 39.1 ps | 295.0 / 66.6, 176.9 / 38.9 ps | 305.8 / 76.5, 182.7 / 47.6 ps | 306.7 / 77.2, 182.7 / 47.5 ps | own script |
 | clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 160.0 / 27.7, 95.1 / 16.9 ps | 183.1 / 35.9, 110.0 / 23.8 ps | 183.1 / 35.9, 110.0 / 23.8 ps | own script |
-| clk_tx arrivals at the five regional gates | within 20 ps | 14.8 ps | 14.8 ps | 3.6 ps | 3.6 ps | own script |
+| clk_tx arrivals at the five regional gates | within 20 ps | 14.8 ps | 14.8 ps | 3.6 ps | 3.7 ps | own script |
 | clk_tx flops behind the gates | >= 95% | 97.9% | 97.9% | 97.9% | 97.9% | own script |
 | lane register arrivals | within 25 ps | 2.5 ps | 2.5 ps | 5.1 ps | 5.1 ps | own script |
-| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +321 / +199 ps | +236 / +200 ps | +240 / +155 ps | +225 / +156 ps | own script |
+| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +321 / +199 ps | +236 / +200 ps | +240 / +155 ps | +227 / +156 ps | own script |
 | starting utilization over the L core | 53%; 60% for 1.2, its own target | 53.0% | 53.0% (unchanged floorplan) | 59.64% | 59.64% (1.2's floorplan) | floorplan check |
 | die area, bounding box of the L | <= 27,175 um2; 1.2 <= 24,305 um2 | 27,174 um2 | 27,174 um2 | 24,305 um2 (2,869 um2, 10.6% saved) | 24,305 um2 | sign-off |
 | SLVT share of cells | <= 28% | 7.8% | 7.9% | 11.0%, spares apart | 11.0%, spares apart | own script |
 | static IR drop at the workload, bump feeds | <= 3% | 2.57% at 95.9 mW | 2.57% at 96.0 mW | VDD 1.76%, VSS 1.26%, 16 pads each, at 96.7 mW | 1.76% at 96.7 mW | sign-off |
-| synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 38,502 | 38,677 | 39,963, and 512 spare cells | 1.2's netlist; 87 of its spares used | sign-off |
+| synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 38,502 | 38,677 | 39,963, and 512 spare cells | 1.2's netlist; 99 of its spares used | sign-off |
 | ECO size: cells added / removed / resized / moved | <= 372 / 741 / 0 / 0; 1.3 0 / 0 / 0 / 0 | | 303 / 220 / 0 / 0 | | 0 / 0 / 0 / 0 | sign-off |
-| ECO size: nets rerouted | <= 1,360; 1.3 <= 330 | | 1,120 | | 152, the changed nets alone | sign-off |
-| ECO size: spares used / left (gates and flops) | | | | 0 / 448 | 87 / 361 | ECO stage record |
+| ECO size: nets rerouted | <= 1,360; 1.3 <= 330 | | 1,120 | | 165, the changed nets alone | sign-off |
+| ECO size: spares used / left (gates and flops) | | | | 0 / 448 | 99 / 349 | ECO stage record |
 
 Insertion delay and skew are defined in doc/clock_trunk.rst, which also gives the trunk report's mean figures. The
 ECO's bounds are derived in doc/plan.rst, and its layout with the added cells and rerouted nets marked is
 runs/pbg_parity_inject_eco.png. The derivative's placement with its regions and spare islands is
 runs/pbg_compact_placement.png, and its routed layout runs/pbg_compact_routed.png. Release 1.3's ECO layout with
 the spares that it used, the spares left and the rerouted nets marked is runs/pbg_compact_mute_eco.png (run
-mute-5).
+mute-6).
 
 ## Status
 
@@ -68,9 +68,9 @@ HOME in 12.6 minutes, 1.3's groups and probe build included. The earlier release
 in runs/.
 
 Release 1.3 (transmit mute, MUTE at 0x0044 and APPLIED[14:11], made as a metal-only ECO on 1.2's routed
-database with its spare cells, doc/plan.rst, Release 1.3) gave SIGNOFF PASS on the working tree (run mute-5):
-no cell added, removed, resized or moved, 152 nets rerouted of the 330 allowed (the changed nets; every other
-net keeps 1.2's wires), 87 of the 448 spare gates and flops used, setup +12.4 ps at SS and hold +4.4 ps at FF,
+database with its spare cells, doc/plan.rst, Release 1.3) gave SIGNOFF PASS on the working tree (run mute-6):
+no cell added, removed, resized or moved, 165 nets rerouted of the 330 allowed (the changed nets; every other
+net keeps 1.2's wires), 99 of the 448 spare gates and flops used, setup +10.3 ps at SS and hold +4.4 ps at FF,
 equivalence with the patched RTL, DRC and LVS as the command runs them. Every own check of 1.3 passes: the ECO
 check (cells, every new pin within 60 um of its driver or its net of 1.2, tie inputs, scanned flops, the wires of
 every net whose pins did not change), the relay check (no new net over 60 um that a free BUFx2 could still
@@ -87,21 +87,23 @@ Release 1.3 in particular (doc/design_review.rst, Release 1.3 and its review of 
   run mute-3 (findings V1 to V12), again after the layouts.
 - Every net whose pins did not change keeps 1.2's wires (from run mute-4; in mute-3 the router had moved 118,
   two clock nets among them). The new nets go round those wires, and setup at SS falls from 1.2's +52.4 ps to
-  +12.4 ps, on the read of APPLIED bit 12; hold at FF is +4.4 ps, on a new flop's scan input. Holding the
+  +10.3 ps, on the pending flop of chain 3; hold at FF is +4.4 ps, on a new flop's scan input. Holding the
   clock nets alone moved 154 signal nets (run record mute-4).
 - The lane blanking budget of the plan (150 ps of 1.2's slack at the clear tree's inverter) is missed on chains
-  0 and 1 by 47 and 41 ps, on the applied mute's relayed path; those points keep 107 and 235 ps of setup slack.
-- "A new net over about 60 um gets a relay" is met only as far as the free buffers reach. Every new pin lies
-  within 57.0 um of its driver or its net of 1.2, and from mute-5 the stage also judges each new net by its
-  routed length and relays it where one or two free BUFx2 split it into parts of at most 60 um: seven buffers on
-  six nets. Nine new nets still route 71 to 109 um (the apply strobes, the reset tap, the write terms, the far
-  decoded space, the inject space tap, the pending mute of chain 3 and one relay's own net); none of them can take
-  such a split from the buffers left, which `make mute-relay-check` confirms. The worst changed net has 314.5 ps
-  of slew at SS in the flow's extraction against 320 ps (sign-off's electrical group passes). No repair acts on
-  1.2's drivers.
-- Islands 21, 20 and 19 next to the register file have no spare left, island 31 four; within 60 um of the
-  register file stand 3 INVx2, 1 BUFx2, 4 NAND2, 1 OAI21 and 4 SDFH (the stage's record gives the spares left
-  by island), so a later change there has almost no buffers within reach.
+  0 and 1 by 49 and 58 ps, on the applied mute's relayed path; those points keep 106 and 218 ps of setup slack.
+  Chain 1 lost 16.5 ps of it in run mute-6, whose relays took the buffer nearest its applied flop.
+- "A new net over about 60 um gets a relay" is met only as far as the free spares reach. Every new pin lies
+  within 57.0 um of its driver or its net of 1.2, and the stage also judges each new net by its routed length and
+  relays it where one or two free relays split it into parts of at most 60 um. From run mute-6 a relay is a BUFx2
+  or two spare cells in inverter form (a NAND2 or NOR2 among them only on a net with 250 ps of setup slack), and a
+  net counts as long over 63 um. Five new nets still route 82 to 108 um (the second apply strobe, the inject space
+  tap, the far decoded space and the write load and first reset terms) and one 60.4 um; none of them can take a
+  split from the spares left, which `make mute-relay-check` confirms. The request names a BUFx2 relay; the gate
+  pairs stand in for buffers that the islands no longer hold. The worst changed net has 316.4 ps of slew at SS in
+  the flow's extraction against 320 ps (sign-off's electrical group passes). No repair acts on 1.2's drivers.
+- Islands 21, 20 and 19 next to the register file have no spare left, island 31 one flop; within 60 um of the
+  register file stand 3 NAND2, 1 OAI21 and 4 SDFH, and no buffer or inverter (the stage's record gives the spares
+  left by island), so a later change there has no buffer within reach.
 - Two new flops reach their clock leaf by stubs of 31 and 33 um; the other six by 4 to 11 um.
 
 Open and weak items, none of which sign-off counts against the block:
