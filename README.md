@@ -20,7 +20,7 @@ ECO layout that `make signoff` rebuilt from a clean checkout in run signoff-6 an
 signed off, those of 1.0 from runs signoff-5 and release-1, and those of 1.2 from run signoff-7 (runs/). Release
 1.3 is 1.2 with a transmit mute (MUTE at 0x0044, APPLIED[14:11]) made in the metal layers of 1.2's routed database
 with its spare cells (doc/plan.rst, Release 1.3); its figures come from run mute-6 and its own checks, repeated
-from a clean clone in signoff-13 and signed off for release in release-8. All four
+from a clean clone in signoff-13; the release run on this layout is still to come. All four
 columns are measured by the same checks with the same limits.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 1.3 | run |
@@ -55,17 +55,17 @@ mute-6).
 
 ## Status
 
-Releases 1.0, 1.1, 1.2 and 1.3 are signed off. `make signoff` from a fresh clone of commit fcd215f with an empty
+Releases 1.0, 1.1, 1.2 and 1.3 are signed off. `make signoff` from a fresh clone of commit 7a201f8 with an empty
 build folder and an empty HOME rebuilt 1.0, ran the ECO of 1.1 on it, built the derivative of 1.2, ran the
 metal-only ECO of 1.3 on the derivative's database, and gave SIGNOFF PASS for all four configurations (29 checks
 for signoff/pbg.toml, 31 for signoff/pbg_parity_inject.toml, 30 for signoff/pbg_compact.toml, 31 for
 signoff/pbg_compact_mute.toml, the lock not applicable in a clean clone) with every own check passing on the four
-layouts (run signoff-12, 49 min). `signoff run --release` then gave SIGNOFF PASS on all four with every fault
-planted (run release-7, at the same commit). Releases 1.0 to 1.2 came out with their released figures, and 1.3
-with those of its sign-off on the working tree (run mute-5). `.ci/run` passes from a fresh clone with an empty
-HOME in 12.6 minutes, 1.3's groups and probe build included. The earlier release runs (signoff-8, release-3 for
-1.0 to 1.2; signoff-9 to signoff-11 and release-4 to release-6 for 1.3's earlier layouts, mute-2 to mute-4) are
-in runs/.
+layouts (run signoff-13, 48 min). Releases 1.0 to 1.2 came out with their released figures, and 1.3 with those
+of its sign-off on the working tree (run mute-6). `signoff run --release` has not been run on this commit: the
+last release run, release-7, gave SIGNOFF PASS on all four with every fault planted at commit fcd215f, with
+mute-5's layout of 1.3 (setup +12.4 ps, 87 spares used). The earlier release runs (signoff-8, release-3 for 1.0
+to 1.2; signoff-9 to signoff-12 and release-4 to release-7 for 1.3's earlier layouts, mute-2 to mute-5) are in
+runs/.
 
 Release 1.3 (transmit mute, MUTE at 0x0044 and APPLIED[14:11], made as a metal-only ECO on 1.2's routed
 database with its spare cells, doc/plan.rst, Release 1.3) gave SIGNOFF PASS on the working tree (run mute-6):
