@@ -43,3 +43,4 @@ release-7,2026-12-23,fcd215f,release (--release) of 1.0 to 1.3,4,12.4,0,4.4,,0,,
 ci-1.3-4,2026-12-23,fcd215f,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 12.6 min with an empty HOME beside the release run; 1.3 probe build included
 mute-6,2026-12-23,3cfef3a,sign-off of 1.3 ECO layout with relays of spare gates in inverter form (work tree),4,10.3,0,4.4,,0,,7207.3,63.40,SIGNOFF PASS pbg_compact_mute (31; faults 18); 165 nets rerouted and no other net moved; 99 spares used; new nets over 63 um 13 -> 5 (mute-5: 9 over 60 um); setup +10.3 ps (mute-5 +12.4); trials in the run record
 signoff-13,2026-12-23,7a201f8,sign-off of 1.0 to 1.3 (clean clone),4,10.3,0,4.4,,0,,7207.3,63.40,SIGNOFF PASS for pbg (29) pbg_parity_inject (31) pbg_compact (30) pbg_compact_mute (31); every own check passed on all four; make signoff 48 min; 1.3 records and DEF equal to mute-6s; no release run on this commit
+ci-1.3-5,2026-12-23,4dd6736,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 12.9 min with an empty HOME; 1.3 probe build included

@@ -63,7 +63,8 @@ signoff/pbg_compact_mute.toml, the lock not applicable in a clean clone) with ev
 layouts (run signoff-13, 48 min). Releases 1.0 to 1.2 came out with their released figures, and 1.3 with those
 of its sign-off on the working tree (run mute-6). `signoff run --release` has not been run on this commit: the
 last release run, release-7, gave SIGNOFF PASS on all four with every fault planted at commit fcd215f, with
-mute-5's layout of 1.3 (setup +12.4 ps, 87 spares used). The earlier release runs (signoff-8, release-3 for 1.0
+mute-5's layout of 1.3 (setup +12.4 ps, 87 spares used). `.ci/run` passes from a fresh clone of commit
+4dd6736 with an empty HOME in 12.9 minutes, 1.3's groups and probe build included. The earlier release runs (signoff-8, release-3 for 1.0
 to 1.2; signoff-9 to signoff-12 and release-4 to release-7 for 1.3's earlier layouts, mute-2 to mute-5) are in
 runs/.
 
