@@ -669,14 +669,14 @@ def run_strobes():
         s.strobe(second, line + gap)
         s.quiet()
         status = s.read(ADDR_STATUS)
-        assert bool(status & STATUS_SUPERSEDED) == (gap < 7)
+        assert bool(status & STATUS_SUPERSEDED) == (gap < 8)
         if status & STATUS_SUPERSEDED:
             s.write(ADDR_STATUS, STATUS_SUPERSEDED)
         s.read(ADDR_APPLIED)
 
-    # three strobes near the queue boundary, and each load's apply edge after the first (None when superseded)
-    triples = {(7, 8): (10, None, 18), (7, 9): (10, None, 19), (7, 10): (10, None, 20), (7, 15): (10, 18, 26),
-               (8, 9): (10, None, 19), (6, 13): (None, 16, 24), (6, 12): (None, None, 22), (1, 2): (None, None, 12)}
+    # three strobes near the supersede boundary, and each load's apply edge after the first (None when superseded)
+    triples = {(8, 15): (10, None, 25), (8, 16): (10, 18, 26), (7, 14): (None, None, 24), (7, 15): (None, 17, 25),
+               (8, 9): (10, None, 19), (6, 13): (None, None, 23), (6, 14): (None, 16, 24), (1, 2): (None, None, 12)}
     for number, (offsets, applies) in enumerate(triples.items()):
         line = s.cursor + 20 + number % 2
         indices = (10 + number % 6, 11 + number % 5, 12 + number % 4)

@@ -31,7 +31,6 @@ STATUS_RUNNING = 1 << 8
 
 # LOAD TIMING
 LOAD_READ_DELAY = 2       # first coefficient read after the strobe edge
-LOAD_QUEUE_LIMIT = 3      # a queued load must start reading by strobe + 3
 APPLY_BEFORE_DELAY_READ = 3
 FINE_LEAD = 2
 CARRIER_LEAD = 8
@@ -246,15 +245,11 @@ class Block:
         self.settled = edge
 
     def strobe(self, edge, index):
-        busy = [load for load in self.loads if not load.superseded and load.last_read >= edge]
         first = edge + LOAD_READ_DELAY
+        busy = [load for load in self.loads if not load.superseded and load.last_read >= first]
         if busy:
-            latest = busy[-1]
-            first = max(first, latest.last_read + 1)
-            if first > edge + LOAD_QUEUE_LIMIT:
-                latest.superseded = True
-                self.registers.status |= STATUS_SUPERSEDED
-                first = edge + LOAD_READ_DELAY
+            busy[-1].superseded = True
+            self.registers.status |= STATUS_SUPERSEDED
         load = Load(edge, index, first, first + reads_per_load(self.taps) - 1)
         self.loads.append(load)
         return load
@@ -518,28 +513,27 @@ def self_check():
         if not condition:
             print("FAIL", name)
 
-    # load timeline of a lone strobe, queue and supersede
+    # load timeline of a lone strobe, a load behind it and supersede
     block = Block()
     lone = block.strobe(0, 1)
     check("lone strobe applies at edge 10", lone.apply_edge == 10 and lone.coef_edge == 11)
-    queued = block.strobe(7, 2)
-    check("strobe 7 after a lone one queues", not lone.superseded and queued.first_read == 10 and queued.apply_edge == 18)
+    behind = block.strobe(8, 2)
+    check("strobe 8 after a lone one reads behind it", not lone.superseded and behind.first_read == 10 and behind.apply_edge == 18)
     block = Block()
     first = block.strobe(0, 1)
-    second = block.strobe(6, 2)
-    check("strobe 6 after supersedes", first.superseded and second.first_read == 8 and second.apply_edge == 16)
-    block = Block()
-    train = [block.strobe(7 * n, n) for n in range(6)]
-    check("steady spacing of 7 alternates", [l.superseded for l in train] == [False, True, False, True, False, False])
-    check("queued loads apply within 12", all(l.apply_edge - l.strobe <= 12 for l in train))
-    block = Block()
-    loads = [block.strobe(0, 1), block.strobe(7, 2), block.strobe(8, 3)]
-    check("third strobe supersedes the queued one", loads[1].superseded and loads[2].first_read == 10)
-    for gap in range(1, 13):
+    second = block.strobe(7, 2)
+    check("strobe 7 after supersedes", first.superseded and second.first_read == 9 and second.apply_edge == 17)
+    for spacing, superseded in ((7, [True] * 5 + [False]), (8, [False] * 6)):
         block = Block()
-        a = block.strobe(100, 1)
-        b = block.strobe(100 + gap, 2)
-        check("pair %d apart applies within 12" % gap, b.apply_edge - b.strobe <= 12 and a.superseded == (gap < 7))
+        train = [block.strobe(spacing * n, n) for n in range(6)]
+        check("steady spacing of %d" % spacing, [l.superseded for l in train] == superseded)
+    for taps in (2, 3, 4):
+        for gap in range(1, 13):
+            block = Block(taps)
+            a = block.strobe(100, 1)
+            b = block.strobe(100 + gap, 2)
+            check("pair %d apart with %d taps applies within 12" % (gap, taps),
+                  b.apply_edge - b.strobe <= 10 and a.superseded == (gap < reads_per_load(taps)))
 
     # coefficient layout
     entries = coefficient_entries([1, 2, 3, 4], [-1, -2, -3, -4])

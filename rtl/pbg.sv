@@ -32,7 +32,9 @@ module pbg #(
   logic tx_rst;
   logic tx_running;
   logic bb_rst;
+  logic bb_running;
   logic cfg_rst;
+  logic cfg_running;
 
   pbg_reset_sync u_rst_tx (
     .clk     (clk_tx),
@@ -45,14 +47,14 @@ module pbg #(
     .clk     (clk_bb),
     .rst_n   (rst_bb_n),
     .rst     (bb_rst),
-    .running ()
+    .running (bb_running)
   );
 
   pbg_reset_sync u_rst_cfg (
     .clk     (clk_cfg),
     .rst_n   (rst_cfg_n),
     .rst     (cfg_rst),
-    .running ()
+    .running (cfg_running)
   );
 
   // GATE ENABLES
@@ -127,6 +129,7 @@ module pbg #(
   pbg_ingress u_ingress (
     .clk_bb             (clk_bb),
     .rst                (bb_rst),
+    .running            (bb_running),
     .tx_rst_n           (rst_tx_n),
     .tx_running         (tx_running),
     .in_valid           (in_valid),
@@ -151,6 +154,8 @@ module pbg #(
   pbg_cfg_port u_cfg (
     .clk_cfg         (clk_cfg),
     .rst             (cfg_rst),
+    .running         (cfg_running),
+    .tx_running      (tx_running),
     .cfg_req         (cfg_req),
     .cfg_we          (cfg_we),
     .cfg_addr        (cfg_addr),
@@ -183,7 +188,6 @@ module pbg #(
     .clk_tx             (clk_tx),
     .gclk               (common_gclk),
     .rst                (tx_rst),
-    .reset_done         (tx_running),
     .scan_en            (scan_en),
     .radio_strobe       (radio_strobe),
     .radio_state        (radio_state),

@@ -2,6 +2,8 @@
 module pbg_cfg_port (
   input  logic        clk_cfg,
   input  logic        rst,
+  input  logic        running,         // cleared at once by rst_cfg_n
+  input  logic        tx_running,      // clk_tx, the clk_tx side is out of reset
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [15:0] cfg_addr,        // bits 1:0 are ignored
@@ -16,8 +18,9 @@ module pbg_cfg_port (
   input  logic [31:0] read_data        // clk_tx, held while acknowledge is high
 );
 
-  // SYNCHRONIZER
+  // SYNCHRONIZERS
   logic acknowledge_sync;
+  logic tx_running_sync;
 
   pbg_sync #(.WIDTH(1)) u_sync_acknowledge (
     .clk (clk_cfg),
@@ -25,16 +28,24 @@ module pbg_cfg_port (
     .q   (acknowledge_sync)
   );
 
+  pbg_sync #(.WIDTH(1)) u_sync_tx_running (
+    .clk (clk_cfg),
+    .d   (tx_running),
+    .q   (tx_running_sync)
+  );
+
   // HANDSHAKE
   // A request goes out only once the acknowledge of the one before has
   // fallen, so an access left over from a port reset is never taken for a
-  // new one.
+  // new one. While the clk_tx side is in reset the request is withheld and
+  // no acknowledge is taken, since flops without a reset there may raise one
+  // after power-up or a clock stop.
   logic        request_q;
   logic        acknowledge_q;
   logic [31:0] read_data_q;
   logic        done;
 
-  assign done = request_q & acknowledge_sync;
+  assign done = request_q & acknowledge_sync & tx_running_sync;
 
   always_ff @(posedge clk_cfg) begin
     if (rst) begin
@@ -62,7 +73,9 @@ module pbg_cfg_port (
     end
   end
 
-  assign request         = request_q;
+  // The request is withdrawn as soon as rst_cfg_n falls, since request_q still follows cfg_req until
+  // the synchronized reset acts.
+  assign request         = request_q & running & tx_running_sync;
   assign request_write   = write_q;
   assign request_address = address_q;
   assign request_data    = data_q;

@@ -5,7 +5,6 @@ module pbg_common #(
   input  logic                        clk_tx,              // ungated: port, slot and synchronizer flops
   input  logic                        gclk,                // common gated clock
   input  logic                        rst,
-  input  logic                        reset_done,
   input  logic                        scan_en,
   // Radio state
   input  logic                        radio_strobe,
@@ -117,7 +116,7 @@ module pbg_common #(
   pbg_regs u_regs (
     .clk                    (gclk),
     .rst                    (rst),
-    .reset_done             (reset_done),
+    .reset_done             (~rst),
     .request_sync           (request_sync),
     .request_write          (request_write),
     .request_address        (request_address),

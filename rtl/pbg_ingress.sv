@@ -2,6 +2,7 @@
 module pbg_ingress (
   input  logic         clk_bb,
   input  logic         rst,                 // clk_bb reset
+  input  logic         running,             // cleared at once by rst_bb_n
   input  logic         tx_rst_n,            // clk_tx reset input
   input  logic         tx_running,          // clk_tx, the clk_tx side is out of reset
   input  logic         in_valid,
@@ -16,9 +17,11 @@ module pbg_ingress (
 );
 
   // SYNCHRONIZERS
-  // The clk_tx reset input clears the running flag here at once, so in_ready falls and the write
-  // side is flushed even while clk_tx is stopped.
+  // The clk_tx reset input clears one copy of the running flag at once, so in_ready falls even while
+  // clk_tx is stopped. The write side is flushed from a plain copy, so that no flop or FIFO enable
+  // sees the reset input between clk_bb edges.
   logic       tx_running_sync;
+  logic       tx_running_flush;
   logic [6:0] read_pointer_sync;
 
   pbg_sync_clear u_sync_tx_running (
@@ -26,6 +29,12 @@ module pbg_ingress (
     .clear_n (tx_rst_n),
     .d       (tx_running),
     .q       (tx_running_sync)
+  );
+
+  pbg_sync #(.WIDTH(1)) u_sync_tx_flush (
+    .clk (clk_bb),
+    .d   (tx_running),
+    .q   (tx_running_flush)
   );
 
   pbg_sync #(.WIDTH(7)) u_sync_read_pointer (
@@ -41,7 +50,7 @@ module pbg_ingress (
   logic         accept_q;
   logic [247:0] data_q;
 
-  assign flush_now = rst | ~tx_running_sync;
+  assign flush_now = rst | ~tx_running_flush;
 
   always_ff @(posedge clk_bb) begin
     if (flush_now) begin
@@ -111,7 +120,9 @@ module pbg_ingress (
     end
   end
 
-  assign in_ready = ready_q & tx_running_sync;
+  // Both running flags fall at once with their reset input, so no beat is handshaken at a clk_bb
+  // edge while either side is in reset.
+  assign in_ready = ready_q & tx_running_sync & running;
   assign flush    = flush_q;
 
 endmodule

@@ -48,53 +48,34 @@ module pbg_loader #(
   localparam int READS   = 4 * ENTRIES;
 
   // READ ENGINE
-  // Loads read the coefficient memory back to back in strobe order. The
-  // engine counts the reads still booked, this edge's included, and a strobe
-  // queues behind them only if they end by the edge after next.
+  // Every load reads the coefficient memory from the edge after next. A load
+  // with reads left beyond this edge's is superseded by the strobe, since a
+  // load queued behind it would apply later than 12 cycles after its strobe.
   logic [3:0] reads_left_q;        // reads of the current load, this edge's included
-  logic       queued_q;            // a second load reads next
   logic       reader_slot_q;       // holding registers of the current load
   logic       from_table_q;        // the next read takes its address from the table output
   logic       reading;
   logic       last_read;
-  logic [4:0] booked;
-  logic       behind;
-  logic       start;
   logic       new_slot;
 
   assign reading   = reads_left_q != 4'd0;
   assign last_read = reads_left_q == 4'd1;
-  assign booked    = {1'b0, reads_left_q} + (queued_q ? 5'(READS) : 5'd0);
 
-  assign superseded = strobe & (booked >= 5'd3);
-  assign behind     = strobe & (booked == 5'd2);
-  assign start      = strobe & ~behind;
-  assign new_slot   = (superseded & ~queued_q) ? reader_slot_q : ~reader_slot_q;
+  assign superseded = strobe & (reads_left_q >= 4'd2);
+  assign new_slot   = superseded ? reader_slot_q : ~reader_slot_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reads_left_q  <= '0;
-      queued_q      <= 1'b0;
       reader_slot_q <= 1'b0;
       from_table_q  <= 1'b0;
-    end else if (start) begin
+    end else if (strobe) begin
       reads_left_q  <= 4'(READS);
-      queued_q      <= 1'b0;
       reader_slot_q <= new_slot;
       from_table_q  <= 1'b1;
-    end else if (last_read && queued_q) begin
-      reads_left_q  <= 4'(READS);
-      queued_q      <= 1'b0;
-      reader_slot_q <= ~reader_slot_q;
-      from_table_q  <= 1'b0;
-    end else begin
-      if (reading) begin
-        reads_left_q <= reads_left_q - 4'd1;
-        from_table_q <= 1'b0;
-      end
-      if (behind) begin
-        queued_q <= 1'b1;
-      end
+    end else if (reading) begin
+      reads_left_q <= reads_left_q - 4'd1;
+      from_table_q <= 1'b0;
     end
   end
 
@@ -134,10 +115,10 @@ module pbg_loader #(
   end
 
   // COEFFICIENT ADDRESS
-  // The first read of a load that was not queued takes chain 0's fraction
-  // straight from the table output, so the table's clock-to-output, this
-  // multiplexer and the coefficient macro's setup share one cycle. Every
-  // later read uses the holding registers.
+  // The first read of each load takes chain 0's fraction straight from the
+  // table output, so the table's clock-to-output, this multiplexer and the
+  // coefficient macro's setup share one cycle. Every later read uses the
+  // holding registers.
   logic [3:0] read_index;
   logic [1:0] read_chain;
   logic [6:0] read_entry;
@@ -257,6 +238,6 @@ module pbg_loader #(
   assign applied_frequency = frequency_q;
   assign applied_index     = index_q;
   assign coefficient_load  = coefficient_load_q;
-  assign outstanding       = strobe | reading | queued_q | apply_q | coefficient_load_q;
+  assign outstanding       = strobe | reading | apply_q | coefficient_load_q;
 
 endmodule

@@ -84,10 +84,18 @@ module pbg_read_ctrl (
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       read_pointer_q <= '0;
-      read_gray_q    <= '0;
     end else if (read) begin
       read_pointer_q <= read_pointer_next;
-      read_gray_q    <= read_pointer_next ^ (read_pointer_next >> 1);
+    end
+  end
+
+  // The write side sees an entry freed only from the slot edge at which the macro reads it, so a
+  // clk_tx stop between the decide and slot edges cannot let the entry be written over unread.
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      read_gray_q <= '0;
+    end else begin
+      read_gray_q <= read_pointer_q ^ (read_pointer_q >> 1);
     end
   end
 

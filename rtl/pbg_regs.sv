@@ -2,7 +2,7 @@
 module pbg_regs (
   input  logic             clk,
   input  logic             rst,
-  input  logic             reset_done,       // cleared at once by rst_tx_n, set once rst has passed
+  input  logic             reset_done,       // the clk_tx reset has passed
   // Register handshake
   input  logic             request_sync,
   input  logic             request_write,
@@ -42,9 +42,10 @@ module pbg_regs (
 
   // CAPTURE
   // The access is captured once the synchronized request is seen, so it is
-  // still performed if the port side is reset before it completes. Neither
-  // capture nor access takes place until the clk_tx reset has passed, since
-  // the edges that a stopped clk_tx gives first still see the old reset level.
+  // still performed if the port side is reset before it completes. While the
+  // clk_tx side is in reset the port side withholds the request and takes no
+  // acknowledge, so an access that a restarted clk_tx performs at its first
+  // edges, which still see the old reset level, is performed again after it.
   logic        busy_q;
   logic        readback_q;
   logic        orphan_q;

@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-22 22:27:55.708203583 +0000
-+++ b/model/gen_cases.py	2026-12-22 22:28:08.678370331 +0000
+--- a/model/gen_cases.py	2026-12-24 00:30:16.852693272 +0000
++++ b/model/gen_cases.py	2026-12-24 00:30:16.887757260 +0000
 @@ -3,12 +3,12 @@
  import os
  import random
@@ -260,19 +260,19 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    s.write(ADDR_STATUS, STATUS_SUPERSEDED)
 +    s.read(ADDR_APPLIED)
 +
-+    # queued pair, both applying the pending mute
++    # pair 8 apart whose reads meet, both applying the pending mute
 +    s.write(ADDR_MUTE, 0x1)
 +    before = (s.block.registers.applied_enables, s.block.registers.applied_mute)
 +    line = s.strobe(1)
 +    s.unmute_checks(before, s.block.loads[-1])
-+    s.strobe(2, line + 7)
++    s.strobe(2, line + 8)
 +    assert s.block.loads[-1].first_read == line + 10 and not s.block.loads[-2].superseded
 +    s.quiet()
 +    s.read(ADDR_APPLIED)
 +
-+    # MUTE written during a train of loads 8 edges apart, and during one 7 apart in which every second
-+    # load is superseded, so that consecutive loads apply different mutes
-+    for spacing, count, mute, write in ((8, 30, 0x6, 43), (7, 40, 0x9, 47)):
++    # MUTE written during a train of loads 8 edges apart, whose reads meet, and during one 9 apart, so
++    # that consecutive loads apply different mutes
++    for spacing, count, mute, write in ((8, 30, 0x6, 43), (9, 40, 0x9, 47)):
 +        start = s.cursor + 20
 +        s.train(start, spacing, count, 1, 0, 0x3F)
 +        s.at(start + write)
@@ -342,8 +342,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  def main():
 diff -ruN a/model/pbg_model.py b/model/pbg_model.py
---- a/model/pbg_model.py	2026-12-22 22:27:55.708898334 +0000
-+++ b/model/pbg_model.py	2026-12-22 22:28:08.678008063 +0000
+--- a/model/pbg_model.py	2026-12-24 00:30:16.853507499 +0000
++++ b/model/pbg_model.py	2026-12-24 00:30:16.871368856 +0000
 @@ -2,7 +2,7 @@
  import argparse
  import bisect
@@ -369,7 +369,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
  
  # LOAD TIMING
  LOAD_READ_DELAY = 2       # first coefficient read after the strobe edge
-@@ -123,6 +125,7 @@
+@@ -122,6 +124,7 @@
      freq: int
      index: int
      coefficients: list
@@ -377,7 +377,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
  
  
  def reset_apply(edge):
-@@ -171,6 +174,8 @@
+@@ -170,6 +173,8 @@
          self.running = 0
          self.underflow_count = 0
          self.inject = 0
@@ -386,7 +386,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
  
      def parity_error(self, chain):
          """A chain's check flags a bad beat: the status bit sets and the chain's request clears."""
-@@ -190,7 +195,8 @@
+@@ -189,7 +194,8 @@
          if ADDR_BEAM <= address < ADDR_BEAM + 16:
              return self.beam[(address - ADDR_BEAM) // 4]
          if address == ADDR_APPLIED:
@@ -396,7 +396,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
          if address == ADDR_FREQ_APPLIED:
              return self.freq_applied
          if address == ADDR_STATUS:
-@@ -201,6 +207,8 @@
+@@ -200,6 +206,8 @@
              return self.beam_applied[(address - ADDR_BEAM_APPLIED) // 4]
          if address == ADDR_ERROR_INJECT:
              return self.inject
@@ -405,7 +405,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
          if ADDR_STATE <= address < ADDR_STATE + 0x400:
              value = self.tables[(address - ADDR_STATE) >> 8][(address & 0xFF) >> 2]
              if value is None:
-@@ -230,6 +238,8 @@
+@@ -229,6 +237,8 @@
              self.underflow_count = 0
          elif address == ADDR_ERROR_INJECT:
              self.inject |= data & 0xF
@@ -414,7 +414,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
          elif ADDR_STATE <= address < ADDR_STATE + 0x400:
              self.tables[(address - ADDR_STATE) >> 8][(address & 0xFF) >> 2] = data & 0x0FFFFFFF
          elif ADDR_COEF <= address < ADDR_COEF + 0x400:
-@@ -285,9 +295,10 @@
+@@ -280,9 +290,10 @@
              coefficients = [coefficient_set(registers.coef, state.fraction, self.taps) for state in states]
              load.apply = Apply(load.apply_edge, registers.enable, [s.delay for s in states],
                                 [s.fraction for s in states], [s.fine for s in states], list(registers.beam),
@@ -426,7 +426,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
              registers.applied_index = load.index
              registers.freq_applied = registers.freq
              registers.beam_applied = list(registers.beam)
-@@ -309,7 +320,7 @@
+@@ -304,7 +315,7 @@
          """Fold every applied value into one record before edge, for a new stream."""
          last = self.history[-1]
          folded = Apply(edge, last.enables, list(last.delay), list(last.fraction), list(last.fine), list(last.beam),
@@ -435,7 +435,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
          if any(not l.superseded and l.apply is None for l in self.loads):
              raise ValueError("a load is still outstanding at the start of a stream")
          self.history = [folded]
-@@ -349,18 +360,20 @@
+@@ -344,18 +355,20 @@
  @dataclass
  class Line:
      lanes: list
@@ -457,7 +457,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
      """
      variant = variant or {}
      delay_lead = variant.get("delay_lead", APPLY_BEFORE_DELAY_READ)
-@@ -369,6 +382,8 @@
+@@ -364,6 +377,8 @@
      coef_lead = variant.get("coef_lead", COEF_LEAD)
      limit = variant.get("limit", (-16384, 16383))
      gate_first = variant.get("gate_first", False)
@@ -466,7 +466,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
      timeline = Timeline(history)
      slot_count = (length + 1) // 2 + 1
      if len(slots) < slot_count:
-@@ -378,12 +393,13 @@
+@@ -373,12 +388,13 @@
      restarts = [[0] for _ in range(CHAINS)]
      zero_from = [[(1, LANE_LATENCY)] for _ in range(CHAINS)]
      previous = timeline.at_or_before(-1)
@@ -482,7 +482,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
              if now and not was:
                  slot = item.edge // 2 + 1
                  restarts[chain].append(slot)
-@@ -393,6 +409,11 @@
+@@ -388,6 +404,11 @@
      def enabled(chain, edge):
          return (timeline.at_or_before(edge - 1).enables >> chain) & 1
  
@@ -494,7 +494,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
      def zeroed(chain, edge):
          if edge < LANE_LATENCY:
              return True
-@@ -477,7 +498,7 @@
+@@ -472,7 +493,7 @@
              carrier_prev = carrier
              if not gate_first:
                  window &= gate
@@ -503,7 +503,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
                  words[chain][edge] = window
  
      # COUNTS
-@@ -489,8 +510,9 @@
+@@ -484,8 +505,9 @@
                  underflows += 1
              else:
                  consumed += 1
@@ -515,7 +515,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
      return lines
  
  
-@@ -630,7 +652,7 @@
+@@ -624,7 +646,7 @@
      registers.write(coef_address(9, 1), 0x22222222)
      check("COEF_HI writes the staged word", registers.read(coef_address(9, 0)) == 0x11111111
            and registers.read(coef_address(9, 1)) == 0x22222222 and registers.coef[3] is None)
@@ -524,7 +524,7 @@ diff -ruN a/model/pbg_model.py b/model/pbg_model.py
  
      # parity error injection: write 1 to set, read back while waiting, cleared by the error and by reset
      registers = Registers()
-@@ -646,6 +668,36 @@
+@@ -640,6 +662,36 @@
      registers.reset_tx()
      check("clk_tx reset drops the request", registers.read(ADDR_ERROR_INJECT) == 0 and registers.read(ADDR_STATUS) == 0)
  
