@@ -18,8 +18,8 @@ set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
 # SCAN ENABLE
-# Sign-off holds scan enable low in this mode. The flow leaves it free, so that shift paths get their
-# hold repair from the same constraints.
+# Sign-off holds scan enable low in this mode, and so does the flow from the clock tree's repair on.
+# Placement reads these constraints with scan enable free.
 if {[info exists ::HOLD_SCAN_ENABLE]} {
     set_case_analysis 0 [get_ports scan_en] ;# functional mode, scan shift is off
 }
@@ -67,9 +67,19 @@ foreach port [get_ports {scan_in* scan_out*}] {
 
 # RESETS
 # Each reset asserts at once at its reset synchronizer and is released in step with the clock there.
+# Timing runs through the asynchronous clear arcs, so that every path from a reset port is seen. Beyond
+# the reset synchronizers such a path may end only in a two-flop synchronizer of another domain or at
+# in_ready.
+set sta_preset_clear_arcs_enabled 1
 set resets [get_ports {rst_tx_n rst_bb_n rst_cfg_n}]
-set_max_delay 1000 -ignore_clock_latency -from $resets ;# asynchronous assertion, bounded like a crossing
-set_false_path -hold -from $resets ;# the release is retimed by the synchronizer, so no hold relation to the port
+set reset_synchronizers [get_cells {u_rst_tx.* u_rst_bb.* u_rst_cfg.* u_ingress.u_sync_tx_running.*}]
+set_max_delay 1000 -ignore_clock_latency -from $resets -to $reset_synchronizers ;# asynchronous assertion, bounded like a crossing
+set_false_path -hold -from $resets -to $reset_synchronizers ;# the release is retimed by the synchronizer, so no hold relation to the port
+set flag_synchronizers [get_cells {u_ingress.u_sync_tx_flush.* u_cfg.u_sync_tx_running.* u_common.u_sync_request.*}]
+set_max_delay 1000 -ignore_clock_latency -from $resets -to $flag_synchronizers ;# a running flag or the request level falls with its reset into another domain's synchronizer
+set_false_path -hold -from $resets -to $flag_synchronizers ;# asynchronous into a synchronizer, so no hold relation
+set_max_delay 1000 -ignore_clock_latency -from $resets -to [get_ports in_ready] ;# in_ready falls at once with either reset, as the specification asks
+set_false_path -hold -from $resets -to [get_ports in_ready] ;# a fall without a clk_bb edge has no hold relation
 
 # LANES
 # The serializer times the lanes against the clk_tx pin.

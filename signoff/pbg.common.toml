@@ -40,12 +40,13 @@ reason = "Gray write pointer and the write side's flush level, into clk_tx"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_common.u_read_ctrl.read_gray_q*", "u_rst_tx.running_q"]
-reason = "Gray read pointer and the clk_tx running flag, into clk_bb; rst_tx_n clears the flag's synchronizer at once"
+reason = "Gray read pointer into clk_bb, and the clk_tx running flag into clk_bb and clk_cfg; rst_tx_n clears one of its synchronizers in clk_bb at once"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg.request_q"]
-reason = "register request level of the four-phase handshake, into clk_tx"
+gated_by = ["u_rst_cfg.running_q", "u_cfg.u_sync_tx_running.sync_q"]
+reason = "register request level of the four-phase handshake, into clk_tx; withheld while the clk_cfg reset runs and while the port side sees the clk_tx side in reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -65,8 +66,15 @@ reason = "read data is held while the acknowledge is high and captured once the 
 [[crossing]]
 scheme = "reset"
 from = ["rst_tx_n", "rst_bb_n", "rst_cfg_n"]
+to = ["u_rst_tx.*", "u_rst_bb.*", "u_rst_cfg.*", "u_ingress.u_sync_tx_running.*"]
 modes = ["func"]
-reason = "each domain's reset asserts at once and is released through its reset synchronizer"
+reason = "each domain's reset asserts at once and is released through its reset synchronizer; rst_tx_n also clears the running flag's synchronizer in clk_bb"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_cfg.running_q", "u_cfg.u_sync_tx_running.sync_q"]
+modes = ["func"]
+reason = "levels that withhold the register request: the clk_cfg running flag falls with rst_cfg_n, and the synchronized clk_tx running flag is low while the clk_tx side is in reset; each reaches clk_tx only through the request's synchronizer"
 
 [[crossing]]
 scheme = "static"
