@@ -74,17 +74,20 @@ equivalence: place
 	$(call stage,$(EQUIV_DIR).hash,$(PLACED_NETLIST) $(RTL) $(EQUIV_INPUTS),$(EQUIV_RESULT),$(call check_equivalence,$(PLACED_NETLIST)))
 
 # CHECKS
-SIGNOFF_CORES := 4
+# A whole sign-off run at -j 8 takes about 36 GB, so only one goes at a time.
+SIGNOFF_CORES := 8
 
 early: place
 	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) --early $(PLACED_DEF)
 
+BENCH_DIR ?= build/bench
+
 bench:
-	@mkdir -p build/bench
+	@mkdir -p $(BENCH_DIR)
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
 		words="$${run//,/ }"; \
-		log=build/bench/$$(tr -c 'A-Za-z0-9_\n' _ <<< "$${run//+/}").log; \
+		log=$(BENCH_DIR)/$$(tr -c 'A-Za-z0-9_\n' _ <<< "$${run//+/}").log; \
 		if $(call simulate,$(BENCH_TOP),$(RTL) $(MACRO_MODELS) $(BENCH),$(CELL_MODELS),$$words +period_ns=1.0,$$log) \
 			&& grep -q "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 			echo "pass $$words"; \
@@ -125,55 +128,30 @@ probe:
 check: floorplan-check scan-shift xcheck slvt
 
 # SIGN-OFF
-# Release 1.0 is rebuilt from the sources, the ECO of release 1.1 is run on its database, the derivative of
-# release 1.2 is synthesized and laid out in flow variant compact, and the ECO of release 1.3 is run on the
-# derivative's database. Each configuration is then judged by the sign-off command and by its own scripts.
-# Every step runs, and the target fails if any of them failed.
+# Release 1.4 is synthesized from the patched copy and laid out in flow variant compact, then judged by the
+# sign-off command and by its own scripts. Every step runs, and the target fails if any of them failed.
+# The earlier releases and their ECO stages build at the commit that the README names, not here.
 #
-# The configurations go side by side, each in makes of its own, with the thread counts of a single run, so
-# that the layouts come out the same. One make builds a configuration's layout targets in the order given,
-# since several of them call the same flow stages again. The views are built before the sign-off run, which
-# compares the committed abstracts with them, and so are the DEFs of the floorplan check, which sign-off's
-# faults copy. Release 1.3 joins once eco/mute.mk names its layout and views targets.
-SIGNOFF_CONFIGS = $(strip pbg pbg_parity_inject pbg_compact $(if $(strip $(MUTE_SIGNOFF_DEPS)),pbg_compact_mute))
+# Each configuration runs in makes of its own, with the thread counts of a single run, so that the layout
+# comes out the same. One make builds a configuration's layout targets in the order given, since several of
+# them call the same flow stages again. The views are built before the sign-off run, which compares the
+# committed abstracts with them, and so are the DEFs of the floorplan check, which sign-off's faults copy.
+SIGNOFF_CONFIGS = pbg_compact
 SIGNOFF_STEPS := build/signoff/steps
 
-# Two chains of configurations, each with at most a layout, a sign-off run and a configuration's checks at once
-SIGNOFF_JOBS := 6
+# A layout, a sign-off run and a configuration's checks at once
+SIGNOFF_JOBS := 3
 
 # LAYOUT TARGETS
-SIGNOFF_LAYOUT_pbg = synth final equivalence $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
-SIGNOFF_LAYOUT_pbg_parity_inject = eco-layout views
 SIGNOFF_LAYOUT_pbg_compact = compact-defs compact-equivalence compact-views
-SIGNOFF_LAYOUT_pbg_compact_mute = $(MUTE_SIGNOFF_DEPS)
 
 # OWN CHECKS
 # Each configuration's steps, and the prefix that names them in the verdict
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-FINAL_CHECKS = floorplan-check \
-	"scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" \
-	"xcheck XCHECK_NETLISTS='synth=build/synth/pbg.v final=$(FINAL_NETLIST)'" \
-	"slvt SLVT_NETLIST=$(FINAL_NETLIST)" \
-	"clock-targets CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef"
-
-SIGNOFF_CHECKS_pbg = $(FINAL_CHECKS)
-SIGNOFF_CHECKS_pbg_parity_inject = $(ECO_CHECKS)
 SIGNOFF_CHECKS_pbg_compact = $(COMPACT_CHECKS)
-SIGNOFF_CHECKS_pbg_compact_mute = $(MUTE_CHECKS)
-SIGNOFF_PREFIX_pbg_parity_inject := eco:
 SIGNOFF_PREFIX_pbg_compact := compact:
-SIGNOFF_PREFIX_pbg_compact_mute := mute:
-
-# ORDER
-# Each ECO starts from the final database of the release before it, and is judged after that release too.
-# A sign-off run at -j 4 takes up to 17 GB, so no more than two go at once in 48 GB.
-signoff-layout-pbg_parity_inject: signoff-layout-pbg
-signoff-run-pbg_parity_inject: signoff-run-pbg
-signoff-layout-pbg_compact_mute: signoff-layout-pbg_compact
-signoff-run-pbg_compact_mute: signoff-run-pbg_compact
 
 # Inputs that several configurations read are made once, before they start.
-signoff-shared: eco-source $(CHECKS_CELLS)
+signoff-shared: compact-source $(CHECKS_CELLS)
 
 $(SIGNOFF_CONFIGS:%=signoff-layout-%): signoff-layout-%: signoff-shared
 	$(MAKE) --no-print-directory -j 1 SIGNOFF_CONFIG=$* $(SIGNOFF_LAYOUT_$*)
@@ -209,30 +187,22 @@ signoff:
 .PHONY: signoff signoff-shared $(foreach part,layout run checks,$(SIGNOFF_CONFIGS:%=signoff-$(part)-%))
 
 # CONTINUOUS INTEGRATION
+# The base RTL keeps its own locked bench, and release 1.4 is the patched copy with the bench's reset cases.
 ci:
 	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-source
-	signoff run signoff/pbg_parity_inject.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
-	$(MAKE) mute-source
-	signoff run signoff/pbg_compact_mute.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/pbg_compact_mute_ci
-	$(MAKE) eco-unit
-	$(MAKE) eco-probe
-	$(MAKE) mute-probe
-	$(MAKE) probe
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) floorplan-check
+	$(MAKE) compact-source
+	signoff run signoff/pbg_compact.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/pbg_compact_ci
+	$(MAKE) compact-unit
+	$(MAKE) compact-probe
 	$(MAKE) compact-place-defs
 	$(MAKE) compact-equivalence
 	$(MAKE) compact-early
 	$(MAKE) compact-floorplan-check
 
 help:
-	@echo "Targets: synth, floorplan, place, cts, route, final, views, views-commit, views-compare, worst-paths,"
-	@echo "  place-picture, place-picture-commit, lef-check, equivalence, early, bench, probe, check, signoff, ci"
-	@echo "A trial synthesis: make synth FIR_TAPS=3"
+	@echo "Release 1.4: compact-source, compact-bench, compact-probe, compact-unit, compact-synth, compact-final,"
+	@echo "  compact-equivalence, compact-early, compact-checks, compact-views, compact-views-commit, signoff, ci"
+	@echo "Base RTL: bench, probe, synth; a trial synthesis: make synth FIR_TAPS=3"
 
 .PHONY: synth equivalence early bench check signoff ci help

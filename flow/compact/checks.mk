@@ -52,12 +52,38 @@ compact-bumps-check:
 COMPACT_FINAL = $(COMPACT_RESULTS)/6_final
 COMPACT_CHAINS = $(FLOW_BUILD)/compact/scan_chains.txt
 COMPACT_CHECKS = "compact-floorplan-check COMPACT_CHECK_DEF=$(COMPACT_FINAL).def" compact-bumps-check \
-	"scan-shift SCAN_NETLIST=$(COMPACT_FINAL).v SCAN_CHAINS=$(COMPACT_CHAINS) SCAN_DIR=$(CHECKS_DIR)/compact_scan" \
-	"xcheck XCHECK_RTL='$(ECO_RTL)' XCHECK_NETLISTS='synth=$(COMPACT_SYNTH)/pbg.v final=$(COMPACT_FINAL).v' \
-	  XCHECK_DIR=$(CHECKS_DIR)/compact_xcheck" \
-	"compact-slvt SLVT_NETLIST=$(COMPACT_FINAL).v" \
-	"clock-targets CLOCK_DEF=$(COMPACT_FINAL).def CLOCK_SPEF=$(COMPACT_FINAL).spef CLOCK_DIR=$(CHECKS_DIR)/compact_clock" \
-	compact-lef-check "compact-views-compare -j 4" compact-place-picture
+	compact-scan-shift compact-xcheck "compact-slvt SLVT_NETLIST=$(COMPACT_FINAL).v" compact-clock-targets \
+	compact-reset-paths compact-lef-check "compact-views-compare -j 4" compact-place-picture
+
+# The shared checks on the final layout, with the derivative's files
+compact-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(COMPACT_FINAL).v SCAN_CHAINS=$(COMPACT_CHAINS) \
+	  SCAN_DIR=$(CHECKS_DIR)/compact_scan
+
+compact-xcheck:
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL='$(COMPACT_RTL)' \
+	  XCHECK_NETLISTS='synth=$(COMPACT_SYNTH)/pbg.v final=$(COMPACT_FINAL).v' XCHECK_DIR=$(CHECKS_DIR)/compact_xcheck
+
+compact-clock-targets:
+	$(MAKE) --no-print-directory clock-targets CLOCK_DEF=$(COMPACT_FINAL).def CLOCK_SPEF=$(COMPACT_FINAL).spef \
+	  CLOCK_DIR=$(CHECKS_DIR)/compact_clock
+
+# RESET PATHS
+# Sign-off's constrained check does not follow a reset port through a flop's clear arc, so this check
+# does: every endpoint behind a flop that a reset port clears must be a cell or port that the
+# constraints bound.
+COMPACT_RESET_LOG = $(CHECKS_DIR)/compact_reset_paths.log
+
+compact-reset-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	RESET_DEF=$(COMPACT_FINAL).def RESET_SDC=$(PROJECT_DIR)/constraints/pbg_func.sdc \
+	openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) scripts/reset_paths.tcl > $(COMPACT_RESET_LOG) 2>&1 \
+		|| status=$$?; \
+	grep -E '^(NOTE|FAIL|reset paths)' $(COMPACT_RESET_LOG) | head -20 || true; \
+	[[ $$status -eq 0 ]] && grep -q '^reset paths: PASS' $(COMPACT_RESET_LOG)
+
+.PHONY: compact-scan-shift compact-xcheck compact-clock-targets compact-reset-paths
 
 compact-checks:
 	@failed=""; \

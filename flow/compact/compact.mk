@@ -1,15 +1,49 @@
 # COMPACT DERIVATIVE
-# Release 1.2 is release 1.1's function, synthesized with its units kept as modules and laid out anew in
-# flow variant compact. Its targets run the flow's own rules with the variant's settings, so that release
-# 1.0's results and stamps stay apart.
+# Release 1.4 is the function of release 1.3, synthesized with its units kept as modules and laid out
+# anew in flow variant compact, the L of release 1.2. Its targets run the flow's own rules with the
+# variant's settings, so that the base flow's results and stamps stay apart.
 COMPACT_BUILD  := build/compact
+COMPACT_SRC    := $(COMPACT_BUILD)/src
 COMPACT_SYNTH  := $(COMPACT_BUILD)/synth
 COMPACT_UNITS  := pbg_chain pbg_common
 COMPACT_SCRIPTS := $(wildcard flow/compact/*.tcl) flow/compact/config.mk
 
-compact-synth: eco-source
-	$(call stage,$(COMPACT_SYNTH)/pbg.v.hash,$(ECO_RTL) $(SYNTH_INPUTS),$(COMPACT_SYNTH)/pbg.v,\
-	mkdir -p $(COMPACT_SYNTH) && $(call synthesize_units,$(COMPACT_SYNTH),,$(ECO_RTL),$(COMPACT_UNITS)))
+compact_design = $(shell python3 -c 'import json; value = json.load(open("design_compact.json"))$(1); print(value if isinstance(value, str) else " ".join(value))')
+COMPACT_RTL := $(call compact_design,["files"])
+COMPACT_BENCH := $(call compact_design,["bench"]["files"])
+COMPACT_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design_compact.json"))["bench"]["plusargs"]))')
+
+# PATCHED COPY
+# rtl/, tb/ and model/ with the patches of releases 1.1 and 1.3 and the bench's reset cases, and the
+# vectors that the patched model writes
+COMPACT_PATCHES = $(ECO_PATCHES) $(wildcard $(MUTE_PATCHES)) $(wildcard tests/bench/model.patch tests/bench/tb.patch)
+
+compact-source:
+	$(call stage,$(COMPACT_SRC).hash,$(ECO_BASE) $(COMPACT_PATCHES),$(COMPACT_RTL) $(COMPACT_BENCH),\
+	rm -rf $(COMPACT_SRC) && mkdir -p $(COMPACT_SRC) && cp -r rtl tb model $(COMPACT_SRC)/ && \
+	for patch in $(COMPACT_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(COMPACT_SRC) < $$patch; done && \
+	python3 $(COMPACT_SRC)/model/gen_cases.py > $(COMPACT_BUILD)/cases.log)
+
+# BENCH, PROBE AND UNIT BENCH ON THE COPY
+compact-bench: compact-source
+	$(MAKE) --no-print-directory bench RTL="$(COMPACT_RTL)" BENCH="$(COMPACT_BENCH)" BENCH_RUNS="$(COMPACT_BENCH_RUNS)" \
+	  BENCH_DIR=$(COMPACT_BUILD)/bench
+
+COMPACT_PROBE_RUNS ?= $(COMPACT_BENCH_RUNS)
+
+compact-probe: compact-source
+	$(MAKE) --no-print-directory probe RTL="$(COMPACT_RTL)" BENCH="$(COMPACT_BENCH)" PROBE=$(COMPACT_SRC)/tb/pbg_probe.sv \
+	  BENCH_RUNS="$(COMPACT_PROBE_RUNS)" PROBE_DIR=$(COMPACT_BUILD)/probe
+
+# Collisions at one edge of the register file and the beat check, which the ports cannot show
+compact-unit: compact-source
+	$(MAKE) --no-print-directory eco-unit ECO_SRC=$(COMPACT_SRC) ECO_UNIT_LOG=$(COMPACT_BUILD)/unit/pbg_inject_unit_tb.log -o eco-source
+
+.PHONY: compact-bench compact-probe compact-unit
+
+compact-synth: compact-source
+	$(call stage,$(COMPACT_SYNTH)/pbg.v.hash,$(COMPACT_RTL) $(SYNTH_INPUTS),$(COMPACT_SYNTH)/pbg.v,\
+	mkdir -p $(COMPACT_SYNTH) && $(call synthesize_units,$(COMPACT_SYNTH),,$(COMPACT_RTL),$(COMPACT_UNITS)))
 	@cat $(COMPACT_SYNTH)/pbg.summary
 
 COMPACT_VARS = FLOW_VARIANT=compact FLOW_CONFIG=$(PROJECT_DIR)/flow/compact/config.mk \
@@ -44,7 +78,7 @@ compact-floorplan compact-global_place compact-place compact-cts compact-route c
 COMPACT_EQUIV_DIR = build/compact/eq
 
 compact-equivalence: compact-place
-	$(MAKE) --no-print-directory equivalence $(COMPACT_VARS) 'RTL=$(ECO_RTL)' SYNTH_DIR=$(COMPACT_SYNTH) \
+	$(MAKE) --no-print-directory equivalence $(COMPACT_VARS) 'RTL=$(COMPACT_RTL)' SYNTH_DIR=$(COMPACT_SYNTH) \
 	  EQUIV_DIR=$(COMPACT_EQUIV_DIR) PLACED_NETLIST=$(COMPACT_RESULTS)/3_place.v
 
 compact-early: compact-place
@@ -77,7 +111,7 @@ compact-views compact-views-commit compact-views-compare compact-lef-check compa
 ifeq ($(FLOW_VARIANT)$(SIGNOFF_CONFIG),base)
 views: compact-views
 endif
-.PHONY: compact-defs compact-place-defs compact-synth compact-floorplan compact-global_place compact-place compact-cts compact-route compact-final
+.PHONY: compact-defs compact-place-defs compact-source compact-synth compact-floorplan compact-global_place compact-place compact-cts compact-route compact-final
 
 include flow/compact/checks.mk
 

@@ -73,9 +73,10 @@ proc barred {master} {
   return 0
 }
 
-# A weak inverter or buffer that drives a net with a pin over the limit takes the smallest size of its kind
-# and Vt with three times its drive. repair_design buffered such nets at their far end and left the long
-# wire on the weak driver (an INVx1 over 136 um), one round after another.
+# A weak inverter, buffer or flop that drives a net with a pin over the limit takes the smallest size of its
+# kind and Vt with three times its drive. repair_design buffered such nets at their far end and left the long
+# wire on the weak driver (an INVx1 over 136 um), one round after another, and left a flop that drives a
+# long scan stitch as it was.
 proc upsize_weak_drivers {pins} {
   set db [ord::get_db]
   set upsized 0
@@ -96,7 +97,7 @@ proc upsize_weak_drivers {pins} {
       }
       dict set seen $inst 1
       set master [[$inst getMaster] getName]
-      if {![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> kind drive fast vt]} {
+      if {![regexp {^(INV|BUF|SDFH|DFFHQN)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> kind drive fast vt]} {
         continue
       }
       foreach size {2 3 4 5 6 8 10 11 12 13 16 24} {
@@ -121,7 +122,7 @@ proc upsize_weak_drivers {pins} {
 }
 
 # A round: the start state, the repair on the extracted wires, legalization of the cells that it added or
-# sized, and the routing of the nets that changed. Rounds repeat while misses are left, six at most, since
+# sized, and the routing of the nets that changed. Rounds repeat while misses are left, eight at most, since
 # a rerouted net can read longer than the estimate that its repair used.
 proc repair_round {round} {
   upvar report report
@@ -213,7 +214,7 @@ proc repair_round {round} {
 }
 
 # ROUNDS
-for {set round 1} {$round <= 6 && [slew_misses] > 0} {incr round} {
+for {set round 1} {$round <= 8 && [slew_misses] > 0} {incr round} {
   repair_round $round
   note "slew misses after round $round: [slew_misses] pins at the corners loaded"
   report_check_types -max_slew -violators

@@ -1,4 +1,4 @@
-set lef_path build/views/pbg.lef
+lassign [concat $argv build/views/pbg.lef] lef_path
 set grid 0.054
 set pins {lane2_data[0] lane2_data[1]}
 

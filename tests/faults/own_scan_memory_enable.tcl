@@ -1,4 +1,4 @@
-set netlist_path build/flow/results/asap7/pbg/base/6_final.v
+lassign [concat $argv build/flow/results/asap7/pbg/base/6_final.v] netlist_path
 
 # TIE THE DELAY MEMORY ENABLES HIGH
 # Without the hold in their wrappers the delay memories of every chain are enabled at all times, so

@@ -1,5 +1,4 @@
-set netlist_path build/flow/results/asap7/pbg/base/6_final.v
-set chains_path build/flow/scan_chains.txt
+lassign [concat $argv {build/flow/results/asap7/pbg/base/6_final.v build/flow/scan_chains.txt}] netlist_path chains_path
 
 proc instance_range {text name} {
   set start [string first "\\$name " $text]

@@ -1,4 +1,4 @@
-set netlist_path build/flow/results/asap7/pbg/base/6_final.v
+lassign [concat $argv build/flow/results/asap7/pbg/base/6_final.v] netlist_path
 set port {lane0_data[0]}
 
 set reader [open $netlist_path]
