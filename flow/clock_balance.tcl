@@ -9,7 +9,11 @@ estimate_parasitics -placement
 # MEMORY CLOCKS
 # Each memory clock pin gets a buffer of its own, fed from the net that feeds
 # the nearest leaf buffer of its tree, so that the memory is clocked with the
-# registers around it.
+# registers around it. The buffer is at least a BUFx8: a memory clock pin
+# loads it several times as much as a leaf's registers, and behind a BUFx4 the
+# shared unit's memories came 35 ps after its registers and set the clk_tx
+# skew (80.9 ps at SS in the first layout of release 1.4).
+set macro_clock_floor BUFx8_ASAP7_75t_SL
 foreach entry $::clock_macro_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -32,7 +36,11 @@ foreach entry $::clock_macro_pins {
   $term connect [[$leaf findITerm A] getNet]
   lassign [inst_center $inst] center_x
   set side [expr {[lindex $point 0] < $center_x ? -2.5 : 2.5}]
-  insert_buffer -load_pins [list [clock_pin $term]] -buffer_cell [[$leaf getMaster] getName] \
+  set buffer_cell [[$leaf getMaster] getName]
+  if {[lsearch $::clock_tree_cells $buffer_cell] < [lsearch $::clock_tree_cells $macro_clock_floor]} {
+    set buffer_cell $macro_clock_floor
+  }
+  insert_buffer -load_pins [list [clock_pin $term]] -buffer_cell $buffer_cell \
     -location [list [expr {[lindex $point 0] + $side}] [lindex $point 1]] \
     -buffer_name clk_macro -net_name clk_macro
   puts [format "Memory clock %-40s from beside %-24s %5.1f um away" "$inst_name/$pin_name" [$leaf getName] $nearest]

@@ -244,6 +244,12 @@ foreach call $plain_calls {
 
 set text "set sdc_version 2.1\n"
 append text "set_units -time [sta::unit_scale_abbreviation time]s -capacitance [sta::unit_scale_abbreviation capacitance]F\n"
+
+# The timer's switch for the asynchronous clear arcs is a variable, not a command, so it is copied on its own.
+if {[info exists ::sta_preset_clear_arcs_enabled] && $::sta_preset_clear_arcs_enabled} {
+  append text "\n# Timing runs through the asynchronous clear arcs, so that the paths from the resets are bounded.\n"
+  append text "set sta_preset_clear_arcs_enabled 1\n"
+}
 set propagated 0
 dict for {paragraph entry} $paragraphs {
   lassign $entry comments calls

@@ -15,8 +15,8 @@ set exceptions {
 }
 
 proc sdc_version {args} {
-  if {$args ne {sdc_version 2.1}} {
-    error "set is allowed only as 'set sdc_version 2.1'"
+  if {$args ni {{sdc_version 2.1} {sta_preset_clear_arcs_enabled 1}}} {
+    error "set is allowed only as 'set sdc_version 2.1' and 'set sta_preset_clear_arcs_enabled 1'"
   }
 }
 

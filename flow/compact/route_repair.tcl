@@ -124,7 +124,7 @@ proc upsize_weak_drivers {pins} {
 # A round: the start state, the repair on the extracted wires, legalization of the cells that it added or
 # sized, and the routing of the nets that changed. Rounds repeat while misses are left, eight at most, since
 # a rerouted net can read longer than the estimate that its repair used.
-proc repair_round {round} {
+proc repair_round {round {kind slew}} {
   upvar report report
   set block [ord::get_db_block]
   # START STATE
@@ -140,11 +140,15 @@ proc repair_round {round} {
 
   # REPAIR
   global_route -start_incremental
-  # The extracted wires are those that sign-off reads, so a small margin serves. A larger one (20%) added
-  # buffers on buffers, left more misses after six rounds, and cost 230 ps of setup.
-  set violators [slew_violators]
-  repair_design -slew_margin 10 -cap_margin 10
-  note "round $round: [upsize_weak_drivers $violators] weak drivers of [llength $violators] pins over the limit upsized"
+  if {$kind eq "hold"} {
+    repair_timing -hold -hold_margin $::route_hold_margin
+  } else {
+    # The extracted wires are those that sign-off reads, so a small margin serves. A larger one (20%) added
+    # buffers on buffers, left more misses after six rounds, and cost 230 ps of setup.
+    set violators [slew_violators]
+    repair_design -slew_margin 10 -cap_margin 10
+    note "round $round: [upsize_weak_drivers $violators] weak drivers of [llength $violators] pins over the limit upsized"
+  }
 
   # Only new and sized cells move.
   set locked {}
@@ -220,4 +224,16 @@ for {set round 1} {$round <= 8 && [slew_misses] > 0} {incr round} {
   report_check_types -max_slew -violators
 }
 set_case_analysis 0 $scan_enable
+
+# HOLD ON THE EXTRACTED WIRES
+# Hold was repaired on estimated wires at the clock tree. Sign-off's extraction of the first layout of release
+# 1.4 left a scan input 0.8 ps short at FF (scan_in[16] into chain 1's FIR), so ends with less than 3 ps on the
+# extracted wires are padded here, with scan enable held low as sign-off's functional mode has it.
+set ::route_hold_margin 3
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+note "worst hold slack before the hold pass: [format %.1f $hold_worst] ps"
+if {$hold_worst < $::route_hold_margin} {
+  repair_round hold hold
+  note "worst hold slack after the hold pass: [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, slew misses [slew_misses]"
+}
 close $report
