@@ -50,7 +50,7 @@ run that covers it. Bench runs are named by their plusargs (``pbg_tb``).
      - serious
      - A strobe 8 cycles after another was ignored, although the memory could serve it in time.
      - Loads queue one deep. A strobe queues when its reads can start by its edge 3, else it supersedes the latest
-       load, which never applies and sets STATUS.superseded.
+       load, which never applies and sets STATUS.superseded. Release 1.4 drops the queue (F4).
      - ``test=strobes``
    * - R7
      - moderate
@@ -144,7 +144,8 @@ run that covers it. Bench runs are named by their plusargs (``pbg_tb``).
        restarted clk_tx gives first still saw the old reset level and could perform a register access.
      - A running flag in the clk_tx reset synchronizer, cleared at once by ``rst_tx_n`` and set only after the reset
        has passed, is synchronized into clk_bb by flops that ``rst_tx_n`` clears. It gates ``in_ready`` and
-       flushes the write side, and the register file captures and performs accesses only with it set.
+       flushes the write side, and the register file captures and performs accesses only with it set. Release 1.4
+       moves the register port's part to the port side and the flush to a plain synchronizer (F5, F6).
      - ``test=resets`` (clk_tx stopped for over 200 ns in reset while beats and a register request are offered,
        and register writes stopped 0 to 6 clk_tx edges after their request)
    * - R16
@@ -637,3 +638,71 @@ records, so some findings ask for figures that the records already give; the las
      - Name the four-state check of the 1.3 netlist.
      - Covered by xcheck on the 1.3 routed netlist (no unknown group) and sign-off's gatesim group; the bench
        resets each domain alone with a mute applied on the RTL.
+
+Release 1.4: reset, clock-stop and radio-state faults
+-----------------------------------------------------
+
+After release 1.3, six faults were shown with failing cases in the RTL that every release is built from, and one
+in the reset constraints that hid the last of them. Release 1.4 mends them and is laid out anew. The mends were
+not reviewed again before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - F1
+     - serious
+     - A stream at full rate with the FIFO not full, and ``rst_bb_n`` falling between clk_bb edges. ``in_ready``
+       stayed high at the first two or three edges, so 72 to 77 beats in 30 resets were handshaken and then
+       flushed.
+     - ``in_ready`` also takes the running flag of the clk_bb reset synchronizer, which ``rst_bb_n`` clears at
+       once.
+     - ``test=resets +then=bb_reset_ready`` (15 resets at phases 30 to 1430 ps after an edge), fault
+       ``ready_in_bb_reset``
+   * - F2
+     - serious
+     - A write to ENABLE raised just after the first clk_cfg edge of ``rst_cfg_n`` went out at the second edge,
+       so a load during the reset applied it (APPLIED 0x198 for 0x190) and it was performed again after the reset.
+     - The request level towards clk_tx takes the running flag of the clk_cfg reset synchronizer, so it falls as
+       soon as ``rst_cfg_n`` falls.
+     - ``test=registers +then=cfg_reset_request``, fault ``request_in_cfg_reset``
+   * - F3
+     - serious
+     - clk_tx stopped for 0.3 to 0.6 us with ``rst_tx_n`` high, between a slot's decide edge and its read edge,
+       with the FIFO full. The read pointer had already moved, so the write side took a 65th beat over one never
+       read.
+     - The Gray read pointer is published at the slot edge, with the FIFO read.
+     - ``test=resets +then=tx_pause`` (eight stops, six after a decide edge), fault ``pointer_at_decide``
+   * - F4
+     - serious
+     - With FIR_TAPS 4, a strobe 7 cycles after a lone one queued and read from b + 3, so its first lane word with
+       the new fine shift came 13 cycles after its strobe.
+     - Every load reads from b + 2. A strobe whose load would meet a read of the latest load supersedes it.
+     - ``test=strobes`` (pairs 1 to 12 apart, triples at the new boundary), fault ``strobe_queued_late``; the
+       model checks every pair with FIR_TAPS 2 to 4
+   * - F5
+     - serious
+     - Power-up with clk_tx stopped and a write to START_LEVEL held. Flops without a reset (request synchronizer,
+       ``readback_q``, ``acknowledge_q``) raised an acknowledge at the first clk_tx edges in reset, so the write
+       was reported done and never performed.
+     - The port side synchronizes the clk_tx running flag into clk_cfg. While it sees the clk_tx side in reset it
+       withholds the request and takes no acknowledge, so the unreset flops clear through the request's fall.
+     - ``test=registers +then=cold_request`` (18 starts from the states of the failing case), fault
+       ``ack_in_tx_reset``
+   * - F6
+     - serious
+     - ``rst_tx_n`` falling a few tens of picoseconds before a perform edge reached the table and coefficient
+       memory enables and the handshake flops through the asynchronously cleared running flag, untimed. The
+       constraints bounded every path from a reset port, and the crossing entry took every crossing from them,
+       so sign-off could not see it.
+     - The register file gates its accesses with the timed reset alone, and the write side's flush comes from a
+       plain synchronizer. The constraints time the clear arcs and bound only the paths into the reset
+       synchronizers, into other domains' synchronizers and to ``in_ready``.
+     - ``make compact-reset-paths``: 282 unbounded endpoints on release 1.2's layout, none on release 1.4's
+       (run record release14-1). Sign-off's constrained check passes both (pending row ``reset_paths``).
+

@@ -82,28 +82,30 @@ clk_tx enters at the notch's inner corner, clk_bb and clk_cfg on the west and so
 asynchronous to each other, and every crossing inside the block is synchronized, so the SoC needs no relation
 between them.
 
-Each reset input is asserted asynchronously and must be released in step with its clock. The resets can be
-released in any order. The usual order at power-on is:
+Each reset input is asserted asynchronously, must be held low for at least four edges of its clock and must be
+released in step with that clock. The resets can be released in any order. The usual order at power-on is:
 
 1. Hold ``rst_tx_n``, ``rst_bb_n`` and ``rst_cfg_n`` low while the PLL locks. clk_tx comes from the serializer's
    divider and may be stopped during this time. While the clk_tx side is in reset, ``in_ready`` is low, whether
    clk_tx runs or not, and a register request waits.
-2. Start clk_tx and release ``rst_tx_n``. The clk_tx side is out of reset at the fifth clk_tx edge after the
-   release, and ``in_ready`` can rise at the fourth clk_bb edge after that.
+2. Start clk_tx and release ``rst_tx_n`` once clk_tx has given four edges. The clk_tx side is out of reset at the
+   fifth clk_tx edge after the release, and ``in_ready`` can rise at the fourth clk_bb edge after that.
 3. Release ``rst_cfg_n`` and program the registers, the state tables and the coefficient memory, then ENABLE.
 4. Release ``rst_bb_n`` and start the ingress stream.
 
-The tables and the coefficient memory keep their contents through every reset and through a scan test, and are
-not initialized at power-on.
+The tables and the coefficient memory keep their contents through every reset, and are not initialized at
+power-on.
 
 Radio-state strobes
 -------------------
 
-A strobe 7 or more cycles after the previous load is queued and applies within 12 cycles; one that comes sooner
-supersedes the load in progress, which then never applies (interface.rst). While strobes keep coming 6 cycles apart
-or closer, a load is always outstanding, and register accesses to the state tables and the coefficient memory
-wait until the strobes stop. The timing controller should therefore leave a gap of at least 12 cycles after a burst
-of strobes before the SoC reprograms the tables.
+Every load that applies sends its first lane word with the new state 12 cycles after its strobe with FIR_TAPS 4
+(8 with FIR_TAPS 2). A strobe 8 or more cycles after the previous strobe (4 with FIR_TAPS 2) reads right behind
+that load. One that comes sooner supersedes the load in progress, which then never applies (interface
+specification, Strobes close together). While each strobe comes at or before the coefficient edge of the load
+before it (11 cycles apart or closer with FIR_TAPS 4, 7 with FIR_TAPS 2), a load is always outstanding, and register
+accesses to the state tables and the coefficient memory wait until the strobes stop. The timing controller should
+therefore leave a gap of at least 12 cycles after a burst of strobes before the SoC reprograms the tables.
 
 Scan
 ----
@@ -116,10 +118,10 @@ is in the ECO's chain list (``build/eco/parity_inject/scan_chains.txt``, written
 tester's patterns must follow.
 
 In shift the tester holds ``scan_en`` at 1 and the three resets inactive (high), and runs each clock at 100 MHz or
-slower. The shift-mode constraints time every scan port against the clock of its chain with half the period
-outside the block (5 ns input and output delay at 100 MHz). Shift holds every memory idle, so a scan test leaves
-the state tables and the coefficient memory as they were, and draws no memory power. Each domain must be reset
-after a scan test.
+slower. The shift-mode constraints time every scan port against the clock of its chain with half the period outside
+the block (5 ns input and output delay at 100 MHz). Shift holds every memory idle and draws no memory power. It
+leaves the state tables and the coefficient memory unchanged, but the capture edges of a scan test can write them,
+so software must reload both after a scan test. Each domain must be reset after a scan test.
 
 Parity error injection (release 1.1)
 ------------------------------------

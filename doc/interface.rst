@@ -65,8 +65,8 @@ Ports
      - each chain's own clock
      - scan shift; ``scan_en`` is 0 in functional mode
 
-Every input is registered in its own clock domain before it reaches a crossing, and every output comes straight
-from a register.
+Every input is registered in its own clock domain before it reaches a crossing. Every output except ``in_ready``
+comes straight from a register, and ``in_ready`` also falls at once when ``rst_tx_n`` or ``rst_bb_n`` falls.
 
 Samples and the ingress
 -----------------------
@@ -78,13 +78,16 @@ the earlier one and bits 61:31 the later one. One ``in_valid``/``in_ready`` pair
 Each chain has a 64-beat FIFO. The four FIFOs share their pointers, so they are written and read in lockstep and
 the chains stay aligned sample for sample. A sample is stored with an even parity bit. The FIFO holds at most 64
 beats, and ``in_ready`` is low whenever the write side sees it full. ``in_ready`` is also low while either the
-clk_bb or the clk_tx side is in reset, and for a few cycles after (see Resets).
+clk_bb or the clk_tx side is in reset, and for a few cycles after (see Resets). A beat accepted at clk_bb edge w can
+be read at the first slot edge that is at least the sixth clk_tx edge after clk_bb edge w + 1 (one edge more where
+a synchronizer resolves late).
 
 Stream
 ~~~~~~
 
-The clk_tx side works in read slots, which are every second clk_tx edge from the release of its reset on. At each
-slot edge every chain gets one pair of samples, either a FIFO beat or a zero pair. The stream states are:
+The clk_tx side works in read slots, which are the odd clk_tx edges counted from the release of ``rst_tx_n`` (the
+first edge after the release is edge 1). At each slot edge every chain gets one pair of samples, either a FIFO beat
+or a zero pair. The stream states are:
 
 - Idle, after reset and after the FIFO is flushed. Every slot gives a zero pair, and nothing is counted.
 - Running. A stream starts at the first slot at which at least one chain is enabled and the read side sees at
@@ -226,23 +229,21 @@ A strobe is ``radio_strobe`` high at edge b, with ``radio_state`` sampled at the
    * - R + N + 1
      - coefficient edge: every chain's coefficient set switches
 
-R is b + 2 unless a previous load still reads. The pending enables, frequency word and beam offsets are taken as
-they are at the apply edge. With T = 4 (N = 8) a lone strobe at edge 0 applies at edge 10, and its coefficients at
-edge 11. The first delay-memory read with the new D then falls at edge 11 or 12 and the first lane word with the
-new fine shift at edge 12, which is what "applied within 12 cycles" means here.
+R is b + 2 for every load. The pending enables, frequency word and beam offsets are taken as they are at the apply
+edge. With T = 4 (N = 8) a strobe at edge 0 applies at edge 10, and its coefficients at edge 11. The first
+delay-memory read with the new D then falls at edge 11 or 12 and the first lane word with the new fine shift at edge
+12, which is what "applied within 12 cycles" means here.
 
 Strobes close together
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The coefficient memory serves loads in strobe order. For a strobe at edge b, let R' be b + 2, or the edge after the
-last read of the latest load that is still to finish its reads, if that is later.
+The coefficient memory serves loads in strobe order, and every load reads from R = b + 2. A strobe at edge b
+whose load would read while the latest load still reads, that is, while that load has a read at b + 2 or later,
+supersedes it: the latest load stops reading, never applies, and sets STATUS.superseded. Every load that applies
+thus applies at b + N + 2 and meets the 12 cycles of the load timeline.
 
-- If R' <= b + 3, the strobe's load is queued and reads from R = R'. It applies within 12 cycles.
-- Otherwise the latest load is superseded: it stops reading, never applies, and sets STATUS.superseded. The new
-  load reads from R = b + 2.
-
-With T = 4, a strobe 7 or more cycles after a load that is itself not queued is loaded behind it, and one fewer
-than 7 cycles after supersedes it. At most two loads are outstanding. A strobe during a clk_tx reset, or at any of
+A strobe N or more cycles after the strobe before it (8 with T = 4, 4 with T = 2) reads right behind that load, and
+one that comes sooner supersedes it. At most two loads are outstanding. A strobe during a clk_tx reset, or at any of
 the first four clk_tx edges after ``rst_tx_n`` rises, is ignored.
 
 Enables
@@ -264,9 +265,12 @@ Accesses use a four-phase handshake on clk_cfg:
 1. The requester sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``, and holds all four stable
    while ``cfg_req`` is high.
 2. The block performs the access and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is
-   high, and it is zero at every other time.
+   high, and it is zero at every other time, a write's acknowledge included.
 3. The requester lowers ``cfg_req``, and the block then lowers ``cfg_ack``. A new request may start once
    ``cfg_ack`` is low.
+
+While clk_tx runs and its side is out of reset, ``cfg_ack`` rises by the sixth clk_cfg edge after ``cfg_req`` rises,
+unless the access waits for a load.
 
 Addresses are byte addresses, and bits 1:0 are ignored. A read of an unmapped address returns zero, a write to one
 is dropped, and both are acknowledged. Fields not listed read as zero. Release 1.1 adds ERROR_INJECT at 0x0040,
@@ -312,8 +316,8 @@ every edge until the chain was enabled. Every other register is the same in both
      - APPLIED
      - RO
      - 0
-     - [3:0] applied enables, [9:4] applied radio-state index, [10] a load is outstanding, [14:11] applied mute
-       of chains 0 to 3 (1.3)
+     - [3:0] applied enables, [9:4] applied radio-state index, [10] a load is outstanding, from the edge after
+       its strobe to its coefficient edge, [14:11] applied mute of chains 0 to 3 (1.3)
    * - 0x0024
      - FREQ_APPLIED
      - RO
@@ -363,12 +367,13 @@ every edge until the chain was enabled. Every other register is the same in both
      - [31:0] coefficient entry e, bits 63:32
 
 A write to COEF_LO[e] only stores the word in a staging register. A write to COEF_HI[e] writes the whole entry e,
-with the staging register as bits 31:0. A read of either half reads entry e. The tables and the coefficient
-memory are not initialized, and no reset changes them.
+with the staging register as bits 31:0. The staging register is not reset. A read of either half reads entry e.
+The tables and the coefficient memory are not initialized, and no reset changes them.
 
 An access to a table or to the coefficient memory waits while a load is outstanding, up to the load's coefficient
-edge, so a load reads the tables as they were at its strobe. A table write that reaches the table at or before a
-strobe's edge b is seen by that load, and a later one by the next load.
+edge, so a load reads the tables as they were at its strobe. A COEF_LO write waits like every access at a
+coefficient address. A table write that reaches the table at or before a strobe's edge b is seen by that load, and a
+later one by the next load.
 
 Parity error injection (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,7 +466,7 @@ is the same for every chain, and the same as that of an enable applied low.
      - the restart follows Enables, and the mute stays applied until a load applies a 0
    * - superseded load
      - it applies no mute; the mute applied before it stays
-   * - queued loads
+   * - loads that read back to back
      - each applies the pending mute as it is at its own apply edge
    * - write to MUTE and a strobe
      - order is free, as for ENABLE: the load applies the value if the write has reached clk_tx by the apply edge
@@ -480,10 +485,12 @@ is the same for every chain, and the same as that of an enable applied low.
 Resets
 ------
 
-Each domain's reset is asserted asynchronously and released in step with its clock. Its effect reaches the ports
-within four edges of the domain's clock after the reset input falls: lanes send zero words (clk_tx), ``in_ready``
-is low (clk_bb) and ``cfg_ack`` is low (clk_cfg). No port accepts a transfer while the logic behind it is in
-reset.
+Each domain's reset is asserted asynchronously, held low for at least four edges of the domain's clock, and released
+in step with its clock. ``in_ready`` falls as soon as ``rst_bb_n`` falls, without a clk_bb edge. The other effects
+reach the ports within four edges of the domain's clock after the reset input falls: lanes send zero words
+(clk_tx) and ``cfg_ack`` is low (clk_cfg). The timed reset of a domain acts at the third edge of its clock after the
+fall, or the fourth where the synchronizer resolves late. No port accepts a transfer while the logic behind it is
+in reset.
 
 clk_tx comes from the serializer's divider and can be stopped, for example while the PLL locks, and ``rst_tx_n`` may
 be low during the stop. The clk_tx side counts as in reset from the fall of ``rst_tx_n`` until clk_tx has run the
@@ -492,8 +499,14 @@ or not:
 
 - ``in_ready`` is low. It falls as soon as ``rst_tx_n`` falls, without a clk_bb edge, and rises again at the
   earliest at the fourth clk_bb edge after the clk_tx side is out of reset.
-- No register access is performed, and none is acknowledged unless it was performed before ``rst_tx_n`` fell. A
-  request raised during the reset waits and is performed once after it.
+- From the second clk_cfg edge after the fall (the third where a synchronizer resolves late) until the second
+  clk_cfg edge after the clk_tx side is out of reset, the port side sends no request to clk_tx and takes no
+  acknowledge from it. A request raised during the reset waits and is performed once after it.
+- An access that clk_tx performs before its timed reset acts either completes on the port with its normal
+  ``cfg_ack`` and read data, where the port side takes the acknowledge before it sees the reset, or is performed
+  again after the reset and completes then. A clk_tx that restarts after a stop in reset can still perform, at its
+  first two edges, an access whose request it saw before the stop, and that access too is performed again after
+  the reset.
 - Lanes and ``scan_out`` are not specified until clk_tx has given four edges.
 
 .. list-table::
@@ -505,23 +518,25 @@ or not:
      - Every register takes its reset value, so all chains are disabled and their lanes send zero words. Any load is
        dropped, and strobes are ignored during the reset and at the first four edges after it. The stream ends and
        the FIFO is flushed on both sides, and ``in_ready`` stays low until both sides are out of reset. The tables and
-       the coefficient memory keep their contents. A register access that clk_tx performed before the reset completes
-       on the port with its normal ``cfg_ack`` and read data, and the register write it made is then undone by the
-       reset (a table or coefficient write stays). Any other access waits and is performed after the reset.
+       the coefficient memory keep their contents. A register write that clk_tx performed before its timed reset
+       acts is undone by the reset (a table or coefficient write stays), and its access completes on the port as
+       stated above. Any other access waits and is performed after the reset.
    * - ``rst_bb_n``
-     - The ingress registers and the write side are reset, ``in_ready`` is low, and the FIFO is flushed. The clk_tx
-       side sees the flush, the stream ends, and every enabled chain restarts its history and sends zero words
-       until a new stream starts. Registers, the radio state and the enables keep their values. Lane words and the
+     - The ingress registers and the write side are reset, ``in_ready`` is low, and the FIFO is flushed.
+       ``in_ready`` rises at the sixth clk_bb edge after ``rst_bb_n`` rises, if the clk_tx side is out of reset.
+       The clk_tx side sees the flush. By the seventh clk_tx edge after the third clk_bb edge that follows the
+       fall, the stream has ended, and every enabled chain has restarted its history and sends zero words until a
+       new stream starts. Registers, the radio state and the enables keep their values. Lane words and the
        underflow figures between the reset and the end of the stream are not specified, since the pointers and
        the flush cross separately.
    * - ``rst_cfg_n``
      - The port side of the register interface is reset and ``cfg_ack`` is low. The request that was out is
-       withdrawn at the clk_cfg edge at which the reset takes effect, and clk_tx can still capture it at its first
-       two edges after that one. A captured access is performed once, with the direction, address and data that
-       came with its request, and the handshake is closed internally. One not captured by then is dropped. The
-       access is never performed with other values. A request raised at the first clk_cfg edge after the reset
-       ends is performed once, after that; a request held high through the reset counts as raised at that edge.
-       Registers and everything on clk_tx and clk_bb keep running.
+       withdrawn as soon as ``rst_cfg_n`` falls, without a clk_cfg edge, and clk_tx can still capture it at its
+       first two edges after the fall, while its synchronizer still passes it. A captured access is performed once,
+       with the direction, address and data that came with its request, and the handshake is closed internally. One
+       not captured by then is dropped. The access is never performed with other values. A request raised at the
+       first clk_cfg edge after the reset ends is performed once, after that; a request held high through the reset
+       counts as raised at that edge. Registers and everything on clk_tx and clk_bb keep running.
 
 Requests that meet
 ------------------
@@ -536,13 +551,17 @@ Requests that meet
    * - table write and strobe at about the same time
      - order is free: the load sees the write or the next load does; an entry is never seen half written
    * - two strobes 1 to 12 cycles apart
-     - the second queues or supersedes by the rule under Strobes close together
+     - the second supersedes the first or reads behind it, by the rule under Strobes close together
    * - write to ENABLE, FREQ or BEAMc and a strobe
      - order is free: the load applies the value if the write has reached clk_tx by the apply edge
    * - FIFO full
      - ``in_ready`` is low and no beat is lost or taken twice
    * - FIFO empty while running
      - a zero pair for each empty slot, counted in UNDERFLOW_COUNT
+   * - write to UNDERFLOW_COUNT at the edge where an underflow is counted
+     - the count is cleared and that underflow is not counted
+   * - STATUS write of 1 to bit 0 or 1 at the edge where its event sets it
+     - the event wins, and the bit reads 1
    * - enable and disable while other chains run
      - the other chains are not disturbed; the changed chain follows Enables
    * - register access and ``rst_tx_n``
@@ -552,8 +571,10 @@ Scan
 ----
 
 In shift mode ``scan_en`` is 1, every clock gate is open, each clock runs at 100 MHz and the resets are held
-inactive. Every memory is held idle while ``scan_en`` is 1, with no read or write, so a scan test leaves the
-state tables and the coefficient memory as they were. Each domain must be reset after a scan test, which also clears ERROR_INJECT (release 1.1) and MUTE (release 1.3). Scan chain n shifts from ``scan_in[n]`` to ``scan_out[n]``. Each chain holds flip-flops of one clock only,
-at most 400 of them. The scan flip-flops have an inverting output, so a chain with an odd number of flip-flops
-delivers the complement of what was shifted in. In functional mode ``scan_out`` carries the last flip-flop of each
-chain, and its value is not specified.
+inactive. The other inputs are free during shift. Every memory is held idle while ``scan_en`` is 1, with no read or
+write. Shift leaves the state tables and the coefficient memory unchanged, but the capture edges of a scan test can
+write them, so software must reload both after a scan test. Each domain must be reset after a scan test, which also
+clears ERROR_INJECT (release 1.1) and MUTE (release 1.3). Scan chain n shifts from ``scan_in[n]`` to
+``scan_out[n]``. Each chain holds flip-flops of one clock only, at most 400 of them. The scan flip-flops have an
+inverting output, so a chain with an odd number of flip-flops delivers the complement of what was shifted in. In
+functional mode ``scan_out`` carries the last flip-flop of each chain, and its value is not specified.

@@ -96,8 +96,9 @@ coarse delay's read register, the FIFO read register, the loader's holding and s
 read-back all do this. The macro models of the testbench and of sign-off make read data unknown (a changed word in
 a two-state simulator) after every other edge, so a path that used stale read data would fail there.
 
-In shift mode every memory enable and write enable is held off in the memory wrappers, so a scan test neither
-writes the tables and the coefficient memory nor draws memory power.
+In shift mode every memory enable and write enable is held off in the memory wrappers, so shift draws no memory
+power and leaves the state tables and the coefficient memory unchanged. The capture edges of a scan test run the
+register file with the pattern's state and can write them, so software must reload both after a scan test.
 
 Clock plan
 ----------
@@ -365,10 +366,10 @@ Release 1.2: compact derivative
 -------------------------------
 
 Release 1.2 is an area derivative. It has the function of release 1.1 (the RTL of 1.0 with the patch in
-eco/parity_inject) and the same ports, serializer pin order, clocks, modes, memories and constraints, and it is
-laid out anew in an L sized from a starting utilization of 60%. Releases 1.0 and 1.1 keep their scripts and
-rebuild as released. The derivative's flow variant is ``compact``, and its layout scripts stand in flow/compact,
-where they add to or replace the hooks of 1.0. The figures below are those of the layout as built (run
+eco/parity_inject) and the same ports, serializer pin order, clocks, modes, memories and constraints, and it is laid
+out anew in an L sized from a starting utilization of 60%. Releases 1.0 and 1.1 keep their scripts and rebuild as
+released at commit 70c2ba5. The derivative's flow variant is ``compact``, and its layout scripts stand in
+flow/compact, where they add to or replace the hooks of 1.0. The figures below are those of the layout as built (run
 signoff-7); the last part lists what changed from the plan that was reviewed before the first layout.
 
 Netlist
@@ -948,3 +949,64 @@ every part at most 60 um by the spanning tree (Long nets by routed length, above
 it the stage's records from before its relay pass, where 12 of the 13 long nets could in mute-6. ``make mute-probe`` runs the patched bench with the probe of
 release 1.0 bound inside the block, with the applied enables read from the model's lines (bits 171:168), since
 a muted chain reads its FIFO while it sends nothing.
+
+Release 1.4: reset and radio-state mends
+----------------------------------------
+
+Release 1.4 has the function of release 1.3 with six mends to the RTL that every release is built from (design
+review F1 to F6). The base RTL is mended in rtl/, the patches of releases 1.1 and 1.3 apply to a copy as before,
+and tests/bench adds the bench's reset cases. The copy is synthesized with its units kept as modules and laid out
+anew in flow variant compact, with release 1.2's outline, pins, pin order, regions, spare islands and pad grid, so
+its LEF equals 1.2's. The ECO stages of 1.1 and 1.3 (the netlist patch on 1.0's database and the metal-only stage
+on 1.2's) are not needed by this layout. They stay in the tree outside the build, and they and the layouts of 1.0
+to 1.3 build at commit 70c2ba5.
+
+RTL changes
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - fault
+   * - ingress
+     - ``in_ready`` also takes the running flag of the clk_bb reset synchronizer. The write side is flushed from a
+       plain two-flop synchronizer of the clk_tx running flag, and only ``in_ready`` takes the copy that
+       ``rst_tx_n`` clears at once.
+     - F1, F6
+   * - register port
+     - The request level towards clk_tx is ``request_q`` and the clk_cfg running flag and the clk_tx running flag,
+       synchronized into clk_cfg. The acknowledge is taken only with the last of these set.
+     - F2, F5
+   * - register file
+     - Accesses are captured and performed with the timed reset alone.
+     - F6
+   * - read control
+     - The Gray read pointer is published at the slot edge, with the FIFO read.
+     - F3
+   * - loader
+     - The queue is removed. Every load reads from b + 2, and a strobe supersedes a load that still has a read at
+       b + 2 or later.
+     - F4
+
+The loader loses its queue flag and the decode of two loads' booked reads, and sign-off counts 39,130 synthesized
+cells against 39,963 for release 1.2 (run release14-3). The register port gains a two-flop synchronizer and the
+ingress another.
+
+Resets
+~~~~~~
+
+Each running flag is cleared at once by its reset input, so it changes between clock edges. From release 1.4 such
+a flag reaches only the port ``in_ready`` and the first stage of a synchronizer in another domain: the clk_tx flag
+enters clk_bb twice (once through flops that ``rst_tx_n`` also clears, for ``in_ready``) and clk_cfg once, and the
+clk_cfg flag gates the request level into clk_tx's request synchronizer. Every flop, memory enable and handshake
+level inside a domain takes that domain's timed reset, which acts at the third edge after the fall. The functional
+constraints time the clear arcs and bound exactly these paths, and ``make compact-reset-paths`` fails any other
+endpoint behind a flop that a reset port clears.
+
+A clk_tx that restarts after a stop in reset sees the old level of its timed reset at its first two edges. The
+port side has then withheld the request for as long as clk_cfg has seen the clk_tx side in reset, so the register
+file can at most perform an access whose request it saw before the stop, and the port side takes no acknowledge
+for it and sends the request again after the reset.
+

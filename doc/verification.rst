@@ -2,7 +2,7 @@ Verification
 ============
 
 The block is checked against a bit-exact Python model of interface.rst (model/pbg_model.py). The model checks
-itself on 44 cases, and model/gen_cases.py drives it to write the stimulus and the expected lane words of every bench
+itself on 67 cases, and model/gen_cases.py drives it to write the stimulus and the expected lane words of every bench
 run into tests/cases. The generator's ``--check`` option fails when the committed vectors differ from what the model
 gives now.
 
@@ -42,7 +42,7 @@ Runs
      - loads while chain 2 is disabled, then its enable; all four chains against the model (R5)
    * - ``test=strobes``
      - single strobes at both slot parities, pairs 1 to 12 edges apart, a train at spacing 7 and strobe triples
-       near the queue boundary (R6, R12, S3)
+       near the supersede boundary (R6, R12, S3, F4)
    * - ``test=delay_raise``
      - the delay raised from 0 to 255 right after reset and right after an enable (R9)
    * - ``test=reset_access``
@@ -314,12 +314,13 @@ second, unmuted pass. The run covers:
 - each chain muted and unmuted alone, and all four at one load, with APPLIED read after each
 - mute and enable changes at one load, a chain enabled while muted, and a muted chain disabled and enabled again
 - a parity error request to a muted chain
-- a superseded load, which applies no mute, and a queued pair, each applying the pending value
-- MUTE written during trains of loads 8 and 7 edges apart, so that consecutive loads apply different mutes
+- a superseded load, which applies no mute, and a pair 8 apart whose reads meet, each applying the pending value
+- MUTE written during trains of loads 8 and 9 edges apart, so that consecutive loads apply different mutes
 - each reset alone in mid-traffic with a mute applied (clk_tx twice, clk_cfg, clk_bb), with a MUTE write and read
   in the first cycles after it ends, and requests held high into a clk_cfg reset
 
-The run checks 40,896 lane words (26,659 nonzero), 123 register accesses and 21 first words after an unmute.
+In release 1.3, before its pair and train moved to the new load rule, the run checked 40,896 lane words (26,659
+nonzero), 123 register accesses and 21 first words after an unmute.
 The generator asserts that the stream before the clk_bb reset would differ under a mute one edge early or late
 and under a restart at the unmute, so the run can see each of them.
 Each kind of check was seen to fail on a wrong version of the patched RTL, as sign-off faults of
@@ -337,6 +338,46 @@ applied enables from their own bits of the model's lines, since a muted chain ke
 lane sends zero. A lane one edge late fails it (fault ``probe_lane_one_edge_late``). The ECO's own checks and
 their faults are listed in doc/plan.rst (Release 1.3, Checks).
 
+Release 1.4
+-----------
+
+Release 1.4 is judged alone by ``make signoff`` and CI, on the copy of rtl/, tb/ and model/ with the patches of
+1.1 and 1.3 and the bench's reset cases of tests/bench (design_compact.json). The checks of 1.0 to 1.3 named above
+ran in CI and ``make signoff`` up to commit 70c2ba5. CI still runs the base RTL against the locked bench and
+vectors (signoff/pbg.toml, lock, design, bench, coverage and mutants). Sign-off takes at most twelve bench runs, so
+the four new tests follow existing runs through ``+then``, which the patch lets name several tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it covers
+   * - ``bb_reset_ready``, after ``test=resets``
+     - 15 clk_bb resets about 200 edges into a stream with the FIFO not full, falling 30 to 1430 ps after a clk_bb
+       edge in 100 ps steps, with ``in_valid`` held high; ``in_ready`` is sampled 50 ps before every clk_bb edge
+       of each reset and must be low (F1)
+   * - ``tx_pause``, after it
+     - eight clk_tx stops of 300 to 600 ns with ``rst_tx_n`` high and the FIFO full, six between a decide edge and
+       its slot edge; at the end of each stop exactly 64 beats must be accepted and unread, and every lane word
+       after it must match (F3)
+   * - ``cfg_reset_request``, after ``test=registers`` and ``test=reset_access``
+     - a write to ENABLE raised after one and after two clk_cfg edges of ``rst_cfg_n`` and right after its fall,
+       with a strobe at the third edge; APPLIED must show the old enables, the write one ``cfg_ack`` after the
+       reset (F2)
+   * - ``cold_request``, after it
+     - 18 trials: a table read stopped 2 to 7 clk_tx edges after the clk_cfg edge that takes it, all resets low
+       with clk_tx stopped, then a write of 0x2A to START_LEVEL (or a read of ID) held while clk_tx starts in reset
+       and ``rst_tx_n`` rises 5 to 34 edges later; no ``cfg_ack`` before the clk_tx side is out of reset, and
+       START_LEVEL reads 0x2A (F5)
+
+The stop 5 edges after the read leaves exactly the state of the failing case (request synchronizer 1,
+``readback_q`` 1, ``orphan_q`` 0, ``acknowledge_q`` 0, hold stages 0), which the bench reaches through the ports.
+Before the mends the four tests failed with 45 ``in_ready`` errors, APPLIED 0x198 for 0x190, a 65th beat
+accepted, and START_LEVEL 8 after an early ``cfg_ack``. Each mend has a sign-off fault that undoes it
+(tests/faults/mend_*.patch), and each is caught by its own test. The strobes vectors were written again by the
+model with the new rule (F4); every other vector file is unchanged. F6 cannot be seen in a zero-delay simulation:
+``make compact-reset-paths`` judges it on the layout (implementation plan, Release 1.4, Resets).
+
 Known weaknesses
 ----------------
 
@@ -348,9 +389,10 @@ Known weaknesses
   apply edge) are avoided by the bench rather than exercised.
 - The bench runs FIR_TAPS = 4 only, since a bench may not override parameters.
 
-Five mutants survive sign-off's mutation check (29 of 30 caught over all modules, 16 of 20 in control logic).
-Two of them are caught by the probe build, which the bench may not include, since it reaches inside the block. For
-the other three no port shows a difference, for the reasons given:
+In run release14-3 six mutants survive sign-off's mutation check on release 1.4 (29 of 30 caught over all
+modules, 15 of 20 in control logic), and the same six on the base RTL in CI. Two of them are caught by the probe
+build, which the bench may not include, since it reaches inside the block. For the others no port shows a difference, for the
+reasons given:
 
 .. list-table::
    :header-rows: 1
@@ -358,19 +400,26 @@ the other three no port shows a difference, for the reasons given:
    * - mutant
      - status
    * - chain 3 gate enable stuck at 1
-     - caught by ``make probe`` (sign-off fault); at the ports a disabled chain sends zero words from the ungated
-       branch and restarts its history on enable, so only power differs
+     - caught by ``make compact-probe`` (sign-off fault); at the ports a disabled chain sends zero words from the
+       ungated branch and restarts its history on enable, so only power differs
    * - chain 1 gate enable held by its reset term
      - as above
-   * - loader slot choice when a strobe supersedes a reading load with none queued
-     - the other holding slot belongs to the load before, which has read it by its apply edge; all 144 triples of
-       strobes at 0, a and a+b (a, b from 1 to 12) match the model with and without it
    * - reset value 128 of the written-pair count
      - every nonzero lane word after a clk_tx reset follows a history restart, which sets the count to 1
    * - FIFO read address loaded at every edge
      - the memory samples the address only at read edges, and the pointer moves only at the edge before
+   * - the load's outstanding flag without its coefficient-edge term
+     - APPLIED[10] falls one edge early, and a table or coefficient access waiting for the load may be performed
+       at the coefficient edge, when the load no longer reads; a read of APPLIED would have to be performed at that
+       one clk_tx edge, which the bench cannot place from clk_cfg
+   * - access registers loaded while the request is out
+     - the requester holds the port while ``cfg_req`` is high, and since release 1.4 the request level falls as
+       soon as ``rst_cfg_n`` falls, so port values changed after a withdrawal no longer reach a capture; the
+       fault ``held_access_reloaded``, which makes the same change, is left out of release 1.4's faults
 
-The held-access mutant of the earlier list is now caught by ``test=reset_access``.
+The mute fault ``cfg_port_without_reset`` of release 1.3 is left out of release 1.4's faults for a like reason:
+with the request level falling at once, the port side's synchronous reset changes nothing at the ports while
+``cfg_req`` is held into ``rst_cfg_n``.
 
 Further weaknesses of the probe build: it runs in the simulator on the RTL only, and it allows 24 edges after a
 reset and 12 after a strobe before it requires the common gate to be closed, so a gate left open a few edges longer
