@@ -44,3 +44,6 @@ ci-1.3-4,2026-12-23,fcd215f,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 12
 mute-6,2026-12-23,3cfef3a,sign-off of 1.3 ECO layout with relays of spare gates in inverter form (work tree),4,10.3,0,4.4,,0,,7207.3,63.40,SIGNOFF PASS pbg_compact_mute (31; faults 18); 165 nets rerouted and no other net moved; 99 spares used; new nets over 63 um 13 -> 5 (mute-5: 9 over 60 um); setup +10.3 ps (mute-5 +12.4); trials in the run record
 signoff-13,2026-12-23,7a201f8,sign-off of 1.0 to 1.3 (clean clone),4,10.3,0,4.4,,0,,7207.3,63.40,SIGNOFF PASS for pbg (29) pbg_parity_inject (31) pbg_compact (30) pbg_compact_mute (31); every own check passed on all four; make signoff 48 min; 1.3 records and DEF equal to mute-6s; no release run on this commit
 ci-1.3-5,2026-12-23,4dd6736,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 12.9 min with an empty HOME; 1.3 probe build included
+release14-1,2026-12-24,2a62c87,sign-off of release 1.4 first layout (work tree),4,28.2,0,1.4,0,0,,7160.6,63.15,SIGNOFF FAIL pbg_compact: crossings (2 unlisted), electrical (3 slew pins), faults 35 of 43; clk_tx skew 80.9 ps; reset paths 282 unbounded on 1.2's layout and none here
+release14-2,2026-12-24,2a62c87,sign-off of release 1.4 with BUFx8 memory clocks and flop upsizing (work tree),4,25.5,0,-0.8,0,0,,7174.7,63.23,SIGNOFF FAIL pbg_compact: hold at FF -0.8 ps on scan_in[16]; faults 41 of 41; every own check passed; clk_tx skew 74.7 ps
+release14-3,2026-12-24,0e2ca78,sign-off of release 1.4 with hold padded on extracted wires (work tree),4,25.5,0,5.0,0,0,,7174.5,63.23,SIGNOFF PASS pbg_compact (30; faults 41); every own check passed; no release run
