@@ -47,3 +47,4 @@ ci-1.3-5,2026-12-23,4dd6736,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 12
 release14-1,2026-12-24,2a62c87,sign-off of release 1.4 first layout (work tree),4,28.2,0,1.4,0,0,,7160.6,63.15,SIGNOFF FAIL pbg_compact: crossings (2 unlisted), electrical (3 slew pins), faults 35 of 43; clk_tx skew 80.9 ps; reset paths 282 unbounded on 1.2's layout and none here
 release14-2,2026-12-24,2a62c87,sign-off of release 1.4 with BUFx8 memory clocks and flop upsizing (work tree),4,25.5,0,-0.8,0,0,,7174.7,63.23,SIGNOFF FAIL pbg_compact: hold at FF -0.8 ps on scan_in[16]; faults 41 of 41; every own check passed; clk_tx skew 74.7 ps
 release14-3,2026-12-24,0e2ca78,sign-off of release 1.4 with hold padded on extracted wires (work tree),4,25.5,0,5.0,0,0,,7174.5,63.23,SIGNOFF PASS pbg_compact (30; faults 41); every own check passed; no release run
+ci-1.4-1,2026-12-24,b31906e,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 14.5 min with an empty HOME; base RTL against the locked bench; 1.4 bench (17 items) and mutants; unit bench; probe build; compact flow to placement with equivalence and early sign-off; clone left clean
