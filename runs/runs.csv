@@ -48,3 +48,4 @@ release14-1,2026-12-24,2a62c87,sign-off of release 1.4 first layout (work tree),
 release14-2,2026-12-24,2a62c87,sign-off of release 1.4 with BUFx8 memory clocks and flop upsizing (work tree),4,25.5,0,-0.8,0,0,,7174.7,63.23,SIGNOFF FAIL pbg_compact: hold at FF -0.8 ps on scan_in[16]; faults 41 of 41; every own check passed; clk_tx skew 74.7 ps
 release14-3,2026-12-24,0e2ca78,sign-off of release 1.4 with hold padded on extracted wires (work tree),4,25.5,0,5.0,0,0,,7174.5,63.23,SIGNOFF PASS pbg_compact (30; faults 41); every own check passed; no release run
 ci-1.4-1,2026-12-24,b31906e,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 14.5 min with an empty HOME; base RTL against the locked bench; 1.4 bench (17 items) and mutants; unit bench; probe build; compact flow to placement with equivalence and early sign-off; clone left clean
+release-8,2026-12-24,9b7b3ab,release run of release 1.4 (work tree),4,25.5,0,5.0,0,0,,7174.5,63.23,SIGNOFF PASS pbg_compact --release (31; faults 42 with the release-only one; record within 2%)

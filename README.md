@@ -45,7 +45,8 @@ runs/pbg_compact_placement.png.
 
 Release 1.4 is signed off: `make signoff` on the working tree gave SIGNOFF PASS for signoff/pbg_compact.toml
 (30 checks, 41 faults) with every own check passing (run release14-3). `.ci/run` passes from a fresh clone of commit b31906e with an empty HOME in 14.5 minutes. `signoff run --release`
-has not been run on this layout, and `make signoff` has not been repeated from a clean clone.
+on this layout gave SIGNOFF PASS with all 42 faults (run release-8). `make signoff` has not been repeated from a
+clean clone.
 
 The mends, each with its bench case or run (doc/design_review.rst, Release 1.4):
 
