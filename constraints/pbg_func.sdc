@@ -69,7 +69,7 @@ foreach port [get_ports {scan_in* scan_out*}] {
 # Each reset asserts at once at its reset synchronizer and is released in step with the clock there.
 # Timing runs through the asynchronous clear arcs, so that every path from a reset port is seen. Beyond
 # the reset synchronizers such a path may end only in a two-flop synchronizer of another domain or at
-# in_ready.
+# one of the reset outputs, which fall at once with their reset.
 set sta_preset_clear_arcs_enabled 1
 set resets [get_ports {rst_tx_n rst_bb_n rst_cfg_n}]
 set reset_synchronizers [get_cells {u_rst_tx.* u_rst_bb.* u_rst_cfg.* u_ingress.u_sync_tx_running.*}]
@@ -78,8 +78,10 @@ set_false_path -hold -from $resets -to $reset_synchronizers ;# the release is re
 set flag_synchronizers [get_cells {u_ingress.u_sync_tx_flush.* u_cfg.u_sync_tx_running.* u_common.u_sync_request.*}]
 set_max_delay 1000 -ignore_clock_latency -from $resets -to $flag_synchronizers ;# a running flag or the request level falls with its reset into another domain's synchronizer
 set_false_path -hold -from $resets -to $flag_synchronizers ;# asynchronous into a synchronizer, so no hold relation
-set_max_delay 1000 -ignore_clock_latency -from $resets -to [get_ports in_ready] ;# in_ready falls at once with either reset, as the specification asks
-set_false_path -hold -from $resets -to [get_ports in_ready] ;# a fall without a clk_bb edge has no hold relation
+set reset_outputs [get_ports {in_ready cfg_ack cfg_rdata*}]
+set_max_delay 1000 -ignore_clock_latency -from $resets -to [get_ports in_ready] ;# in_ready falls at once with rst_tx_n or rst_bb_n, as the specification asks
+set_max_delay 6000 -ignore_clock_latency -from $resets -to [get_ports {cfg_ack cfg_rdata*}] ;# cfg_ack and cfg_rdata fall at once with rst_cfg_n; 1000 inside the block, on top of the port's output delay of 5000
+set_false_path -hold -from $resets -to $reset_outputs ;# a fall without a clock edge has no hold relation
 
 # LANES
 # The serializer times the lanes against the clk_tx pin.

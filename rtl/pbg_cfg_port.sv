@@ -35,27 +35,40 @@ module pbg_cfg_port (
   );
 
   // HANDSHAKE
-  // A request goes out only once the acknowledge of the one before has
-  // fallen, so an access left over from a port reset is never taken for a
-  // new one. While the clk_tx side is in reset the request is withheld and
-  // no acknowledge is taken, since flops without a reset there may raise one
-  // after power-up or a clock stop.
+  // request_q holds the access from the edge that sees cfg_req until cfg_req falls. The request level
+  // towards clk_tx is a four-phase handshake of its own: it rises only once the acknowledge synchronizer
+  // shows low, and falls once the acknowledge is taken or the port side sees the clk_tx side in reset.
+  // A request that was withheld so is sent again once that side is out of reset and the acknowledge of
+  // its first sending has fallen, and only an acknowledge that comes while the level is out is taken.
+  // While the clk_tx side is in reset no acknowledge is taken, since flops without a reset there may
+  // raise one after power-up or a clock stop. cfg_ack is held until cfg_req falls.
   logic        request_q;
+  logic        level_q;
   logic        acknowledge_q;
   logic [31:0] read_data_q;
   logic        done;
+  logic        request_next;
+  logic        acknowledge_next;
 
-  assign done = request_q & acknowledge_sync & tx_running_sync;
+  assign done             = level_q & acknowledge_sync & tx_running_sync;
+  assign request_next     = cfg_req & (request_q | ~acknowledge_sync);
+  assign acknowledge_next = cfg_req & (acknowledge_q | done);
 
   always_ff @(posedge clk_cfg) begin
     if (rst) begin
       request_q     <= 1'b0;
+      level_q       <= 1'b0;
       acknowledge_q <= 1'b0;
       read_data_q   <= '0;
     end else begin
-      request_q     <= cfg_req & (request_q | ~acknowledge_sync);
-      acknowledge_q <= done;
-      read_data_q   <= (done && !request_write) ? read_data : '0;
+      request_q     <= request_next;
+      level_q       <= request_next & ~acknowledge_next & tx_running_sync & (level_q | ~acknowledge_sync);
+      acknowledge_q <= acknowledge_next;
+      if (done) begin
+        read_data_q <= request_write ? '0 : read_data;
+      end else if (!acknowledge_next) begin
+        read_data_q <= '0;
+      end
     end
   end
 
@@ -73,13 +86,13 @@ module pbg_cfg_port (
     end
   end
 
-  // The request is withdrawn as soon as rst_cfg_n falls, since request_q still follows cfg_req until
-  // the synchronized reset acts.
-  assign request         = request_q & running & tx_running_sync;
+  // The request, cfg_ack and cfg_rdata fall as soon as rst_cfg_n falls, since the flops above still
+  // follow their inputs until the synchronized reset acts.
+  assign request         = level_q & running;
   assign request_write   = write_q;
   assign request_address = address_q;
   assign request_data    = data_q;
-  assign cfg_ack         = acknowledge_q;
-  assign cfg_rdata       = read_data_q;
+  assign cfg_ack         = acknowledge_q & running;
+  assign cfg_rdata       = read_data_q & {32{running}};
 
 endmodule

@@ -61,7 +61,7 @@ read_def $env(RESET_DEF)
 # reset port may reach, and bound each such path.
 set ::HOLD_SCAN_ENABLE 1
 read_sdc $env(RESET_SDC)
-foreach name {resets reset_synchronizers flag_synchronizers} {
+foreach name {resets reset_synchronizers flag_synchronizers reset_outputs} {
   if {![info exists ::$name] || [llength [set ::$name]] == 0} {
     fail "the constraints give no $name"
     finish
@@ -71,11 +71,14 @@ set allowed [dict create]
 foreach cell [concat $reset_synchronizers $flag_synchronizers] {
   dict set allowed [get_full_name $cell] 1
 }
-set allowed_ports {in_ready}
+set allowed_ports {}
+foreach port $reset_outputs {
+  lappend allowed_ports [get_full_name $port]
+}
 
 # PATHS FROM THE RESET PORTS
 # A reset port reaches the asynchronous pins of its synchronizers. The logic behind the outputs of those
-# flops changes at once with the reset, so it may reach only another domain's synchronizer or in_ready,
+# flops changes at once with the reset, so it may reach only another domain's synchronizer or a listed reset output,
 # and never a flop or memory pin that only the timed reset may drive.
 set cleared [dict create]
 foreach pin [get_fanout -from $resets -flat -endpoints_only] {

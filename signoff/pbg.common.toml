@@ -44,9 +44,9 @@ reason = "Gray read pointer into clk_bb, and the clk_tx running flag into clk_bb
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.request_q"]
-gated_by = ["u_rst_cfg.running_q", "u_cfg.u_sync_tx_running.sync_q"]
-reason = "register request level of the four-phase handshake, into clk_tx; withheld while the clk_cfg reset runs and while the port side sees the clk_tx side in reset"
+from = ["u_cfg.level_q"]
+gated_by = ["u_rst_cfg.running_q"]
+reason = "register request level of the four-phase handshake, into clk_tx; withdrawn at once by rst_cfg_n"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -72,9 +72,9 @@ reason = "each domain's reset asserts at once and is released through its reset 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_cfg.running_q", "u_cfg.u_sync_tx_running.sync_q"]
+from = ["u_rst_cfg.running_q"]
 modes = ["func"]
-reason = "levels that withhold the register request: the clk_cfg running flag falls with rst_cfg_n, and the synchronized clk_tx running flag is low while the clk_tx side is in reset; each reaches clk_tx only through the request's synchronizer"
+reason = "the clk_cfg running flag falls with rst_cfg_n and withdraws the register request at once; it reaches clk_tx only through the request's synchronizer"
 
 [[crossing]]
 scheme = "static"
