@@ -58,6 +58,26 @@ name = "ack_in_tx_reset"
 build = "patch -s -p1 -d build/compact/src < tests/faults/mend_ack_in_tx_reset.patch"
 fails = "bench:run/test=registers,then=reset_access_cfg_reset_request_cold_request,cases=cases"
 
+[[fault]]
+name = "ack_not_held"
+build = "patch -s -p1 -d build/compact/src < tests/faults/mend_ack_not_held.patch"
+fails = "bench:run/test=poweron,then=tx_reset_ack_cfg_reset_ack,cases=cases"
+
+[[fault]]
+name = "level_kept_after_ack"
+build = "patch -s -p1 -d build/compact/src < tests/faults/mend_level_kept_after_ack.patch"
+fails = "bench:run/test=poweron,then=tx_reset_ack_cfg_reset_ack,cases=cases"
+
+[[fault]]
+name = "resend_before_ack_low"
+build = "patch -s -p1 -d build/compact/src < tests/faults/mend_resend_before_ack_low.patch"
+fails = "bench:run/test=poweron,then=tx_reset_ack_cfg_reset_ack,cases=cases"
+
+[[fault]]
+name = "ack_in_cfg_reset"
+build = "patch -s -p1 -d build/compact/src < tests/faults/mend_ack_in_cfg_reset.patch"
+fails = "bench:run/test=poweron,then=tx_reset_ack_cfg_reset_ack,cases=cases"
+
 # Review cases of the testbench
 [[fault]]
 name = "unlimited_modulator"
