@@ -142,6 +142,8 @@ proc repair_round {round {kind slew}} {
   global_route -start_incremental
   if {$kind eq "hold"} {
     repair_timing -hold -hold_margin $::route_hold_margin
+  } elseif {$kind eq "setup"} {
+    repair_timing -setup -setup_margin $::route_setup_margin
   } else {
     # The extracted wires are those that sign-off reads, so a small margin serves. A larger one (20%) added
     # buffers on buffers, left more misses after six rounds, and cost 230 ps of setup.
@@ -217,13 +219,55 @@ proc repair_round {round {kind slew}} {
 
 }
 
+# RESET PORT NETS
+# repair_design also buffers nets ahead of set and reset pins against switching neighbours, which no limit asks
+# for, and puts one more buffer on the same wire in every round. The buffer trees from the reset ports, whose
+# paths to in_ready have 280 ps inside the block, are held while the slew rounds run.
+proc reset_port_nets {} {
+  set nets {}
+  set frontier [get_nets -of_objects [get_ports {rst_tx_n rst_bb_n rst_cfg_n}]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      lappend nets $net
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {![regexp {^(BUF|INV|HB)} [get_property [get_lib_cells -of_objects $cell] name]]} {
+          continue
+        }
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          lappend next [get_nets -of_objects $output]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $nets
+}
+set held_nets [reset_port_nets]
+set_dont_touch $held_nets
+note "reset port nets held during the slew rounds: [llength $held_nets]"
+
 # ROUNDS
 for {set round 1} {$round <= 8 && [slew_misses] > 0} {incr round} {
   repair_round $round
   note "slew misses after round $round: [slew_misses] pins at the corners loaded"
   report_check_types -max_slew -violators
 }
+unset_dont_touch $held_nets
 set_case_analysis 0 $scan_enable
+
+# SETUP ON THE EXTRACTED WIRES
+# The slew rounds buffer long nets without regard to timing and can stack buffers on a bounded reset path
+# (rst_tx_n to in_ready has 280 ps inside the block). Ends with less than 10 ps of setup slack are repaired
+# here, ahead of hold.
+set ::route_setup_margin 10
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+note "worst setup slack before the setup pass: [format %.1f $setup_worst] ps"
+if {$setup_worst < $::route_setup_margin} {
+  repair_round setup setup
+  note "worst setup slack after the setup pass: [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, slew misses [slew_misses]"
+}
 
 # HOLD ON THE EXTRACTED WIRES
 # Hold was repaired on estimated wires at the clock tree. Sign-off's extraction of the first layout of release
