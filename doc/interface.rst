@@ -269,8 +269,9 @@ Accesses use a four-phase handshake on clk_cfg:
 3. The requester lowers ``cfg_req``, and the block then lowers ``cfg_ack``. A new request may start once
    ``cfg_ack`` is low.
 
-While clk_tx runs and its side is out of reset, ``cfg_ack`` rises by the sixth clk_cfg edge after ``cfg_req`` rises,
-unless the access waits for a load.
+Each request gets exactly one acknowledge, and ``cfg_ack`` stays high until ``cfg_req`` falls, resets apart. While
+clk_tx runs and its side is out of reset, ``cfg_ack`` rises by the sixth clk_cfg edge after ``cfg_req`` rises, or by
+the eighth after ``rst_cfg_n`` rises if that is later, unless the access waits for a load.
 
 Addresses are byte addresses, and bits 1:0 are ignored. A read of an unmapped address returns zero, a write to one
 is dropped, and both are acknowledged. Fields not listed read as zero. Release 1.1 adds ERROR_INJECT at 0x0040,
@@ -486,11 +487,10 @@ Resets
 ------
 
 Each domain's reset is asserted asynchronously, held low for at least four edges of the domain's clock, and released
-in step with its clock. ``in_ready`` falls as soon as ``rst_bb_n`` falls, without a clk_bb edge. The other effects
-reach the ports within four edges of the domain's clock after the reset input falls: lanes send zero words
-(clk_tx) and ``cfg_ack`` is low (clk_cfg). The timed reset of a domain acts at the third edge of its clock after the
-fall, or the fourth where the synchronizer resolves late. No port accepts a transfer while the logic behind it is
-in reset.
+in step with its clock. ``in_ready`` falls as soon as ``rst_bb_n`` falls, and ``cfg_ack`` and ``cfg_rdata`` as soon as
+``rst_cfg_n`` falls, without a clock edge. Lanes send zero words within four clk_tx edges after ``rst_tx_n`` falls.
+The timed reset of a domain acts at the third edge of its clock after the fall, or the fourth where the synchronizer
+resolves late. No port accepts a transfer while the logic behind it is in reset.
 
 clk_tx comes from the serializer's divider and can be stopped, for example while the PLL locks, and ``rst_tx_n`` may
 be low during the stop. The clk_tx side counts as in reset from the fall of ``rst_tx_n`` until clk_tx has run the
@@ -500,13 +500,14 @@ or not:
 - ``in_ready`` is low. It falls as soon as ``rst_tx_n`` falls, without a clk_bb edge, and rises again at the
   earliest at the fourth clk_bb edge after the clk_tx side is out of reset.
 - From the second clk_cfg edge after the fall (the third where a synchronizer resolves late) until the second
-  clk_cfg edge after the clk_tx side is out of reset, the port side sends no request to clk_tx and takes no
-  acknowledge from it. A request raised during the reset waits and is performed once after it.
-- An access that clk_tx performs before its timed reset acts either completes on the port with its normal
-  ``cfg_ack`` and read data, where the port side takes the acknowledge before it sees the reset, or is performed
-  again after the reset and completes then. A clk_tx that restarts after a stop in reset can still perform, at its
-  first two edges, an access whose request it saw before the stop, and that access too is performed again after
-  the reset.
+  clk_cfg edge after the clk_tx side is out of reset, the port side takes no acknowledge from clk_tx. It sends no
+  request from one clk_cfg edge later until one edge later, and then only once the acknowledge synchronizer shows
+  low. A request raised during the reset waits and is performed once after it.
+- An access whose acknowledge the port side takes before it sees the reset completes with that ``cfg_ack`` and
+  read data. Any other request that is out is withdrawn and sent again after the reset, and completes then. clk_tx
+  may have performed it before the withdrawal, or at the first two edges of a restart after a stop in reset, so
+  such an access can be performed twice, with the same direction, address and data. ``cfg_ack`` rises once, after
+  the last perform, and stays high until ``cfg_req`` falls.
 - Lanes and ``scan_out`` are not specified until clk_tx has given four edges.
 
 .. list-table::
@@ -530,7 +531,8 @@ or not:
        underflow figures between the reset and the end of the stream are not specified, since the pointers and
        the flush cross separately.
    * - ``rst_cfg_n``
-     - The port side of the register interface is reset and ``cfg_ack`` is low. The request that was out is
+     - The port side of the register interface is reset. ``cfg_ack`` and ``cfg_rdata`` fall as soon as ``rst_cfg_n``
+       falls and stay low until a request raised after the reset is acknowledged. The request that was out is
        withdrawn as soon as ``rst_cfg_n`` falls, without a clk_cfg edge, and clk_tx can still capture it at its
        first two edges after the fall, while its synchronizer still passes it. A captured access is performed once,
        with the direction, address and data that came with its request, and the handshake is closed internally. One
