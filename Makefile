@@ -128,7 +128,7 @@ probe:
 check: floorplan-check scan-shift xcheck slvt
 
 # SIGN-OFF
-# Release 1.4 is synthesized from the patched copy and laid out in flow variant compact, then judged by the
+# Release 1.5 is synthesized from the patched copy and laid out in flow variant compact, then judged by the
 # sign-off command and by its own scripts. Every step runs, and the target fails if any of them failed.
 # The earlier releases and their ECO stages build at the commit that the README names, not here.
 #
@@ -187,7 +187,7 @@ signoff:
 .PHONY: signoff signoff-shared $(foreach part,layout run checks,$(SIGNOFF_CONFIGS:%=signoff-$(part)-%))
 
 # CONTINUOUS INTEGRATION
-# The base RTL keeps its own locked bench, and release 1.4 is the patched copy with the bench's reset cases.
+# The base RTL keeps its own locked bench, and release 1.5 is the patched copy with the bench's reset and port cases.
 ci:
 	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 	$(MAKE) compact-source
@@ -201,7 +201,7 @@ ci:
 	$(MAKE) compact-floorplan-check
 
 help:
-	@echo "Release 1.4: compact-source, compact-bench, compact-probe, compact-unit, compact-synth, compact-final,"
+	@echo "Release 1.5: compact-source, compact-bench, compact-probe, compact-unit, compact-synth, compact-final,"
 	@echo "  compact-equivalence, compact-early, compact-checks, compact-views, compact-views-commit, signoff, ci"
 	@echo "Base RTL: bench, probe, synth; a trial synthesis: make synth FIR_TAPS=3"
 

@@ -706,3 +706,41 @@ not reviewed again before the layout.
      - ``make compact-reset-paths``: 282 unbounded endpoints on release 1.2's layout, none on release 1.4's
        (run record release14-1). Sign-off's constrained check passes both (pending row ``reset_paths``).
 
+
+Release 1.5: register port handshake
+------------------------------------
+
+After release 1.4, two faults of the register port's clk_cfg side were shown with failing cases. Release 1.5
+mends them and is laid out anew. The mends were not reviewed again before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - F7
+     - serious
+     - A write to FREQ acknowledged just before the port side saw ``rst_tx_n`` fall, with ``cfg_req`` held a few
+       edges after ``cfg_ack``. ``cfg_ack`` fell while ``cfg_req`` was high, since the acknowledge was taken only
+       while the clk_tx side was seen out of reset. A read of APPLIED whose request was withheld and sent again
+       took the acknowledge of its first sending, which was still in the synchronizer, and later the
+       acknowledge of the second perform, with no request out.
+     - ``cfg_ack`` is held until ``cfg_req`` falls. The request level is a flop of its own, which rises only
+       while the acknowledge synchronizer shows low and falls once the acknowledge is taken or the clk_tx side
+       is seen in reset, and only an acknowledge that comes while it is out is taken.
+     - ``test=poweron +then=tx_reset_ack`` (nine accesses met by ``rst_tx_n``, each followed at once by a read
+       of ID), faults ``ack_not_held``, ``level_kept_after_ack`` and ``resend_before_ack_low``
+   * - F8
+     - serious
+     - A read of FREQ with ``cfg_req`` held through ``rst_cfg_n``, which fell before the acknowledge had passed
+       the port side's synchronizer. ``cfg_ack`` rose at the first or second clk_cfg edge of the reset and was
+       cleared when the timed reset acted.
+     - ``cfg_ack`` and ``cfg_rdata`` are gated with the clk_cfg running flag at the ports, and the paths from the
+       reset ports to them are bounded like those to ``in_ready``.
+     - ``test=poweron +then=tx_reset_ack:cfg_reset_ack`` (six requests held through the reset, falling 19.5 to
+       33 ns after the request), and a check in every run that both ports are low 0.1 ns after ``rst_cfg_n``
+       falls; fault ``ack_in_cfg_reset``

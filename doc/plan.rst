@@ -998,9 +998,10 @@ Resets
 ~~~~~~
 
 Each running flag is cleared at once by its reset input, so it changes between clock edges. From release 1.4 such
-a flag reaches only the port ``in_ready`` and the first stage of a synchronizer in another domain: the clk_tx flag
-enters clk_bb twice (once through flops that ``rst_tx_n`` also clears, for ``in_ready``) and clk_cfg once, and the
-clk_cfg flag gates the request level into clk_tx's request synchronizer. Every flop, memory enable and handshake
+a flag reaches only the reset outputs (``in_ready``, and from release 1.5 ``cfg_ack`` and ``cfg_rdata``) and the
+first stage of a synchronizer in another domain: the clk_tx flag enters clk_bb twice (once through flops that
+``rst_tx_n`` also clears, for ``in_ready``) and clk_cfg once, and the clk_cfg flag gates the request level into
+clk_tx's request synchronizer and the two register-port outputs. Every flop, memory enable and handshake
 level inside a domain takes that domain's timed reset, which acts at the third edge after the fall. The functional
 constraints time the clear arcs and bound exactly these paths, and ``make compact-reset-paths`` fails any other
 endpoint behind a flop that a reset port clears.
@@ -1010,3 +1011,46 @@ port side has then withheld the request for as long as clk_cfg has seen the clk_
 file can at most perform an access whose request it saw before the stop, and the port side takes no acknowledge
 for it and sends the request again after the reset.
 
+
+Release 1.5: register port handshake
+------------------------------------
+
+Release 1.5 is release 1.4 with two mends to the clk_cfg side of the register port (design review F7 and F8),
+laid out anew in flow variant compact with the same scripts, outline, pins, regions, spare islands and pad grid, so
+its LEF equals 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - fault
+   * - ``cfg_ack`` is held until ``cfg_req`` falls. The request level towards clk_tx is a flop of its own
+       (``level_q``), which rises only while the acknowledge synchronizer shows low and falls once the acknowledge
+       is taken or the port side sees the clk_tx side in reset. Only an acknowledge that comes while the level is
+       out is taken, so a request withheld by ``rst_tx_n`` is sent again only after the acknowledge of its first
+       sending has fallen.
+     - F7
+   * - ``cfg_ack`` and ``cfg_rdata`` are gated with the clk_cfg running flag at the ports, so they fall as soon as
+       ``rst_cfg_n`` falls.
+     - F8
+
+The request level is registered, and only the clk_cfg running flag gates it on its way to clk_tx's synchronizer,
+so the level cannot glitch when a withheld request is sent again. It falls one clk_cfg edge after the port side
+sees the clk_tx side in reset, where the combined level of 1.4 fell at that edge. The port side gains one flop, and
+sign-off counts 39,209 synthesized cells against 39,130 for release 1.4 (run release15-1).
+
+The clk_cfg running flag now reaches the ports ``cfg_ack`` and ``cfg_rdata`` besides the request synchronizer. The
+functional constraints bound the paths from the reset ports to them at 6,000 ps, which leaves 1,000 ps inside the
+block on top of the port's output delay of 5,000 ps, and list them with ``in_ready`` as the reset outputs that
+``make compact-reset-paths`` accepts. No flag that a reset clears asynchronously reaches a flop or memory pin inside
+its own domain.
+
+The bound of 6,000 ps exceeds the specification's limit of 1 ns on any set_max_delay, and sign-off's sdc check
+fails it. No bound of 1 ns can hold on a path whose output delay is at least 5 ns by the port budget of the
+``cfg_*`` ports, and a port that must fall with an asynchronous reset has no path without such a bound. The item
+stands in signoff/pending as a limit row until the customer rules on the limit.
+
+The routed repair of the flow holds the buffer trees from the reset ports while its slew rounds run. The router's
+repair buffers nets ahead of set and reset pins against switching neighbours, which no limit asks for, and adds one
+more buffer on the same wire in every round, on paths such as ``rst_tx_n`` to ``in_ready`` that have 280 ps inside
+the block. A setup pass on the extracted wires follows the slew rounds and repairs ends with less than 10 ps.

@@ -341,8 +341,8 @@ their faults are listed in doc/plan.rst (Release 1.3, Checks).
 Release 1.4
 -----------
 
-Release 1.4 is judged alone by ``make signoff`` and CI, on the copy of rtl/, tb/ and model/ with the patches of
-1.1 and 1.3 and the bench's reset cases of tests/bench (design_compact.json). The checks of 1.0 to 1.3 named above
+From release 1.4, ``make signoff`` and CI judge the compact release alone, on the copy of rtl/, tb/ and model/
+with the patches of 1.1 and 1.3 and the bench's reset cases of tests/bench (design_compact.json). The checks of 1.0 to 1.3 named above
 ran in CI and ``make signoff`` up to commit 70c2ba5. CI still runs the base RTL against the locked bench and
 vectors (signoff/pbg.toml, lock, design, bench, coverage and mutants). Sign-off takes at most twelve bench runs, so
 the four new tests follow existing runs through ``+then``, which the patch lets name several tests:
@@ -378,6 +378,43 @@ accepted, and START_LEVEL 8 after an early ``cfg_ack``. Each mend has a sign-off
 model with the new rule (F4); every other vector file is unchanged. F6 cannot be seen in a zero-delay simulation:
 ``make compact-reset-paths`` judges it on the layout (implementation plan, Release 1.4, Resets).
 
+Release 1.5
+-----------
+
+Release 1.5 adds checks of the register port to every run of the patched bench, and two tests after
+``test=poweron``:
+
+- ``cfg_ack`` never falls while ``cfg_req`` is high, outside ``rst_cfg_n``, and rises once for each request.
+- ``cfg_ack`` and ``cfg_rdata`` are low 0.1 ns after ``rst_cfg_n`` falls, and stay low through the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it covers
+   * - ``tx_reset_ack``, after ``test=poweron``
+     - nine accesses (a write to FREQ or a read of APPLIED) raised 1 ns after a clk_cfg edge, with ``rst_tx_n``
+       falling 12.5 to 26.5 ns later and released after 4 to 16 clk_tx edges, clk_tx running or stopped at the
+       fall, and in four cases paused for 30 to 40 ns a few edges after the release with ``rst_tx_n`` high. The
+       requester holds ``cfg_req`` 0 to 3 edges after ``cfg_ack`` and reads ID as soon as ``cfg_ack`` is low. An
+       access acknowledged by the second clk_cfg edge after the fall must give the value from before the reset,
+       one acknowledged from the fourth the value from after it, and the third may give either (F7)
+   * - ``cfg_reset_ack``, after it
+     - six requests (reads of FREQ, writes to START_LEVEL) held through ``rst_cfg_n``, which falls 19.5 to 33 ns
+       after the request, while the acknowledge crosses to the port side (F8)
+
+Before the mends the two tests failed with 30 errors, among them ``cfg_ack`` falling with ``cfg_req`` high, a
+second ``cfg_ack`` for one request, the follow-up read of ID returning 0, and ``cfg_ack`` rising in the clk_cfg
+reset. Each part of the mends has a sign-off fault (tests/faults/mend_*.patch), and each is caught by
+``tx_reset_ack`` or ``cfg_reset_ack``. A request sent again before the acknowledge synchronizer has shown low
+(fault ``resend_before_ack_low``) shows at the ports only when clk_tx pauses just after the reset, which keeps
+the first acknowledge high. In a sweep of about 6,400 timings without a pause it never showed, and with a pause 678
+of 9,856 cases failed, hence the four pause cases. The failing case with FIR_TAPS 2 is not run, since the bench runs
+FIR_TAPS 4 only. With a requester that lowers ``cfg_req`` at once, the second acknowledge after ``cfg_req`` had
+fallen did not show in the bench's clock phases; the same fault is caught with ``cfg_req`` held one edge and in
+the pause cases. The 1.4 faults ``ack_in_tx_reset`` and ``request_in_cfg_reset`` were rewritten for the new port
+and are still caught by ``cold_request`` and ``cfg_reset_request``.
+
 Known weaknesses
 ----------------
 
@@ -389,8 +426,8 @@ Known weaknesses
   apply edge) are avoided by the bench rather than exercised.
 - The bench runs FIR_TAPS = 4 only, since a bench may not override parameters.
 
-In run release14-3 six mutants survive sign-off's mutation check on release 1.4 (29 of 30 caught over all
-modules, 15 of 20 in control logic), and the same six on the base RTL in CI. Two of them are caught by the probe
+In run release15-1 five mutants survive sign-off's mutation check on release 1.5 (29 of 30 caught over all
+modules, 16 of 20 in control logic). Two of them are caught by the probe
 build, which the bench may not include, since it reaches inside the block. For the others no port shows a difference, for the
 reasons given:
 
@@ -404,8 +441,6 @@ reasons given:
        ungated branch and restarts its history on enable, so only power differs
    * - chain 1 gate enable held by its reset term
      - as above
-   * - reset value 128 of the written-pair count
-     - every nonzero lane word after a clk_tx reset follows a history restart, which sets the count to 1
    * - FIFO read address loaded at every edge
      - the memory samples the address only at read edges, and the pointer moves only at the edge before
    * - the load's outstanding flag without its coefficient-edge term
@@ -413,11 +448,11 @@ reasons given:
        at the coefficient edge, when the load no longer reads; a read of APPLIED would have to be performed at that
        one clk_tx edge, which the bench cannot place from clk_cfg
    * - access registers loaded while the request is out
-     - the requester holds the port while ``cfg_req`` is high, and since release 1.4 the request level falls as
-       soon as ``rst_cfg_n`` falls, so port values changed after a withdrawal no longer reach a capture; the
-       fault ``held_access_reloaded``, which makes the same change, is left out of release 1.4's faults
+     - the requester holds the port while ``cfg_req`` is high, and the request level falls as soon as
+       ``rst_cfg_n`` falls, so port values changed after a withdrawal never reach a capture; the fault
+       ``held_access_reloaded``, which makes the same change, is left out of the faults from release 1.4 on
 
-The mute fault ``cfg_port_without_reset`` of release 1.3 is left out of release 1.4's faults for a like reason:
+The mute fault ``cfg_port_without_reset`` of release 1.3 is left out of the faults from release 1.4 on for a like reason:
 with the request level falling at once, the port side's synchronous reset changes nothing at the ports while
 ``cfg_req`` is held into ``rst_cfg_n``.
 

@@ -1,4 +1,4 @@
-# Release 1.4: the function of release 1.3 with the reset, clock-stop and radio-state mends, synthesized with
+# Release 1.5: the function of release 1.3 with the reset, clock-stop, radio-state and register-port rules, synthesized with
 # its units kept as modules and laid out anew in flow variant compact, the L of release 1.2. The limits are
 # release 1.0's, unchanged, and the derivative's own goals are added below.
 include = ["signoff/pbg.limits.toml", "signoff/pbg.common.toml", "signoff/pbg_compact.bumps.toml"]
@@ -32,7 +32,7 @@ built = "build/compact/views/pbg_*.lib"
 
 # FAULTS
 # Faults of the RTL apply to the patched copy in the build folder, which can be a link, so they are
-# applied with -d. The mends of release 1.4 come first, each undone where it stands.
+# applied with -d. The mends of releases 1.4 and 1.5 come first, each undone where it stands.
 [[fault]]
 name = "ready_in_bb_reset"
 build = "patch -s -p1 -d build/compact/src < tests/faults/mend_ready_in_bb_reset.patch"

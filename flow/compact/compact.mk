@@ -1,5 +1,5 @@
 # COMPACT DERIVATIVE
-# Release 1.4 is the function of release 1.3, synthesized with its units kept as modules and laid out
+# Release 1.5 is the function of release 1.3, synthesized with its units kept as modules and laid out
 # anew in flow variant compact, the L of release 1.2. Its targets run the flow's own rules with the
 # variant's settings, so that the base flow's results and stamps stay apart.
 COMPACT_BUILD  := build/compact
