@@ -49,3 +49,6 @@ release14-2,2026-12-24,2a62c87,sign-off of release 1.4 with BUFx8 memory clocks 
 release14-3,2026-12-24,0e2ca78,sign-off of release 1.4 with hold padded on extracted wires (work tree),4,25.5,0,5.0,0,0,,7174.5,63.23,SIGNOFF PASS pbg_compact (30; faults 41); every own check passed; no release run
 ci-1.4-1,2026-12-24,b31906e,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 14.5 min with an empty HOME; base RTL against the locked bench; 1.4 bench (17 items) and mutants; unit bench; probe build; compact flow to placement with equivalence and early sign-off; clone left clean
 release-8,2026-12-24,9b7b3ab,release run of release 1.4 (work tree),4,25.5,0,5.0,0,0,,7174.5,63.23,SIGNOFF PASS pbg_compact --release (31; faults 42 with the release-only one; record within 2%)
+retry-constrained,2026-12-24,6d73d10,sign-off constrained check alone on release 1.2's layout (sign-off 1.6d),4,,,,,,,,,PASS; own reset-path check on the same layout and constraints FAIL with 282 unbounded endpoints; tool row kept
+release15-trial,2026-12-24,6d73d10,sign-off of release 1.5 first layout (work tree),4,-100.0,,,0,0,39209,,63.00,SIGNOFF FAIL pbg_compact: slack (rst_tx_n to in_ready -100 ps after repair buffers stacked on the reset net); sdc limit set_max_delay 6 ns against 1; bench items void (copy without the new vectors); stopped before faults
+release15-1,2026-12-24,921250f,sign-off of release 1.5 with reset nets held in the routed repair (work tree),4,34.5,0,5.4,0,0,39209,7131.0,63.00,SIGNOFF OPEN pbg_compact (29 passed; open: sdc limit row; faults 45 of 45); every own check passed

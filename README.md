@@ -5,74 +5,70 @@ envelope, 17-bit phase) from the digital front end and sends one 32-bit pulse wo
 lanes to the serializer, 128 Gb/s in all. Each chain delays its samples by a coarse, fractional and fine amount,
 runs the envelope through a 2x interpolating FIR and a two-phase second-order delta-sigma modulator, and gates a
 locally synthesized carrier with the modulator bits. The block is one flat ASAP7 level at 1.0 GHz with 17 SRAM
-macros, in an L-shaped outline whose notch holds the PLL and serializer. Release 1.4 has the function of release
-1.3 (parity error injection and a per-chain transmit mute) with mends to the reset, clock-stop and radio-state
-logic, laid out anew in the compact L of release 1.2.
+macros, in an L-shaped outline whose notch holds the PLL and serializer. Release 1.5 is the delivered release: the
+function of release 1.3 (parity error injection and a per-chain transmit mute) with the reset, clock-stop,
+radio-state and register-port rules of doc/interface.rst, laid out in the compact L.
 
-![Routed layout of release 1.4 (run release14-3)](runs/pbg_compact_routed.png)
+![Routed layout of release 1.5 (run release15-1)](runs/pbg_compact_routed.png)
 
 ## Targets and results
 
-The figures are those of release 1.4's layout in run release14-3 and its own checks. Releases 1.0 to 1.3, with the
+The figures are those of release 1.5's layout in run release15-1 and its own checks. Releases 1.0 to 1.3, with the
 ECOs of 1.1 (on 1.0's routed database) and 1.3 (metal-only, on 1.2's), build and were signed off at commit
-70c2ba5; their figures are in runs/ and in that commit's README.
+70c2ba5, and release 1.4 at commit cb7991b; their figures are in runs/.
 
-| target | limit | release 1.4 | run |
+| target | limit | release 1.5 | run |
 |---|---|---|---|
-| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +25.5 ps | sign-off |
-| hold at SS / FF, 8 ps uncertainty | >= 0 | +19.6 / +5.0 ps | sign-off |
-| shift mode setup at SS / hold at FF | >= 0 | +557.4 / +5.0 ps | sign-off |
+| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +34.5 ps | sign-off |
+| hold at SS / FF, 8 ps uncertainty | >= 0 | +19.7 / +5.4 ps | sign-off |
+| shift mode setup at SS / hold at FF | >= 0 | +665.1 / +5.4 ps | sign-off |
 | lane throughput, from the lane words that matched | >= 128 Gb/s | 128.0 Gb/s | bench workload |
 | latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | `make compact-probe` |
-| radio-state apply after its strobe, first lane word with the new state | <= 12 cycles | 12, every load that applies (a queued one took 13 before 1.4) | bench `test=strobes` |
-| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 300.1 / 74.7, 180.5 / 45.5 ps | own script |
-| clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 176.6 / 29.5, 106.3 / 19.6 ps | own script |
-| clk_tx arrivals at the five regional gates | within 20 ps | 8.9 ps | own script |
+| radio-state apply after its strobe, first lane word with the new state | <= 12 cycles | 12, every load that applies | bench `test=strobes` |
+| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 296.5 / 67.3, 176.7 / 43.1 ps | own script |
+| clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 145.6 / 39.5, 88.3 / 31.4 ps | own script |
+| clk_tx arrivals at the five regional gates | within 20 ps | 12.4 ps | own script |
 | clk_tx flops behind the gates | >= 95% | 97.9% | own script |
-| lane register arrivals | within 25 ps | 6.2 ps | own script |
-| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +237 / +137 ps | own script |
-| every path from a reset port bounded, behind the clear arcs too | none unbounded | none (282 on 1.2's layout) | own script |
+| lane register arrivals | within 25 ps | 4.9 ps | own script |
+| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +179 / +157 ps | own script |
+| every path from a reset port bounded, behind the clear arcs too | none unbounded | none | own script |
 | starting utilization over the L core | 53%; 60% for the compact L | 59.29% | floorplan check |
 | die area, bounding box of the L | <= 27,175 um2; compact L <= 24,305 um2 | 24,305 um2 | sign-off |
-| SLVT share of cells | <= 28% | 15.4% | own script |
-| static IR drop at the workload, bump feeds | <= 3% | 1.76% at 96.9 mW | sign-off |
-| synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 39,130, and 512 spare cells | sign-off |
+| SLVT share of cells | <= 28% | 11.6% | own script |
+| static IR drop at the workload, bump feeds | <= 3% | 1.75% at 98.2 mW | sign-off |
+| synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 39,209, and 512 spare cells | sign-off |
 
 Insertion delay and skew are defined in doc/clock_trunk.rst. The placement with its regions and spare islands is
 runs/pbg_compact_placement.png.
 
 ## Status
 
-Release 1.4 is signed off: `make signoff` on the working tree gave SIGNOFF PASS for signoff/pbg_compact.toml
-(30 checks, 41 faults) with every own check passing (run release14-3). `.ci/run` passes from a fresh clone of commit b31906e with an empty HOME in 14.5 minutes. `signoff run --release`
-on this layout gave SIGNOFF PASS with all 42 faults (run release-8). `make signoff` has not been repeated from a
-clean clone.
+Release 1.5 is not signed off: `make signoff` on the working tree gave SIGNOFF OPEN for signoff/pbg_compact.toml
+(run release15-1). Every other check passed, with all 45 faults caught, and every own check passed. The open item
+is sign-off's limit of 1 ns on set_max_delay, which the bound from ``rst_cfg_n`` to ``cfg_ack`` and ``cfg_rdata``
+exceeds (below). `make signoff` itself reports PASS, since it counts an open verdict as judged. Not run on this
+layout: `signoff run --release`, CI from a fresh clone, and `make signoff` from a clean clone.
 
-The mends, each with its bench case or run (doc/design_review.rst, Release 1.4):
+Open and weak items:
 
-- ``in_ready`` falls as soon as ``rst_bb_n`` falls, as it did for ``rst_tx_n``, and the request level to clk_tx as
-  soon as ``rst_cfg_n`` falls.
-- The FIFO read pointer is published with the read, so a clk_tx stop with ``rst_tx_n`` high loses no beat.
-- Every radio-state load reads from the edge after next, and a strobe that would have queued now supersedes the
-  load still reading, so every load that applies meets 12 cycles (doc/interface.rst, Strobes close together).
-- The register port withholds its request and takes no acknowledge while the clk_tx side is in reset, so flops
-  without a reset cannot close a request after power-up or a clock stop.
-- Only timed resets drive synchronous logic. The constraints time the clear arcs and bound only the paths into
-  synchronizers and to ``in_ready``.
-
-Open and weak items, none of which sign-off counts against the block:
-
-- Sign-off's constrained check does not follow a reset port through a flop's clear arc: it passed release 1.2's
-  layout on the new constraints while 282 register and memory pins were reached without a bound. The item stays
-  in signoff/pending as a tool row, and `make compact-reset-paths`, one of the own checks, stands in.
-- The reset mends were not reviewed again by a reviewer before the layout.
-- Sign-off takes at most twelve bench runs, so the four reset cases run after existing runs (`+then`); the power-up
-  case reaches the failing state through the ports rather than from a random start, and covers the states that a
-  stopped read leaves, not every state of the unreset flops.
-- Two faults of earlier releases (``held_access_reloaded``, ``cfg_port_without_reset``) and the matching mutant are
-  no longer seen at the ports, since the request level now falls with ``rst_cfg_n``; a mutant of the load's
-  outstanding flag survives too (doc/verification.rst, Known weaknesses).
-- Hold at FF is repaired to 3 ps on the extracted wires; the layout's clk_tx skew is 74.7 of 80 ps.
+- Sign-off's sdc check fails the bound of 6 ns on the paths from ``rst_cfg_n`` to ``cfg_ack`` and ``cfg_rdata``,
+  against the specification's limit of 1 ns on any set_max_delay. The ports fall at once with the reset, and their
+  output delay is at least 5 ns by the specification's port budget, so no bound of 1 ns can hold. The item stands
+  in signoff/pending as a limit row and waits for the customer's ruling on the limit; the paths meet their 6 ns.
+- Sign-off's constrained check does not follow a reset port through a flop's clear arc: with sign-off 1.6d it still
+  passes release 1.2's layout on the present constraints, where 282 register and memory pins are reached without
+  a bound. The item stays in signoff/pending as a tool row, and `make compact-reset-paths`, one of the own checks,
+  stands in.
+- The register-port mends of 1.5 and the reset mends of 1.4 were not reviewed again by a reviewer before the layout.
+- A register access that meets ``rst_tx_n`` can be performed twice, with the same values, before its one
+  acknowledge (doc/interface.rst, Resets).
+- Sign-off takes at most twelve bench runs, so the six reset and port cases run after existing runs (`+then`). The
+  power-up case reaches the failing state through the ports rather than from a random start, and covers the states
+  that a stopped read leaves. A request sent again before the acknowledge has fallen shows at the ports only with
+  a clk_tx pause after the reset, which four cases add. The bench runs FIR_TAPS 4 only.
+- Two faults of earlier releases (``held_access_reloaded``, ``cfg_port_without_reset``) and the matching mutant
+  are not seen at the ports; other mutants survive too (doc/verification.rst, Known weaknesses).
+- Hold at FF is repaired to 3 ps on the extracted wires and reads +5.4 ps; the clk_tx skew is 67.3 of 80 ps.
 - The compact L starts at 59.29% over the L core, where the requirements give 53%, and holds 512 spare cells that
   serve no function until an ECO uses them; both wait for the customer's confirmation.
 - Power and IR drop are estimates: the memories have only their Liberty power and the specification's fixed
@@ -85,22 +81,23 @@ Open and weak items, none of which sign-off counts against the block:
 
 ```
 make ci                # what CI runs: lock, design, bench, coverage and mutants of the base RTL (locked bench) and
-                       # of release 1.4; its unit bench and probe build; the compact flow to placement with
+                       # of release 1.5; its unit bench and probe build; the compact flow to placement with
                        # equivalence, early sign-off and the floorplan check
-make compact-bench     # release 1.4: the twelve bench runs on the patched copy (rtl/ with eco/ and tests/bench)
+make compact-bench     # release 1.5: the twelve bench runs on the patched copy (rtl/ with eco/ and tests/bench)
 make compact-probe     # the same runs with the latency and clock-gate probe bound inside the block
 make compact-unit      # the injection unit bench on the copy
 make compact-final     # hierarchical synthesis and the compact flow to GDS
 make compact-checks    # the own checks on the routed layout
-make compact-views     # views of release 1.4, with shift-mode models; compact-views-commit copies LEF and Liberty
+make compact-views     # views of release 1.5, with shift-mode models; compact-views-commit copies LEF and Liberty
 make compact-route-image  # the routed picture runs/pbg_compact_routed.png
-make signoff           # build release 1.4 to GDS, sign it off and run its own checks
+make signoff           # build release 1.5 to GDS, sign it off and run its own checks
 make bench             # the eleven runs of the locked bench on the base RTL
 ```
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`. The ECO stages of releases 1.1 and
 1.3 (`make eco-layout`, `make mute-layout` and their checks and views) and the layouts of 1.0 to 1.2 stay in the
-tree, outside `make signoff` and CI; they run at commit 70c2ba5.
+tree, outside `make signoff` and CI; they run at commit 70c2ba5. Release 1.5 needs no ECO stage: it is laid out
+anew by the same compact flow as 1.4.
 
 ## Hand-off views
 
@@ -118,7 +115,7 @@ views/ and views/compact_mute/ hold the committed abstracts of releases 1.1 and 
 ## Required tools
 
 - `signoff`, the sign-off command of the machine, which judges the block (`signoff run signoff/pbg_compact.toml`
-  for release 1.4; signoff/pbg.toml judges the base RTL's bench in CI).
+  for release 1.5; signoff/pbg.toml judges the base RTL's bench in CI).
 - The synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with OpenROAD-flow-scripts
   in `$FLOW_HOME` and its ASAP7 platform.
 - OpenROAD, Verilator, Yosys and Python 3 for the own checks and the reference model.
@@ -129,14 +126,14 @@ views/ and views/compact_mute/ hold the committed abstracts of releases 1.1 and 
 |---|---|
 | rtl/, macros/ | SystemVerilog RTL, one module per file; behavioural models of the five SRAM macros |
 | model/, tests/cases/ | bit-exact reference model and the bench vectors that it generates |
-| tests/faults/, tests/bench/ | deliberate faults that sign-off plants to show each own check and bench case failing; the bench's reset cases of release 1.4, as patches of the bench and model |
+| tests/faults/, tests/bench/ | deliberate faults that sign-off plants to show each own check and bench case failing; the bench's reset and register-port cases of releases 1.4 and 1.5, as patches of the bench and model |
 | tb/ | the self-checking bench `pbg_tb`, its probe, the scan shift bench and the four-state reset bench |
-| eco/ | the function of releases 1.1 (eco/parity_inject) and 1.3 (eco/tx_mute) as patches of the RTL, model and bench, which release 1.4 applies too, with their faults, design descriptions and the make includes of their ECO stages |
+| eco/ | the function of releases 1.1 (eco/parity_inject) and 1.3 (eco/tx_mute) as patches of the RTL, model and bench, which release 1.5 applies too, with their faults, design descriptions and the make includes of their ECO stages |
 | constraints/ | SDC of the functional and shift modes |
 | flow/ | floorplan, pins, macros, power grid, scan, placement, clock trunk and trees, routing, views; flow/compact holds the derivative's variant, flow/mute the ECO stage of 1.3 |
 | tools/ | everything that names the tools: make include, synthesis script, equivalence job |
 | scripts/ | own checks: floorplan and scan targets, scan shift, SLVT share, clock targets, reset paths, LEF, plain SDC |
-| views/ | committed hand-off abstracts: views/compact for release 1.4 (LEF and Liberty); views/ and views/compact_mute of releases 1.1 and 1.3 |
-| signoff/ | the sign-off configuration of release 1.4 (pbg_compact.toml), those of 1.0, 1.1 and 1.3, their shared part, bump feeds, the pending list and the locked limits |
+| views/ | committed hand-off abstracts: views/compact for release 1.5 (LEF and Liberty); views/ and views/compact_mute of releases 1.1 and 1.3 |
+| signoff/ | the sign-off configuration of release 1.5 (pbg_compact.toml), those of 1.0, 1.1 and 1.3, their shared part, bump feeds, the pending list and the locked limits |
 | doc/ | specification (interface.rst), plan, design review, verification, clock trunk, pin order, integration notes |
 | runs/ | the run table and a record of each run that decided something |
