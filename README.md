@@ -32,7 +32,7 @@ ECOs of 1.1 (on 1.0's routed database) and 1.3 (metal-only, on 1.2's), build and
 | lane register arrivals | within 25 ps | 4.9 ps | own script |
 | gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +179 / +157 ps | own script |
 | every path from a reset port bounded, behind the clear arcs too | none unbounded | none | own script |
-| starting utilization over the L core | 53%; 60% for the compact L | 59.29% | floorplan check |
+| starting utilization over the L core | 53%; 60% for the compact L | 59.32% | floorplan check |
 | die area, bounding box of the L | <= 27,175 um2; compact L <= 24,305 um2 | 24,305 um2 | sign-off |
 | SLVT share of cells | <= 28% | 11.6% | own script |
 | static IR drop at the workload, bump feeds | <= 3% | 1.75% at 98.2 mW | sign-off |
@@ -69,7 +69,7 @@ Open and weak items:
 - Two faults of earlier releases (``held_access_reloaded``, ``cfg_port_without_reset``) and the matching mutant
   are not seen at the ports; other mutants survive too (doc/verification.rst, Known weaknesses).
 - Hold at FF is repaired to 3 ps on the extracted wires and reads +5.4 ps; the clk_tx skew is 67.3 of 80 ps.
-- The compact L starts at 59.29% over the L core, where the requirements give 53%, and holds 512 spare cells that
+- The compact L starts at 59.32% over the L core, where the requirements give 53%, and holds 512 spare cells that
   serve no function until an ECO uses them; both wait for the customer's confirmation.
 - Power and IR drop are estimates: the memories have only their Liberty power and the specification's fixed
   figures.
