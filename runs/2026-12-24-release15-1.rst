@@ -1,5 +1,5 @@
-Runs release15-trial and release15-1: release 1.5
-=================================================
+Runs release15-trial, release15-1 and release15-clean: release 1.5
+===================================================================
 
 Release 1.5 is release 1.4 with the register-port mends of commit 226e5d6 and the bench cases of 6d73d10,
 synthesized and laid out anew by the compact flow. Both runs are whole sign-off runs at eight cores on the
@@ -103,5 +103,21 @@ enables +179 / +157 ps), the reset paths, the LEF check, the views compare and t
 release 1.4's; the Liberty views were written again and committed before the run. The bench, probe build and unit
 bench pass on the copy, and the base RTL passes the locked bench.
 
-Not run on this layout: ``signoff run --release``, which fails while a row is open, and ``make signoff`` from a
-clean clone.
+release15-clean
+---------------
+
+``make signoff`` in a clean clone of commit fe62d45, with an empty build folder, ran synthesis, the compact flow,
+the views, sign-off and the own checks in 67 minutes. Every figure equals release15-1's (setup +34.5 ps at SS,
+hold +5.4 ps at FF, clk_tx skew 67.3 / 43.1 ps, drop 1.749% at 98.2 mW, wire length 426,814 um), and sign-off's
+record check passed against the recorded figures.
+
+.. code-block:: text
+
+   PASS  faults       45 of 45 items passed, 748 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN pbg_compact (not signed off): 29 passed; open: sdc; not applicable: lock, frozen, antenna, levels
+   reset paths: PASS
+   views compare: PASS
+   make signoff: PASS (pbg_compact)
+
+Not run on this layout: ``signoff run --release``, which fails while a row is open.

@@ -52,3 +52,6 @@ release-8,2026-12-24,9b7b3ab,release run of release 1.4 (work tree),4,25.5,0,5.0
 retry-constrained,2026-12-24,6d73d10,sign-off constrained check alone on release 1.2's layout (sign-off 1.6d),4,,,,,,,,,PASS; own reset-path check on the same layout and constraints FAIL with 282 unbounded endpoints; tool row kept
 release15-trial,2026-12-24,6d73d10,sign-off of release 1.5 first layout (work tree),4,-100.0,,,0,0,39209,,63.00,SIGNOFF FAIL pbg_compact: slack (rst_tx_n to in_ready -100 ps after repair buffers stacked on the reset net); sdc limit set_max_delay 6 ns against 1; bench items void (copy without the new vectors); stopped before faults
 release15-1,2026-12-24,921250f,sign-off of release 1.5 with reset nets held in the routed repair (work tree),4,34.5,0,5.4,0,0,39209,7131.0,63.00,SIGNOFF OPEN pbg_compact (29 passed; open: sdc limit row; faults 45 of 45); every own check passed
+ci-1.5-0,2026-12-24,a8dc873,CI (.ci/run) from a fresh clone,4,,,,,,,,,FAIL in 14.2 min: the early run failed sdc limits/func (set_max_delay 6 ns); early runs read only pending rows named early/
+ci-1.5-1,2026-12-24,fe62d45,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 15.8 min with an empty HOME; base RTL against the locked bench; 1.5 bench and mutants; unit bench; probe build; compact flow to placement with equivalence and early sign-off (OPEN on the limit row); floorplan check
+release15-clean,2026-12-24,fe62d45,make signoff from a clean clone (empty build),4,34.5,0,5.4,0,0,39209,7131.0,63.00,SIGNOFF OPEN pbg_compact (29 passed; open: sdc limit row; faults 45 of 45; record passed); every own check passed; 67 min; figures equal release15-1

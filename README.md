@@ -46,8 +46,10 @@ runs/pbg_compact_placement.png.
 Release 1.5 is not signed off: `make signoff` on the working tree gave SIGNOFF OPEN for signoff/pbg_compact.toml
 (run release15-1). Every other check passed, with all 45 faults caught, and every own check passed. The open item
 is sign-off's limit of 1 ns on set_max_delay, which the bound from ``rst_cfg_n`` to ``cfg_ack`` and ``cfg_rdata``
-exceeds (below). `make signoff` itself reports PASS, since it counts an open verdict as judged. Not run on this
-layout: `signoff run --release`, CI from a fresh clone, and `make signoff` from a clean clone.
+exceeds (below). `make signoff` itself reports PASS, since it counts an open verdict as judged. `make signoff`
+from a clean clone of commit fe62d45 rebuilt the layout from the committed files with the same figures and the same
+verdict in 67 minutes (run release15-clean). `.ci/run` passes from a fresh clone of fe62d45 with an empty HOME in
+15.8 minutes. `signoff run --release` was not run, since it fails while a row is open.
 
 Open and weak items:
 
