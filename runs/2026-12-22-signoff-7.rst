@@ -45,6 +45,6 @@ start, 63.40% placed, regions at most 59.94% at the start, every chain cell insi
 spare reach 19.58 um), the bump table against the sign-off's sources, scan shift through 32 chains with the 64
 spare flops listed, the four-state reset check on RTL, synthesized and final netlists, SLVT (11.00% of 45,063
 cells, 512 spares apart), the clock targets at SS and FF, the LEF check against the derivative's pin table, the
-views comparison at both corners and modes, and the placement picture. the equivalence checker proved the placed netlist equal to
+views comparison at both corners and modes, and the placement picture. The equivalence checker proved the placed netlist equal to
 the patched RTL (``make compact-equivalence``), and the early sign-off on the placed DEF passed its five checks.
 Not run here: the release bars and the clean-checkout rebuild, which are the release run's.
