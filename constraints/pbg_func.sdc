@@ -68,8 +68,8 @@ foreach port [get_ports {scan_in* scan_out*}] {
 # RESETS
 # Each reset asserts at once at its reset synchronizer and is released in step with the clock there.
 # Timing runs through the asynchronous clear arcs, so that every path from a reset port is seen. Beyond
-# the reset synchronizers such a path may end only in a two-flop synchronizer of another domain or at
-# one of the reset outputs, which fall at once with their reset.
+# the reset synchronizers such a path may end only in a two-flop synchronizer of another domain, at
+# in_ready, or at the flag's gate in front of cfg_ack and cfg_rdata, which fall at once with their reset.
 set sta_preset_clear_arcs_enabled 1
 set resets [get_ports {rst_tx_n rst_bb_n rst_cfg_n}]
 set reset_synchronizers [get_cells {u_rst_tx.* u_rst_bb.* u_rst_cfg.* u_ingress.u_sync_tx_running.*}]
@@ -78,10 +78,53 @@ set_false_path -hold -from $resets -to $reset_synchronizers ;# the release is re
 set flag_synchronizers [get_cells {u_ingress.u_sync_tx_flush.* u_cfg.u_sync_tx_running.* u_common.u_sync_request.*}]
 set_max_delay 1000 -ignore_clock_latency -from $resets -to $flag_synchronizers ;# a running flag or the request level falls with its reset into another domain's synchronizer
 set_false_path -hold -from $resets -to $flag_synchronizers ;# asynchronous into a synchronizer, so no hold relation
-set reset_outputs [get_ports {in_ready cfg_ack cfg_rdata*}]
 set_max_delay 1000 -ignore_clock_latency -from $resets -to [get_ports in_ready] ;# in_ready falls at once with rst_tx_n or rst_bb_n, as the specification asks
-set_max_delay 6000 -ignore_clock_latency -from $resets -to [get_ports {cfg_ack cfg_rdata*}] ;# cfg_ack and cfg_rdata fall at once with rst_cfg_n; 1000 inside the block, on top of the port's output delay of 5000
-set_false_path -hold -from $resets -to $reset_outputs ;# a fall without a clock edge has no hold relation
+set_false_path -hold -from $resets -to [get_ports in_ready] ;# a fall without a clock edge has no hold relation
+
+# cfg_ack and cfg_rdata fall at once with rst_cfg_n: the clk_cfg running flag gates each of them in front
+# of its port buffer. The asynchronous part of such a path ends at the flag's input of that gate; from
+# there the fall takes the gate, the buffer and the wire of the clocked path from acknowledge_q or
+# read_data_q, which keeps its port budget. The gate inputs are found in the netlist: for each port, an
+# input pin behind a flop that a reset port clears, on a cell that leads to the port and has another
+# input that no such flop reaches. The timer ends paths at these pins (STA-1551), which also ends the
+# clocked path from the flag's own clock pin there. That path carries no change to the ports: the flag
+# rises only at the clk_cfg edge after the last one at which the synchronous reset acts, so acknowledge_q,
+# read_data_q and the request level are clear when it rises and stay clear at that edge (proved on the RTL
+# by make compact-reset-flag-proof).
+proc reset_flag_gate_pins {resets ports} {
+    set cleared {}
+    foreach pin [get_fanout -from $resets -flat -endpoints_only] {
+        lappend cleared [get_cells -of_objects $pin]
+    }
+    set behind [dict create]
+    foreach pin [get_fanout -from [get_pins -of_objects [lsort -unique $cleared] -filter "direction == output"] -flat] {
+        dict set behind [get_full_name $pin] 1
+    }
+    set gate_pins {}
+    foreach port $ports {
+        set cone [dict create]
+        foreach pin [get_fanin -to $port -flat] {
+            dict set cone [get_full_name $pin] $pin
+        }
+        dict for {name pin} $cone {
+            if {![dict exists $behind $name] || [get_property $pin direction] ne "input"} {
+                continue
+            }
+            foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+                set other_name [get_full_name $other]
+                if {[dict exists $cone $other_name] && ![dict exists $behind $other_name]} {
+                    lappend gate_pins $pin
+                    break
+                }
+            }
+        }
+    }
+    return $gate_pins
+}
+set reset_gate_pins [reset_flag_gate_pins $resets [get_ports {cfg_ack cfg_rdata*}]]
+set_max_delay 1000 -ignore_clock_latency -from $resets -to $reset_gate_pins ;# the flag's fall to the gates in front of cfg_ack and cfg_rdata, bounded like a crossing
+set_false_path -hold -from $resets -to $reset_gate_pins ;# a fall without a clock edge has no hold relation
+set reset_outputs [concat [get_ports in_ready] $reset_gate_pins]
 
 # LANES
 # The serializer times the lanes against the clk_tx pin.

@@ -71,15 +71,28 @@ set allowed [dict create]
 foreach cell [concat $reset_synchronizers $flag_synchronizers] {
   dict set allowed [get_full_name $cell] 1
 }
-set allowed_ports {}
-foreach port $reset_outputs {
-  lappend allowed_ports [get_full_name $port]
+# The reset outputs are ports, or gate inputs where a path from a reset port ends in front of a port. Each
+# must carry a bound from the reset ports.
+set allowed_ends [dict create]
+foreach end $reset_outputs {
+  set end_name [get_full_name $end]
+  dict set allowed_ends $end_name 1
+  set bounded 0
+  foreach path_end [find_timing_paths -from $resets -to $end -path_delay max] {
+    if {[$path_end is_path_delay]} {
+      set bounded 1
+    }
+  }
+  if {!$bounded} {
+    fail "reset output $end_name has no set_max_delay from the reset ports"
+  }
 }
 
 # PATHS FROM THE RESET PORTS
 # A reset port reaches the asynchronous pins of its synchronizers. The logic behind the outputs of those
-# flops changes at once with the reset, so it may reach only another domain's synchronizer or a listed reset output,
-# and never a flop or memory pin that only the timed reset may drive.
+# flops changes at once with the reset, so it may reach only another domain's synchronizer or a listed reset output
+# (a port, or a gate input where the constraints end the path), and never a flop or memory pin that only the
+# timed reset may drive.
 set cleared [dict create]
 foreach pin [get_fanout -from $resets -flat -endpoints_only] {
   set cell [get_cells -of_objects $pin]
@@ -94,11 +107,12 @@ dict for {name cell} $cleared {
   foreach output [get_pins -of_objects $cell -filter "direction == output"] {
     foreach end [get_fanout -from $output -flat -endpoints_only] {
       incr reached
+      set end_name [get_full_name $end]
+      if {[dict exists $allowed_ends $end_name]} {
+        continue
+      }
       if {[get_property $end is_port]} {
-        set end_name [get_full_name $end]
-        if {$end_name ni $allowed_ports} {
-          fail "$name reaches port $end_name"
-        }
+        fail "$name reaches port $end_name"
         continue
       }
       set end_cell [get_full_name [get_cells -of_objects $end]]

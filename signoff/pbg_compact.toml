@@ -283,6 +283,13 @@ command = "python3 scripts/check_lef.py --pin-order doc/pin_order.rst --section 
 says = "3 checks failed"
 needs = ["build/compact/views/pbg.lef"]
 
+[[fault]]
+name = "reset_gate_pin_unbounded"
+build = "patch -s -p1 < tests/faults/reset_gate_pin_unbounded.patch"
+command = "make compact-reset-paths"
+says = "reaches port cfg_ack"
+needs = ["build/flow/results/asap7/pbg/compact/6_final.def"]
+
 # Planted at a release only, since the two corners take minutes.
 [[fault]]
 name = "clock_enable_multicycle"
