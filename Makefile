@@ -191,6 +191,7 @@ signoff:
 ci:
 	signoff run signoff/pbg.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 	$(MAKE) compact-source
+	$(MAKE) compact-reset-flag-proof
 	signoff run signoff/pbg_compact.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/pbg_compact_ci
 	$(MAKE) compact-unit

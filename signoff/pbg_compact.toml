@@ -290,6 +290,12 @@ command = "make compact-reset-paths"
 says = "reaches port cfg_ack"
 needs = ["build/flow/results/asap7/pbg/compact/6_final.def"]
 
+[[fault]]
+name = "proof_ack_kept_in_reset"
+build = "patch -s -p1 -d build/compact/src < tests/faults/proof_ack_kept_in_reset.patch"
+command = "make compact-reset-flag-proof"
+says = "reset flag proof: FAIL"
+
 # Planted at a release only, since the two corners take minutes.
 [[fault]]
 name = "clock_enable_multicycle"

@@ -53,7 +53,7 @@ COMPACT_FINAL = $(COMPACT_RESULTS)/6_final
 COMPACT_CHAINS = $(FLOW_BUILD)/compact/scan_chains.txt
 COMPACT_CHECKS = "compact-floorplan-check COMPACT_CHECK_DEF=$(COMPACT_FINAL).def" compact-bumps-check \
 	compact-scan-shift compact-xcheck "compact-slvt SLVT_NETLIST=$(COMPACT_FINAL).v" compact-clock-targets \
-	compact-reset-paths compact-lef-check "compact-views-compare -j 4" compact-place-picture
+	compact-reset-paths compact-reset-flag-proof compact-lef-check "compact-views-compare -j 4" compact-place-picture
 
 # The shared checks on the final layout, with the derivative's files
 compact-scan-shift:
@@ -84,6 +84,27 @@ compact-reset-paths:
 	[[ $$status -eq 0 ]] && grep -q '^reset paths: PASS' $(COMPACT_RESET_LOG)
 
 .PHONY: compact-scan-shift compact-xcheck compact-clock-targets compact-reset-paths
+
+# RESET FLAG PROOF
+# The constraints end the paths from the reset ports at the clk_cfg running flag's inputs of the gates in
+# front of cfg_ack and cfg_rdata, and the timer so ends the flag's clocked path from its clock pin there
+# too. This proof, on the patched RTL, shows that the path carries no change to the ports: at the clk_cfg
+# edge where the flag rises, cfg_ack and cfg_rdata are low. Only a proof passes; a failed or undecided
+# one fails.
+COMPACT_PROOF_DIR = $(COMPACT_BUILD)/reset_flag_proof
+
+compact-reset-flag-proof: compact-source
+	@rm -rf $(COMPACT_PROOF_DIR) $(COMPACT_PROOF_DIR).log && mkdir -p $(COMPACT_BUILD)
+	@status=0; sby -f -d $(COMPACT_PROOF_DIR) tests/cases/reset_flag_rise.sby > $(COMPACT_PROOF_DIR).log 2>&1 \
+		|| status=$$?; \
+	grep -E 'summary: (engine|success|  failed)|DONE' $(COMPACT_PROOF_DIR).log | sed 's/^SBY [0-9:]* //' || true; \
+	if [[ $$status -eq 0 ]] && grep -q 'DONE (PASS, rc=0)' $(COMPACT_PROOF_DIR).log; then \
+		echo "reset flag proof: PASS"; \
+	else \
+		echo "reset flag proof: FAIL (exit $$status)"; exit 1; \
+	fi
+
+.PHONY: compact-reset-flag-proof
 
 compact-checks:
 	@failed=""; \
