@@ -156,10 +156,14 @@ signoff-shared: compact-source $(CHECKS_CELLS)
 $(SIGNOFF_CONFIGS:%=signoff-layout-%): signoff-layout-%: signoff-shared
 	$(MAKE) --no-print-directory -j 1 SIGNOFF_CONFIG=$* $(SIGNOFF_LAYOUT_$*)
 
-# The sign-off command runs make in its own copies of the project, which must not join this make's jobs.
+# The sign-off command runs make in its own copies of the project, which must not join this make's jobs. Only
+# the verdict SIGNOFF PASS passes: an open verdict exits 0 and is named here as open.
 $(SIGNOFF_CONFIGS:%=signoff-run-%): signoff-run-%: signoff-layout-%
 	@failed=""; \
-	env -u MAKEFLAGS -u MFLAGS signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=" signoff:$*"; \
+	env -u MAKEFLAGS -u MFLAGS signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 \
+		| tee $(SIGNOFF_STEPS)/$*.log; \
+	if [[ $${PIPESTATUS[0]} -ne 0 ]]; then failed=" signoff:$*"; \
+	elif ! tail -n 1 $(SIGNOFF_STEPS)/$*.log | grep -q '^SIGNOFF PASS'; then failed=" open:signoff:$*"; fi; \
 	echo "$$failed" > $(SIGNOFF_STEPS)/$*.run
 
 # A configuration's own checks follow its sign-off run, since views-compare reads the run's parasitics.
