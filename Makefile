@@ -159,10 +159,10 @@ $(SIGNOFF_CONFIGS:%=signoff-layout-%): signoff-layout-%: signoff-shared
 # The sign-off command runs make in its own copies of the project, which must not join this make's jobs. Only
 # the verdict SIGNOFF PASS passes: an open verdict exits 0 and is named here as open.
 $(SIGNOFF_CONFIGS:%=signoff-run-%): signoff-run-%: signoff-layout-%
-	@failed=""; \
+	@failed=""; status=0; \
 	env -u MAKEFLAGS -u MFLAGS signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 \
-		| tee $(SIGNOFF_STEPS)/$*.log; \
-	if [[ $${PIPESTATUS[0]} -ne 0 ]]; then failed=" signoff:$*"; \
+		| tee $(SIGNOFF_STEPS)/$*.log || status=$$?; \
+	if [[ $$status -ne 0 ]]; then failed=" signoff:$*"; \
 	elif ! tail -n 1 $(SIGNOFF_STEPS)/$*.log | grep -q '^SIGNOFF PASS'; then failed=" open:signoff:$*"; fi; \
 	echo "$$failed" > $(SIGNOFF_STEPS)/$*.run
 
