@@ -14,19 +14,19 @@ pbg,synth_cells,38502
 pbg,timed_endpoints,35279
 pbg,wire_length_um,271977
 pbg_compact,bench_lane_gbps,128
-pbg_compact,cell_area_um2,7131.01
+pbg_compact,cell_area_um2,7122.78
 pbg_compact,core_area_um2,23626.6
 pbg_compact,die_area_um2,24305
 pbg_compact,excepted_endpoints,514
-pbg_compact,exceptions,26
-pbg_compact,hold_slack_ns,0.005376
-pbg_compact,max_delays_ns,7
+pbg_compact,exceptions,27
+pbg_compact,hold_slack_ns,0.004673
+pbg_compact,max_delays_ns,1
 pbg_compact,period_ns,1
-pbg_compact,power_mw,98.1706
-pbg_compact,setup_slack_ns,0.034549
-pbg_compact,synth_cells,39209
-pbg_compact,timed_endpoints,35357
-pbg_compact,wire_length_um,426814
+pbg_compact,power_mw,98.2283
+pbg_compact,setup_slack_ns,0.022187
+pbg_compact,synth_cells,39215
+pbg_compact,timed_endpoints,35390
+pbg_compact,wire_length_um,424112
 pbg_compact_mute,bench_lane_gbps,128
 pbg_compact_mute,cell_area_um2,7207.29
 pbg_compact_mute,core_area_um2,23626.6
