@@ -739,8 +739,9 @@ mends them and is laid out anew. The mends were not reviewed again before the la
      - A read of FREQ with ``cfg_req`` held through ``rst_cfg_n``, which fell before the acknowledge had passed
        the port side's synchronizer. ``cfg_ack`` rose at the first or second clk_cfg edge of the reset and was
        cleared when the timed reset acted.
-     - ``cfg_ack`` and ``cfg_rdata`` are gated with the clk_cfg running flag at the ports, and the paths from the
-       reset ports to them are bounded like those to ``in_ready``.
+     - ``cfg_ack`` and ``cfg_rdata`` are gated with the clk_cfg running flag at the ports. The paths from the
+       reset ports end at the flag's input of each gate and are bounded there at 1 ns like a crossing.
      - ``test=poweron +then=tx_reset_ack:cfg_reset_ack`` (six requests held through the reset, falling 19.5 to
        33 ns after the request), and a check in every run that both ports are low 0.1 ns after ``rst_cfg_n``
-       falls; fault ``ack_in_cfg_reset``
+       falls; fault ``ack_in_cfg_reset``; ``make compact-reset-paths`` and ``make compact-reset-flag-proof``
+       (faults ``reset_gate_pin_unbounded`` and ``proof_ack_kept_in_reset``)

@@ -6,7 +6,7 @@ It has the function of release 1.3 (parity error injection and a per-chain trans
 and 1.5, in the compact L first laid out for release 1.2. Its outline, pins and bump map are the ones below, and
 its views are built by ``make compact-views`` into build/compact/views, with the LEF and Liberty committed in
 views/compact. A top built around the compact L of 1.2 to 1.4 takes 1.5 without a new floorplan or bump map,
-since the LEF is unchanged, and swaps the timing models and the netlist. The figures below are of run release15-1.
+since the LEF is unchanged, and swaps the timing models and the netlist. The figures below are of run release15-2.
 Releases 1.0 to 1.3, with their outlines, views and notes, build at commit 70c2ba5.
 
 Outline and pins
@@ -69,7 +69,7 @@ below, on the net given, in um from the block's lower left corner.
 
 The flow writes the table as ``bump_pads.txt`` beside the results, and the feed points of the drop analysis as
 ``bumps/bumps.toml``, which signoff/pbg_compact.bumps.toml equals (``make compact-bumps-check``). At the bench
-workload sign-off reads a static drop of 1.75% (12.2 mV) on VDD and 1.25% (8.8 mV) on VSS, against the specification's 3%.
+workload sign-off reads a static drop of 1.75% (12.2 mV) on VDD and 1.26% (8.8 mV) on VSS, against the specification's 3%.
 The figures are estimates, since the memories have only their Liberty power. The SoC's own drop down to the pads
 adds to the block's, so the SoC must keep its share within what is left of the 3%.
 
@@ -81,7 +81,7 @@ south-facing edge, clk_tx on M5 at 0.48 um from the corner). The serializer capt
 reaches the block's clk_tx pin. The block meets a 500 ps output delay and a 20 ps hold requirement against that
 pin at SS and FF with 5% on-chip variation, so the serializer's setup at its own pins may take up to 500 ps of
 the period, wire from the notch edge included, and its hold requirement must stay within 20 ps. The lane
-registers' clock arrives within 4.9 ps of each other, up to 285 ps after the clk_tx pin at SS, which the
+registers' clock arrives within 5.5 ps of each other, up to 287 ps after the clk_tx pin at SS, which the
 serializer sees as clock-to-output delay.
 
 Clocks and reset order
@@ -101,6 +101,11 @@ released in step with that clock. The resets can be released in any order. The u
    fifth clk_tx edge after the release, and ``in_ready`` can rise at the fourth clk_bb edge after that.
 3. Release ``rst_cfg_n`` and program the registers, the state tables and the coefficient memory, then ENABLE.
 4. Release ``rst_bb_n`` and start the ingress stream.
+
+``in_ready`` falls at once with ``rst_tx_n`` or ``rst_bb_n``, and ``cfg_ack`` and ``cfg_rdata`` with ``rst_cfg_n``,
+through the running flags and without a clock edge. Inside the block these paths are bounded at 1 ns: to the
+``in_ready`` port, and to the flag's input of the gate in front of each ``cfg_*`` output, from where the fall takes
+that port's clocked path. The timing models give them as combinational arcs from the reset inputs.
 
 The tables and the coefficient memory keep their contents through every reset, and are not initialized at
 power-on. A register access that meets ``rst_tx_n`` can be performed twice, with the same values, before its one

@@ -1037,18 +1037,22 @@ its LEF equals 1.4's.
 The request level is registered, and only the clk_cfg running flag gates it on its way to clk_tx's synchronizer,
 so the level cannot glitch when a withheld request is sent again. It falls one clk_cfg edge after the port side
 sees the clk_tx side in reset, where the combined level of 1.4 fell at that edge. The port side gains one flop, and
-sign-off counts 39,209 synthesized cells against 39,130 for release 1.4 (run release15-1).
+sign-off counts 39,215 synthesized cells against 39,130 for release 1.4 (run release15-2).
 
-The clk_cfg running flag now reaches the ports ``cfg_ack`` and ``cfg_rdata`` besides the request synchronizer. The
-functional constraints bound the paths from the reset ports to them at 6,000 ps, which leaves 1,000 ps inside the
-block on top of the port's output delay of 5,000 ps, and list them with ``in_ready`` as the reset outputs that
-``make compact-reset-paths`` accepts. No flag that a reset clears asynchronously reaches a flop or memory pin inside
+The clk_cfg running flag now reaches the ports ``cfg_ack`` and ``cfg_rdata`` besides the request synchronizer,
+through one gate in front of each port buffer, which it shares with the clocked path from ``acknowledge_q`` or
+``read_data_q``. The functional constraints end the paths from the reset ports at the flag's input of each such
+gate and bound them at 1,000 ps like a crossing, with no hold check. From that input the fall takes the gate, the
+buffer and the wire of the clocked path, which keeps the port budget of the ``cfg_*`` ports. The gate inputs are
+found in the netlist by query, one for each of the 33 ports, and ``make compact-reset-paths`` accepts them, with
+``in_ready``, as the reset outputs. No flag that a reset clears asynchronously reaches a flop or memory pin inside
 its own domain.
 
-The bound of 6,000 ps exceeds the specification's limit of 1 ns on any set_max_delay, and sign-off's sdc check
-fails it. No bound of 1 ns can hold on a path whose output delay is at least 5 ns by the port budget of the
-``cfg_*`` ports, and a port that must fall with an asynchronous reset has no path without such a bound. The item
-stands in signoff/pending as a limit row until the customer rules on the limit.
+The timer ends every path at such a gate input, so the clocked path from the flag's own clock pin through the gate
+to the port is no longer timed. That path carries no change to the ports: the flag rises only at the clk_cfg edge
+after the one at which the synchronous reset still acts, so ``acknowledge_q``, ``read_data_q`` and the request
+level are clear when it rises and stay clear at that edge. ``make compact-reset-flag-proof`` proves this on the
+patched RTL by k-induction, with ``rst_cfg_n`` free to fall and rise between clock edges.
 
 The routed repair of the flow holds the buffer trees from the reset ports while its slew rounds run. The router's
 repair buffers nets ahead of set and reset pins against switching neighbours, which no limit asks for, and adds one

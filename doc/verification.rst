@@ -415,6 +415,30 @@ fallen did not show in the bench's clock phases; the same fault is caught with `
 the pause cases. The 1.4 faults ``ack_in_tx_reset`` and ``request_in_cfg_reset`` were rewritten for the new port
 and are still caught by ``cold_request`` and ``cfg_reset_request``.
 
+The constraints end the paths from the reset ports at the clk_cfg running flag's inputs of the gates in front of
+``cfg_ack`` and ``cfg_rdata`` (implementation plan, Release 1.5). Two own checks go with them, and each was seen
+to fail once on a planted bad input, as a sign-off fault of signoff/pbg_compact.toml:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it shows
+     - fault and what fails
+   * - ``make compact-reset-paths``
+     - every endpoint behind a flop that a reset port clears is a listed synchronizer, ``in_ready`` or one of
+       the 33 gate inputs, and each gate input has a set_max_delay from the reset ports
+     - ``reset_gate_pin_unbounded``: the constraints leave the gate in front of ``cfg_ack`` out, and the flag
+       reaches port ``cfg_ack``
+   * - ``make compact-reset-flag-proof``
+     - a proof by k-induction (tests/cases/reset_flag_rise.sv) on the patched RTL of the clk_cfg reset
+       synchronizer and the register port: at every clk_cfg edge where the running flag rises, ``cfg_ack`` and
+       ``cfg_rdata`` are low after it, so the flag's clocked path, which the timer ends at the gate inputs, carries
+       no change to the ports. ``rst_cfg_n`` is low at power-on and otherwise free, also between clock edges;
+       every other input is free.
+     - ``proof_ack_kept_in_reset``: the synchronous reset leaves ``acknowledge_q`` as it is, and the proof fails
+       with a trace of ten steps
+
 Known weaknesses
 ----------------
 
@@ -426,7 +450,7 @@ Known weaknesses
   apply edge) are avoided by the bench rather than exercised.
 - The bench runs FIR_TAPS = 4 only, since a bench may not override parameters.
 
-In run release15-1 five mutants survive sign-off's mutation check on release 1.5 (29 of 30 caught over all
+In runs release15-1 and release15-2 the same five mutants survive sign-off's mutation check on release 1.5 (29 of 30 caught over all
 modules, 16 of 20 in control logic). Two of them are caught by the probe
 build, which the bench may not include, since it reaches inside the block. For the others no port shows a difference, for the
 reasons given:

@@ -55,3 +55,5 @@ release15-1,2026-12-24,921250f,sign-off of release 1.5 with reset nets held in t
 ci-1.5-0,2026-12-24,a8dc873,CI (.ci/run) from a fresh clone,4,,,,,,,,,FAIL in 14.2 min: the early run failed sdc limits/func (set_max_delay 6 ns); early runs read only pending rows named early/
 ci-1.5-1,2026-12-24,fe62d45,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 15.8 min with an empty HOME; base RTL against the locked bench; 1.5 bench and mutants; unit bench; probe build; compact flow to placement with equivalence and early sign-off (OPEN on the limit row); floorplan check
 release15-clean,2026-12-24,fe62d45,make signoff from a clean clone (empty build),4,34.5,0,5.4,0,0,39209,7131.0,63.00,SIGNOFF OPEN pbg_compact (29 passed; open: sdc limit row; faults 45 of 45; record passed); every own check passed; 67 min; figures equal release15-1
+try36,2026-12-24,15b1289+work,sign-off --only sdc constrained exceptions on release15-1's layout with the gate-input bounds,4,,,,,,,,,constrained and exceptions PASS; sdc FAIL only on the limit row that nothing fails under any more (max_delays_ns 1)
+release15-2,2026-12-24,bf31738,sign-off of release 1.5 with the reset paths ending at the flag's gate inputs (work tree),4,22.2,0,4.7,0,0,39215,7122.8,62.95,first try with --record: FAIL rebuilt (old Liberty views) and own checks skipped; second try SIGNOFF PASS pbg_compact (31 passed; faults 47 of 47; record passed); every own check passed

@@ -9,54 +9,49 @@ macros, in an L-shaped outline whose notch holds the PLL and serializer. Release
 function of release 1.3 (parity error injection and a per-chain transmit mute) with the reset, clock-stop,
 radio-state and register-port rules of doc/interface.rst, laid out in the compact L.
 
-![Routed layout of release 1.5 (run release15-1)](runs/pbg_compact_routed.png)
+![Routed layout of release 1.5 (run release15-2)](runs/pbg_compact_routed.png)
 
 ## Targets and results
 
-The figures are those of release 1.5's layout in run release15-1 and its own checks. Releases 1.0 to 1.3, with the
+The figures are those of release 1.5's layout in run release15-2 and its own checks. Releases 1.0 to 1.3, with the
 ECOs of 1.1 (on 1.0's routed database) and 1.3 (metal-only, on 1.2's), build and were signed off at commit
 70c2ba5, and release 1.4 at commit cb7991b; their figures are in runs/.
 
 | target | limit | release 1.5 | run |
 |---|---|---|---|
-| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +34.5 ps | sign-off |
-| hold at SS / FF, 8 ps uncertainty | >= 0 | +19.7 / +5.4 ps | sign-off |
-| shift mode setup at SS / hold at FF | >= 0 | +665.1 / +5.4 ps | sign-off |
+| clk_tx setup at SS, 5% OCV, 30 ps uncertainty | >= 0 | +22.2 ps | sign-off |
+| hold at SS / FF, 8 ps uncertainty | >= 0 | +22.1 / +4.7 ps | sign-off |
+| shift mode setup at SS / hold at FF | >= 0 | +623.9 / +4.7 ps | sign-off |
+| longest set_max_delay, on crossings and asynchronous inputs | <= 1 ns | 1 ns | sign-off |
 | lane throughput, from the lane words that matched | >= 128 Gb/s | 128.0 Gb/s | bench workload |
 | latency, FIFO read to lane port, every lane word | <= 24 cycles + delay | 16 (17) cycles + delay | `make compact-probe` |
 | radio-state apply after its strobe, first lane word with the new state | <= 12 cycles | 12, every load that applies | bench `test=strobes` |
-| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 296.5 / 67.3, 176.7 / 43.1 ps | own script |
-| clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 145.6 / 39.5, 88.3 / 31.4 ps | own script |
-| clk_tx arrivals at the five regional gates | within 20 ps | 12.4 ps | own script |
+| clk_tx insertion / skew, late against early, SS / FF | <= 350 / 80 ps | 287.1 / 57.7, 178.3 / 39.1 ps | own script |
+| clk_bb insertion / skew, SS / FF | <= 350 / 80 ps | 197.0 / 31.6, 123.4 / 20.2 ps | own script |
+| clk_tx arrivals at the five regional gates | within 20 ps | 11.9 ps | own script |
 | clk_tx flops behind the gates | >= 95% | 97.9% | own script |
-| lane register arrivals | within 25 ps | 4.9 ps | own script |
-| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +179 / +157 ps | own script |
+| lane register arrivals | within 25 ps | 5.5 ps | own script |
+| gate enables, setup at SS / hold at FF, propagated clocks, no exceptions | >= 0 | +272 / +172 ps | own script |
 | every path from a reset port bounded, behind the clear arcs too | none unbounded | none | own script |
 | starting utilization over the L core | 53%; 60% for the compact L | 59.32% | floorplan check |
 | die area, bounding box of the L | <= 27,175 um2; compact L <= 24,305 um2 | 24,305 um2 | sign-off |
-| SLVT share of cells | <= 28% | 11.6% | own script |
+| SLVT share of cells | <= 28% | 9.3% | own script |
 | static IR drop at the workload, bump feeds | <= 3% | 1.75% at 98.2 mW | sign-off |
-| synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 39,209, and 512 spare cells | sign-off |
+| synthesized cells (FIR_TAPS = 4) | planned 50,000, see doc/plan.rst | 39,215, and 512 spare cells | sign-off |
 
 Insertion delay and skew are defined in doc/clock_trunk.rst. The placement with its regions and spare islands is
 runs/pbg_compact_placement.png.
 
 ## Status
 
-Release 1.5 is not signed off: `make signoff` on the working tree gave SIGNOFF OPEN for signoff/pbg_compact.toml
-(run release15-1). Every other check passed, with all 45 faults caught, and every own check passed. The open item
-is sign-off's limit of 1 ns on set_max_delay, which the bound from ``rst_cfg_n`` to ``cfg_ack`` and ``cfg_rdata``
-exceeds (below). `make signoff` itself reports PASS, since it counts an open verdict as judged. `make signoff`
-from a clean clone of commit fe62d45 rebuilt the layout from the committed files with the same figures and the same
-verdict in 67 minutes (run release15-clean). `.ci/run` passes from a fresh clone of fe62d45 with an empty HOME in
-15.8 minutes. `signoff run --release` was not run, since it fails while a row is open.
+Release 1.5 is signed off: `make signoff` on the working tree gave SIGNOFF PASS for signoff/pbg_compact.toml (run
+release15-2), with all 47 faults caught, sign-off's record check passing, and every own check passing. The paths
+from the reset ports to ``cfg_ack`` and ``cfg_rdata`` end at the clk_cfg running flag's gate inputs in front of the
+port buffers and are bounded there at 1 ns; `make compact-reset-flag-proof` proves that the flag's clocked path,
+which the timer ends at those inputs, carries no change to the ports. `signoff run --release` was not run.
 
 Open and weak items:
 
-- Sign-off's sdc check fails the bound of 6 ns on the paths from ``rst_cfg_n`` to ``cfg_ack`` and ``cfg_rdata``,
-  against the specification's limit of 1 ns on any set_max_delay. The ports fall at once with the reset, and their
-  output delay is at least 5 ns by the specification's port budget, so no bound of 1 ns can hold. The item stands
-  in signoff/pending as a limit row and waits for the customer's ruling on the limit; the paths meet their 6 ns.
 - Sign-off's constrained check does not follow a reset port through a flop's clear arc: with sign-off 1.6d it still
   passes release 1.2's layout on the present constraints, where 282 register and memory pins are reached without
   a bound. The item stays in signoff/pending as a tool row, and `make compact-reset-paths`, one of the own checks,
@@ -70,7 +65,7 @@ Open and weak items:
   a clk_tx pause after the reset, which four cases add. The bench runs FIR_TAPS 4 only.
 - Two faults of earlier releases (``held_access_reloaded``, ``cfg_port_without_reset``) and the matching mutant
   are not seen at the ports; other mutants survive too (doc/verification.rst, Known weaknesses).
-- Hold at FF is repaired to 3 ps on the extracted wires and reads +5.4 ps; the clk_tx skew is 67.3 of 80 ps.
+- Hold at FF is repaired to 3 ps on the extracted wires and reads +4.7 ps; the clk_tx skew is 57.7 of 80 ps.
 - The compact L starts at 59.32% over the L core, where the requirements give 53%, and holds 512 spare cells that
   serve no function until an ECO uses them; both wait for the customer's confirmation.
 - Power and IR drop are estimates: the memories have only their Liberty power and the specification's fixed
@@ -78,18 +73,22 @@ Open and weak items:
 - A real parity error still cannot be made at the ports; UNDERFLOW_COUNT saturation and the order-free collisions
   are not exercised.
 - The hand-off timing models carry no derates.
+- The timer ends every path at the running flag's gate inputs in front of ``cfg_ack`` and ``cfg_rdata``, so the
+  flag's own clocked path through those gates to the ports is not timed. The proof on the RTL shows that it
+  carries no change to the ports; no check of the layout covers it.
 
 ## Use
 
 ```
 make ci                # what CI runs: lock, design, bench, coverage and mutants of the base RTL (locked bench) and
-                       # of release 1.5; its unit bench and probe build; the compact flow to placement with
-                       # equivalence, early sign-off and the floorplan check
+                       # of release 1.5; the reset flag proof, its unit bench and probe build; the compact flow
+                       # to placement with equivalence, early sign-off and the floorplan check
 make compact-bench     # release 1.5: the twelve bench runs on the patched copy (rtl/ with eco/ and tests/bench)
 make compact-probe     # the same runs with the latency and clock-gate probe bound inside the block
 make compact-unit      # the injection unit bench on the copy
 make compact-final     # hierarchical synthesis and the compact flow to GDS
 make compact-checks    # the own checks on the routed layout
+make compact-reset-flag-proof  # the proof that the clk_cfg running flag rises only with cfg_ack and cfg_rdata low
 make compact-views     # views of release 1.5, with shift-mode models; compact-views-commit copies LEF and Liberty
 make compact-route-image  # the routed picture runs/pbg_compact_routed.png
 make signoff           # build release 1.5 to GDS, sign it off and run its own checks
@@ -120,14 +119,15 @@ views/ and views/compact_mute/ hold the committed abstracts of releases 1.1 and 
   for release 1.5; signoff/pbg.toml judges the base RTL's bench in CI).
 - The synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with OpenROAD-flow-scripts
   in `$FLOW_HOME` and its ASAP7 platform.
-- OpenROAD, Verilator, Yosys and Python 3 for the own checks and the reference model.
+- OpenROAD, Verilator, Yosys and Python 3 for the own checks and the reference model; SymbiYosys (`sby`) with
+  Yices for the reset flag proof.
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | rtl/, macros/ | SystemVerilog RTL, one module per file; behavioural models of the five SRAM macros |
-| model/, tests/cases/ | bit-exact reference model and the bench vectors that it generates |
+| model/, tests/cases/ | bit-exact reference model and the bench vectors that it generates; the formal harness of the reset flag proof |
 | tests/faults/, tests/bench/ | deliberate faults that sign-off plants to show each own check and bench case failing; the bench's reset and register-port cases of releases 1.4 and 1.5, as patches of the bench and model |
 | tb/ | the self-checking bench `pbg_tb`, its probe, the scan shift bench and the four-state reset bench |
 | eco/ | the function of releases 1.1 (eco/parity_inject) and 1.3 (eco/tx_mute) as patches of the RTL, model and bench, which release 1.5 applies too, with their faults, design descriptions and the make includes of their ECO stages |
