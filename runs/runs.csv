@@ -57,3 +57,4 @@ ci-1.5-1,2026-12-24,fe62d45,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 15
 release15-clean,2026-12-24,fe62d45,make signoff from a clean clone (empty build),4,34.5,0,5.4,0,0,39209,7131.0,63.00,SIGNOFF OPEN pbg_compact (29 passed; open: sdc limit row; faults 45 of 45; record passed); every own check passed; 67 min; figures equal release15-1
 try36,2026-12-24,15b1289+work,sign-off --only sdc constrained exceptions on release15-1's layout with the gate-input bounds,4,,,,,,,,,constrained and exceptions PASS; sdc FAIL only on the limit row that nothing fails under any more (max_delays_ns 1)
 release15-2,2026-12-24,bf31738,sign-off of release 1.5 with the reset paths ending at the flag's gate inputs (work tree),4,22.2,0,4.7,0,0,39215,7122.8,62.95,first try with --record: FAIL rebuilt (old Liberty views) and own checks skipped; second try SIGNOFF PASS pbg_compact (31 passed; faults 47 of 47; record passed); every own check passed
+ci-1.5-2,2026-12-24,2413381,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 15.0 min with an empty HOME; base RTL against the locked bench; reset flag proof; 1.5 bench and mutants; unit bench; probe build; compact flow to placement with equivalence and early sign-off (sdc passes with no pending row); floorplan check
