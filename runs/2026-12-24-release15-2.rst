@@ -117,4 +117,24 @@ Every own check passed: the floorplan check, the bump feeds, scan shift through 
 SLVT, the clock targets at SS and FF, the reset paths, the reset flag proof, the LEF check (the LEF equals 1.4's),
 the views compare and the placement picture. The pictures in runs/ are of this layout.
 
+release15-2-clean
+-----------------
+
+``make signoff`` in a clean clone of commit 2413381, with an empty build folder, ran synthesis, the compact flow,
+the views, sign-off and the own checks in 64 minutes. Every sign-off figure equals release15-2's (setup +22.2 ps
+at SS, hold +4.7 ps at FF, wire length 424,112 um, 98.2 mW), and so do the own checks' (clk_tx skew 57.7 / 39.1 ps,
+SLVT 9.33%).
+
+.. code-block:: text
+
+   PASS  faults       47 of 47 items passed, 785 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pbg_compact: 30 passed; not applicable: lock, frozen, antenna, levels
+   reset paths: PASS
+   reset flag proof: PASS
+   views compare: PASS
+   make signoff: PASS (pbg_compact)
+
+The lock check has nothing to compare in a clone outside the project's own checkout, as in release15-clean.
+
 Not run: ``signoff run --release``.

@@ -58,3 +58,4 @@ release15-clean,2026-12-24,fe62d45,make signoff from a clean clone (empty build)
 try36,2026-12-24,15b1289+work,sign-off --only sdc constrained exceptions on release15-1's layout with the gate-input bounds,4,,,,,,,,,constrained and exceptions PASS; sdc FAIL only on the limit row that nothing fails under any more (max_delays_ns 1)
 release15-2,2026-12-24,bf31738,sign-off of release 1.5 with the reset paths ending at the flag's gate inputs (work tree),4,22.2,0,4.7,0,0,39215,7122.8,62.95,first try with --record: FAIL rebuilt (old Liberty views) and own checks skipped; second try SIGNOFF PASS pbg_compact (31 passed; faults 47 of 47; record passed); every own check passed
 ci-1.5-2,2026-12-24,2413381,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 15.0 min with an empty HOME; base RTL against the locked bench; reset flag proof; 1.5 bench and mutants; unit bench; probe build; compact flow to placement with equivalence and early sign-off (sdc passes with no pending row); floorplan check
+release15-2-clean,2026-12-24,2413381,make signoff from a clean clone (empty build),4,22.2,0,4.7,0,0,39215,7122.8,62.95,SIGNOFF PASS pbg_compact (30 passed; lock not applicable in the clone; faults 47 of 47; record passed); every own check passed; 64 min; figures equal release15-2

@@ -48,7 +48,10 @@ Release 1.5 is signed off: `make signoff` on the working tree gave SIGNOFF PASS 
 release15-2), with all 47 faults caught, sign-off's record check passing, and every own check passing. The paths
 from the reset ports to ``cfg_ack`` and ``cfg_rdata`` end at the clk_cfg running flag's gate inputs in front of the
 port buffers and are bounded there at 1 ns; `make compact-reset-flag-proof` proves that the flag's clocked path,
-which the timer ends at those inputs, carries no change to the ports. `signoff run --release` was not run.
+which the timer ends at those inputs, carries no change to the ports. `make signoff` from a clean clone of commit
+2413381 rebuilt the layout from the committed files with the same figures and verdict in 64 minutes (run
+release15-2-clean), and `.ci/run` passes from a fresh clone of it with an empty HOME in 15.0 minutes (run
+ci-1.5-2). `signoff run --release` was not run.
 
 Open and weak items:
 
