@@ -22,3 +22,17 @@ routed layout (kept from run release14-1's start) with the present functional co
 The check still passes a layout on which the running flags carry the resets to 282 register and memory pins
 without a bound, so the tool row stays, with the version and this run named, and ``make compact-reset-paths``
 still stands in.
+
+retry-constrained-2
+-------------------
+
+The check ran again alone on the same layout with sign-off 1.6d and the constraints of commit fd9d7b2, whose reset
+paths to the register port end at the running flag's gate inputs:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed, 847 s
+           note: timed by set_max_delay alone, with no port budget: rst_bb_n, rst_cfg_n, rst_tx_n
+
+``scripts/reset_paths.tcl`` on the same layout and constraints still finds 282 misses behind the 9 flops that the
+reset ports clear there, so the tool row stays.

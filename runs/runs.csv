@@ -59,3 +59,4 @@ try36,2026-12-24,15b1289+work,sign-off --only sdc constrained exceptions on rele
 release15-2,2026-12-24,bf31738,sign-off of release 1.5 with the reset paths ending at the flag's gate inputs (work tree),4,22.2,0,4.7,0,0,39215,7122.8,62.95,first try with --record: FAIL rebuilt (old Liberty views) and own checks skipped; second try SIGNOFF PASS pbg_compact (31 passed; faults 47 of 47; record passed); every own check passed
 ci-1.5-2,2026-12-24,2413381,CI (.ci/run) from a fresh clone,4,,,,,,,,,PASS in 15.0 min with an empty HOME; base RTL against the locked bench; reset flag proof; 1.5 bench and mutants; unit bench; probe build; compact flow to placement with equivalence and early sign-off (sdc passes with no pending row); floorplan check
 release15-2-clean,2026-12-24,2413381,make signoff from a clean clone (empty build),4,22.2,0,4.7,0,0,39215,7122.8,62.95,SIGNOFF PASS pbg_compact (30 passed; lock not applicable in the clone; faults 47 of 47; record passed); every own check passed; 64 min; figures equal release15-2
+retry-constrained-2,2026-12-24,f257b26,sign-off --only constrained on release 1.2's layout (tool row retried),4,,,,,,,,,constrained PASS while the own reset-path check finds 282 unbounded endpoints; tool row stays
